@@ -47,6 +47,12 @@ module aludra_fpe #(
   output logic [15:0] scan_out
 );
 
+  // Only one bin lane is built. Any other value would elaborate a crossbar
+  // whose second lane ports are left undriven, so it is refused here.
+  if (LANES != 1) begin : g_lanes_refused
+    $fatal(1, "aludra_fpe: LANES = %0d is not built, only LANES = 1", LANES);
+  end
+
   // Scan chains are stitched in layout, which rewires scan_in and scan_out.
   assign scan_out = 16'd0;
 
