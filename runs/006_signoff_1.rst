@@ -2,7 +2,7 @@ Run 006: first full sign-off
 ============================
 
 The whole sign-off ran on the layout of run 005 in 16.8 minutes on six threads
-(``/var/cache/aludra/runs/signoff-1``). Timing passed in both modes at every
+(``build/runs/signoff-1``). Timing passed in both modes at every
 corner, as listed below (slack in ps).
 
 =====  =====  ====================  =============  =====

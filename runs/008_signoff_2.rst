@@ -4,7 +4,7 @@ Run 008: SRAM buffers renamed, focused sign-off
 Run 007 was repeated with the SRAM clock buffers named ``clock_sram_buffer_N``.
 The flow took 6.3 minutes from the clock tree to the GDS on eight threads,
 detailed routing 5 of them. Sign-off ran slack, electrical, clocks, ir, drc and
-routing (``/var/cache/aludra/runs/signoff-2``, 12.5 minutes). The slack in ps is
+routing (``build/runs/signoff-2``, 12.5 minutes). The slack in ps is
 listed below.
 
 =====  =====  ======  ======  ======

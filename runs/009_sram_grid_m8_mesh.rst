@@ -34,7 +34,7 @@ Global routing ended one track over the adjusted capacity, as before, with
 0.1 % of the die above what detailed routing can fill (0.5 % in run 008), and
 no routing marker was left after the clean-up. The 56 spacing markers between
 the VDD and VSS straps on M8 are of the same kind as the 84 on M9 since run 007.
-Sign-off ran ir, drc, grid and routing (``/var/cache/aludra/runs/ir-9``,
+Sign-off ran ir, drc, grid and routing (``build/runs/ir-9``,
 9.2 minutes), and all four passed. The items of the ir check read::
 
     drop/VDD: 0.89757 % (at most 2), 6.28 mV at clock_sram_buffer_8 (44.226, 141.75)

@@ -2,7 +2,7 @@ Run 010: focused sign-off on the new grid
 =========================================
 
 Sign-off ran slack, electrical, clocks, ir, drc, routing, grid, placement and
-macros on the layout of run 009 (``/var/cache/aludra/runs/ir-final``, 11.4
+macros on the layout of run 009 (``build/runs/ir-final``, 11.4
 minutes on six threads), and all nine passed. The slack in ps is listed below.
 
 ======  ======  ======  ======  ======
@@ -22,7 +22,7 @@ The IR drop passed on both rails at a total power of 149 mW::
 The clock-pin slew at TT was 44.5 ps, the skew 20.1 ps, and the port registers
 lay within 7.8 ps of the mean. The router's checker found no marker. The deck
 judged none in its 69 windows, nor in three further draws of 69 windows each
-(``--seed`` 2, 3 and 4, in ``/var/cache/aludra/runs/ir-drc-seed2`` to
+(``--seed`` 2, 3 and 4, in ``build/runs/ir-drc-seed2`` to
 ``ir-drc-seed4``). The four draws may overlap, so they cover at most 276 of the
 345 windows.
 

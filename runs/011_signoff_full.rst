@@ -2,7 +2,7 @@ Run 011: full sign-off of the base revision
 ===========================================
 
 The whole sign-off ran on the layout of run 009 at commit 637f08f
-(``/var/cache/aludra/runs/signoff-full``, 12.2 minutes on eight threads, with
+(``build/runs/signoff-full``, 12.2 minutes on eight threads, with
 ``--record``), and gave SIGNOFF PASS. The project's own checks (``make
 checks``) passed on the same layout. The verdict lines are listed below::
 
