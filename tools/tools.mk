@@ -59,3 +59,20 @@ printf '%s\n' \
     "log_file: eqcheck.log" > $(EQ_DIR)/job.yaml
 cd $(EQ_DIR) && $(EQUIV_TOOL) --config job.yaml
 endef
+
+# The ECO's routed netlist against the base's, register by register from the first
+# frame, with the SRAMs compared at their pins. Both netlists hold the same scan
+# chains, so nothing is held or left out. The verdict lines are kept as the
+# committed excerpt.
+define run-eco-equivalence
+rm -rf $(ECO_EQ_DIR) && mkdir -p $(ECO_EQ_DIR)/in
+cp $(LAYOUT_DIR)/final.v $(ECO_EQ_DIR)/in/base.v
+cp $(ECO_DIR)/final.v $(ECO_EQ_DIR)/in/eco.v
+cd $(ECO_EQ_DIR) && $(EQUIV_TOOL) in/base.v in/eco.v --top $(DESIGN) $(addprefix --lib ,$(EQ_LIBS)) \
+    --paired --clock core_clk --clock fab_clk --threads $(NUM_CORES) --wall 1800 \
+    --report report.json --log eqcheck.log > verdict.txt 2>&1; \
+    status=$$?; cat verdict.txt; \
+    { echo "# Written by make eco-equivalence: the ECO's routed netlist (golden: base)"; \
+      grep -v '^ *[0-9.]* s, ' verdict.txt; echo "exit $$status"; } > $(ECO_EQ_LOG); \
+    exit $$status
+endef
