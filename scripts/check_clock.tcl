@@ -48,12 +48,109 @@ if {[catch {
     fail_run $message
 }
 
-# The extracted SPEF where sign-off has written one, else an estimate from
-# placement with the platform's layer values
-set spef [expr {[info exists ::env(CLOCK_SPEF)] ? $::env(CLOCK_SPEF) : ""}]
+# ------------------------------------------------------------------
+# Parasitics
+# ------------------------------------------------------------------
+
+proc sha256 {path} {
+    lindex [exec sha256sum $path] 0
+}
+
+# A SPEF is read only when the fingerprint beside it holds the sha256 of this DEF,
+# of the extraction rules and RC settings, and of the SPEF itself. Any other SPEF,
+# or none, is a failure, and the clock is then measured without wire parasitics.
+proc fingerprint_problem {spef sources} {
+    foreach path [list $spef $spef.sha256] {
+        if {![file exists $path]} {
+            return "[file tail $path] is missing"
+        }
+    }
+    set recorded {}
+    set handle [open $spef.sha256]
+    foreach line [split [string trim [read $handle]] \n] {
+        if {![regexp {^(def|rules|rc|spef)\s+([0-9a-f]{64})\s+(\S+)$} $line -> role hash path]} {
+            close $handle
+            return "unread fingerprint line '$line'"
+        }
+        dict set recorded $role [list $hash $path]
+    }
+    close $handle
+    dict set sources spef $spef
+    foreach role {def rules rc spef} {
+        if {![dict exists $recorded $role]} {
+            return "the fingerprint has no $role line"
+        }
+        lassign [dict get $recorded $role] hash path
+        if {[sha256 [dict get $sources $role]] ne $hash} {
+            set name [file tail $spef]
+            switch -- $role {
+                def     { return "$name belongs to another layout, $path" }
+                rules   { return "$name was extracted with other rules, $path" }
+                rc      { return "$name was extracted with other RC settings, $path" }
+                default { return "$name changed after its extraction" }
+            }
+        }
+    }
+    return ""
+}
+
+# The drivers that report_parasitic_annotation lists, by section. A line that fits
+# neither its headers nor a pin name stops the check.
+proc unannotated_drivers {} {
+    with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
+    set found   {unannotated {} partial {}}
+    set counts  {}
+    set section ""
+    foreach line [split $annotation \n] {
+        if {[regexp {^Found (\d+) (unannotated|partially unannotated) drivers\.$} $line -> count kind]} {
+            set section [expr {$kind eq "unannotated" ? "unannotated" : "partial"}]
+            dict set counts $section $count
+        } elseif {[string trim $line] eq ""} {
+            continue
+        } elseif {$section ne "" && [regexp {^\s+(\S+)$} $line -> name]} {
+            dict lappend found $section $name
+        } else {
+            error "unread annotation line '$line'"
+        }
+    }
+    dict for {section names} $found {
+        if {![dict exists $counts $section] || [dict get $counts $section] != [llength $names]} {
+            error "the annotation report lists [llength $names] $section drivers against its count"
+        }
+    }
+    return $found
+}
+
+proc driven_net {name} {
+    set pin [get_pins -quiet $name]
+    if {$pin ne ""} {
+        return [get_nets -quiet -of_objects $pin]
+    }
+    set bterm [[ord::get_db_block] findBTerm $name]
+    if {$bterm in {"" NULL}} {
+        error "the annotation report names $name, which is neither pin nor port"
+    }
+    return [get_nets -quiet [[$bterm getNet] getName]]
+}
+
+proc load_count {net} {
+    if {$net eq ""} {
+        return 0
+    }
+    expr {[llength [get_pins -quiet -of_objects $net -filter "direction == input"]]
+          + [llength [get_ports -quiet -of_objects $net -filter "direction == output"]]}
+}
+
+set spef $::env(CLOCK_SPEF)
 set unannotated {}
 if {[catch {
-    if {$spef ne "" && [file exists $spef]} {
+    set def_hash [sha256 $::env(CLOCK_DEF)]
+    set problem [fingerprint_problem $spef [dict create def $::env(CLOCK_DEF) \
+                     rules $::env(CLOCK_RULES) rc $::env(CLOCK_RC)]]
+    if {$problem ne ""} {
+        lappend failures "no parasitics of this layout: $problem"
+        set parasitics "none ($problem)"
+    } else {
         set divider /
         set handle [open $spef]
         while {[gets $handle line] >= 0} {
@@ -65,17 +162,26 @@ if {[catch {
         sta::set_path_divider $divider
         read_spef $spef
         sta::set_path_divider /
-        set parasitics "read from [file tail $spef]"
+        set parasitics "extracted from [file tail $::env(CLOCK_DEF)] sha256 [string range $def_hash 0 15]"
 
-        # Drivers that the SPEF leaves out, so that a stale file shows on the clock nets
-        with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
-        foreach line [lrange [split $annotation \n] 1 end] {
-            dict set unannotated [string trim $line] 1
+        # Nets without a load carry no wire and stay out of the SPEF, so only a
+        # loaded net without parasitics counts.
+        set drivers [unannotated_drivers]
+        set bare {}
+        foreach name [dict get $drivers unannotated] {
+            dict set unannotated $name 1
+            if {[load_count [driven_net $name]]} {
+                lappend bare $name
+            }
         }
-    } else {
-        source $::env(CLOCK_RC)
-        estimate_parasitics -placement
-        set parasitics "estimated from placement"
+        if {[llength $bare]} {
+            lappend failures "[llength $bare] loaded nets have no parasitics, first driver [lindex $bare 0]"
+        }
+        set partial [dict get $drivers partial]
+        if {[llength $partial]} {
+            lappend failures "[llength $partial] nets are partly annotated, first driver [lindex $partial 0]"
+        }
+        set parasitics "$parasitics; [llength [dict get $drivers unannotated]] drivers without parasitics, [llength $bare] of them loaded"
     }
 } message]} {
     fail_run $message

@@ -2,13 +2,15 @@
 # ------------------------------------------------------------------
 # check_floorplan.py  Floorplan, pin, grid and scan targets
 # ------------------------------------------------------------------
-"""Holds a placed DEF and the flow settings to the floorplan and scan targets.
+"""Holds a placed or routed DEF and the flow settings to the floorplan and scan targets.
 
-    check_floorplan.py --config CONFIG --floorplan DEF --placed DEF --lef LEF...
+    check_floorplan.py --config CONFIG --floorplan DEF --placed DEF --lef LEF... [--revision eco]
     check_floorplan.py --move-pin PORT SIDE IN_DEF OUT_DEF
 
-The second form writes a copy of a DEF with one pin moved to another edge, as
-input that the check must refuse.
+The pin sides are those of the base revision unless --revision eco is given, in
+which the weight stream leaves on the east edge, north of weight bank W3. The
+second form writes a copy of a DEF with one pin moved to another edge, as input
+that the check must refuse.
 """
 
 import argparse
@@ -45,6 +47,8 @@ PIN_SIDES = [
     (r"ahb_|fab_clk$|fab_rst_n$|scan_", "bottom", "west half"),
     (r"core_clk$|core_rst_n$", "bottom", "corner"),
 ]
+ECO_PIN_SIDES = [(r"m_wt_", "right", "north of W3")] + [entry for entry in PIN_SIDES if entry[0] != r"m_wt_"]
+W3 = (r"u_wstore[./]u_bank3[./].*u_mem$", "fakeram_256x128")
 HORIZONTAL_FLIPS = {"FN", "S"}
 
 
@@ -107,7 +111,8 @@ class Def:
         self.nets = {}
         for item in statements(text, "NETS"):
             name = unescape(item.split()[1])
-            pins = [(unescape(inst), pin) for inst, pin in re.findall(r"\( (\S+) (\S+) \)", item)]
+            connections = re.split(r"\s\+\s", item, maxsplit=1)[0]
+            pins = [(unescape(inst), pin) for inst, pin in re.findall(r"\( (\S+) (\S+) \)", connections)]
             self.nets[name] = pins
         self.stripes = collections.defaultdict(list)
         for item in statements(text, "SPECIALNETS"):
@@ -189,7 +194,8 @@ def check_outline(report, placed, core):
 
 def utilization(layout, masters, core):
     cells = sum(masters[item["master"]]["width"] * masters[item["master"]]["height"]
-                for item in layout.components.values() if item["master"] in masters)
+                for item in layout.components.values()
+                if item["master"] in masters and masters[item["master"]]["class"] != "CORE SPACER")
     return cells / ((core[2] - core[0]) * (core[3] - core[1]))
 
 
@@ -273,14 +279,31 @@ def check_blockages(report, placed, core):
     report.check("channel mouths", len(soft) >= 4 and inside, f"{len(soft)} soft placement blockages")
 
 
-def check_pins(report, placed, masters):
+def weight_bank_top(placed, masters):
+    """Top edge of W3, the weight bank at the east edge of the core."""
+    pattern, master = W3
+    found = [item for name, item in placed.components.items() if item["master"] == master and re.search(pattern, name)]
+    if len(found) != 1 or found[0]["x"] is None:
+        return None
+    return bounding_box(found[0], masters)[3]
+
+
+def check_pins(report, placed, masters, revision):
     x0, y0, x1, y1 = placed.die
     middle = (x0 + x1) / 2
     faults = []
+    sides = PIN_SIDES
+    w3_top = None
+    if revision == "eco":
+        sides = ECO_PIN_SIDES
+        w3_top = weight_bank_top(placed, masters)
+        if w3_top is None:
+            report.check("pin sides", False, f"no single placed {W3[1]} instance matches {W3[0]}, so W3 is not found")
+            return
     for name, pin in placed.pins.items():
         if pin["special"]:
             continue
-        for pattern, side, part in PIN_SIDES:
+        for pattern, side, part in sides:
             if not re.match(pattern, name):
                 continue
             x, y = pin["x"], pin["y"]
@@ -296,10 +319,15 @@ def check_pins(report, placed, masters):
                 faults.append(f"{name} at x {x:.2f} is east of the middle")
             elif part == "corner" and x - x0 > CORNER_REACH:
                 faults.append(f"{name} at x {x:.2f} is over {CORNER_REACH} um from the south-west corner")
+            elif part == "north of W3" and y <= w3_top:
+                faults.append(f"{name} at y {y:.2f} is not north of W3, whose top edge is at {w3_top:.2f}")
             break
         else:
             faults.append(f"{name} has no planned side")
-    report.check("pin sides", not faults, "; ".join(faults[:4]) or f"{len(placed.pins)} pins on their edges")
+    placement = f"{len(placed.pins)} pins on their edges"
+    if w3_top is not None:
+        placement += f", weight stream east above W3 ({w3_top:.2f} um)"
+    report.check("pin sides", not faults, f"{len(faults)} misplaced: " + "; ".join(faults[:4]) if faults else placement)
 
 
 def check_layers(report, placed, settings):
@@ -505,6 +533,7 @@ def main():
     parser.add_argument("--floorplan")
     parser.add_argument("--placed")
     parser.add_argument("--lef", nargs="+", default=[])
+    parser.add_argument("--revision", choices=["base", "eco"], default="base")
     parser.add_argument("--move-pin", nargs=4, metavar=("PORT", "SIDE", "IN", "OUT"))
     args = parser.parse_args()
     if args.move_pin:
@@ -526,9 +555,10 @@ def main():
     check_utilization(report, floorplan, placed, masters, core)
     check_macros(report, placed, masters, core)
     check_blockages(report, placed, core)
-    check_pins(report, placed, masters)
+    check_pins(report, placed, masters, args.revision)
     check_layers(report, placed, settings)
     check_scan(report, placed, masters)
+    print(f"revision {args.revision}, {args.placed}")
     print(f"{report.failures} of the checks failed" if report.failures else "All floorplan and scan checks passed.")
     return 1 if report.failures else 0
 
