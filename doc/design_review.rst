@@ -126,3 +126,84 @@ with their severity, the fix now in the datasheet and the covering test or run.
      - medium
      - ``hwdata`` is forwarded into ``hrdata``.
      - ``ahb``
+
+ECO plan
+========
+
+The ECO plan (the ECO revision of the specification) was reviewed by a reader
+who had only the requirements and the plan, with the script and the base
+layout to measure. The reader rebuilt the ECO from the base DEF and timed it.
+The findings E1 to E7 are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 8 30 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - The plan gave 30 to 75 µm for the output wires to the east edge. Routed
+       they are 38.6 to 116.3 µm, 25 of them over 75 µm. ``m_wt_tdata[4]``
+       runs 116 µm, and the moved buffer's output net grows from 38 to 105 µm.
+     - medium
+     - The plan gives the routed range, names ``m_wt_tdata[4]`` as the
+       longest with its slack (+179.3 ps) and pin slew (122 ps), and states
+       the buffer net's length.
+     - run 013, ``make report-paths VARIANT=eco``; sign-off ``electrical``
+   * - E2
+     - The 349 ps budget ignored the OCV derate on the clock. An input is
+       launched from the reference register's late arrival and captured at
+       an early one: ``m_wt_tready`` to ``u_wout.m_wt_tdata[23]`` is charged
+       37 ps for registers 3 ps apart, so inputs have about 315 ps.
+     - medium
+     - The timing budgets give 402 ps (base) and 315 ps (ECO) for inputs and
+       ``m_wt_tready``, and the plan quotes only slacks measured with the
+       sign-off constraints.
+     - sign-off ``slack`` of both revisions; path report
+   * - E3
+     - "The detailed router keeps every other wire" was not shown. A rebuild
+       from the base DEF changed two more nets, a clock net among them, and
+       the frozen clock tree does not cover wires.
+     - medium
+     - The claim is dropped. A goal bounds the frozen check's
+       ``nets_rerouted`` at 70, and clock insertion and skew are measured
+       again on the revision.
+     - ``goals`` (``nets_rerouted`` = 70 in run 013), ``clocks``,
+       ``make checks VARIANT=eco``
+   * - E4
+     - The script moved the pins and the buffer before starting incremental
+       global routing, which only the layout tool follows. With OpenROAD's
+       own commands no net is rerouted and detailed routing stops.
+     - low
+     - Every edit is made after ``global_route -start_incremental``, each
+       moved port is disconnected and connected again, and the script stops
+       unless exactly 70 nets are changed.
+     - ``make eco`` (70 nets routed again); the layout is byte for byte
+       that of run 013
+   * - E5
+     - The east strip above W3 was given as 93.1% fill and decap. Cells that
+       straddle the strip's side were left out: it holds 98.9% fill and
+       decap and 426 tap sites.
+     - medium
+     - The measurement counts a straddling cell's sites inside the region,
+       and the table gives 98.9%.
+     - ``scripts/eco_room.tcl`` on the base DEF
+   * - E6
+     - The ECO's configuration names only the functional mode, so scan shift
+       seemed untimed for the revision.
+     - low
+     - No change is needed. The shift mode is in the main configuration,
+       which both revisions include, and the plan now says so.
+     - run 013 timed shift at every corner (setup +513.3 ps, hold +9.7 ps)
+   * - E7
+     - The pin map gave no coordinate frame, pin x or shape, and the
+       floorplan's macro table disagreed with the layout (F at y = 100
+       against 87.648 µm, W3 at x = 199.16 against 201.15 µm).
+     - low
+     - Pins and macros are given in die coordinates from the routed layout,
+       with the pins' x, shape and pitch and the die size, and the plan names
+       the revision's hand-off views.
+     - ``check-floorplan-final VARIANT=eco``; ``check-views``

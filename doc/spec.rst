@@ -579,21 +579,23 @@ fit.
 The weight banks stand in the southeast in two facing pairs, each with a pin
 channel of 12 µm between its banks. The lane and the output FIFO sit in the
 northeast, next to both the north and the east edge, so that moving the weight
-stream to the east edge needs no new pipeline stage. Rows near the east edge
-above W3 are left free for that ECO. The macro places are listed below as the
-lower left corner in core coordinates.
+stream to the east edge needs no new pipeline stage. No rows are reserved for
+that ECO, but the routed base layout has no logic cell within 10 µm of the
+east edge above W3 (see the ECO revision). The macro places are listed below as the
+lower left corner in die coordinates, as the routed base layout holds them
+(the core's lower left corner is at 2.43, 1.62 µm).
 
-========  ==========  ==========================  ===========
-Macro     x (µm)      y (µm)                      Orientation
-========  ==========  ==========================  ===========
-A0..A3    30.00       0, 35.6, 71.2 and 106.8     MY
-B0..B3    108.00      0, 35.6, 71.2 and 106.8     R0
-W0        121.00      0                           MY
-W1        149.72      0                           R0
-W2        170.44      0                           MY
-W3        199.16      0                           R0
-F         121.00      100.00                      MY
-========  ==========  ==========================  ===========
+========  ============  ====================================  ===========
+Macro     x (µm)        y (µm)                                Orientation
+========  ============  ====================================  ===========
+A0..A3    32.616        3.216, 38.832, 74.448 and 110.064     MY
+B0..B3    109.080       3.216, 38.832, 74.448 and 110.064     R0
+W0        119.448       1.632                                 MY
+W1        150.930       1.632                                 R0
+W2        169.668       1.632                                 MY
+W3        201.150       1.632                                 R0
+F         119.448       87.648                                MY
+========  ============  ====================================  ===========
 
 Each macro has a halo of 2 µm, keeps its M4 pins horizontal (R0, MY, MX or
 R180 only) and abuts no other macro on its pin edge. The floorplan script
@@ -677,7 +679,9 @@ Timing budgets
 
 The paths below set the clock and must be met at the slow corner with OCV and
 uncertainty. A port path has the period less its external delay, the 25 ps
-setup uncertainty and the 42 ps spread of port-register clock arrival.
+setup uncertainty and the 42 ps spread of port-register clock arrival. An
+input path also loses about 34 ps to the 5% OCV derate on both of its clock
+arrivals, as the ECO revision derives.
 
 =================================================  ===================  ==========
 Path                                               Base                 ECO
@@ -686,9 +690,9 @@ SRAM clock to output (218 ps + 10%), wire,         about 450 ps of      same
 8:1 select and setup                               808 ps
 18 × 18 twiddle multiply                           two stages           same
 24 × 24 lane complex multiply                      three stages         same
-Input pin to first flop                            436 ps               349 ps
+Input pin to first flop                            402 ps               315 ps
 Output flop to pin                                 436 ps               349 ps
-``m_wt_tready`` to output register load enable     436 ps               349 ps
+``m_wt_tready`` to output register load enable     402 ps               315 ps
 and FIFO pop
 AHB-Lite address phase to response flops           1,733 ps             same
 Clock-domain crossing                              833 ps max delay     same
@@ -704,17 +708,130 @@ ECO revision
 
 The ECO revision tightens the external delay of both sample streams and of
 the weight stream to 417 ps and moves the 69 ``m_wt_`` pins to the east edge,
-beside the lane and the output FIFO. It is a script on the signed-off base
-database. The clock tree, the macros and the pins on the other edges stay
-frozen, at most 4% of the standard cells (about 2,000) are added, resized or
-moved, and the weight stream keeps its latency. New flops join existing clock
-leaves and scan chains. An RTL or test change, if one is needed, is a patch
-that the build applies to a copy, and the base RTL stays as it is. The ECO
-netlist is proved equivalent to the base, and the ECO has a sign-off
-variant with the same limits, its 417 ps budgets and a table of frozen
-objects.
+north of W3, beside the lane and the output FIFO. It is a script on the
+signed-off base database (``eco/eco.tcl``), which the build runs on a copy of
+the base's final database, so that the base RTL and its scripts stay as they
+are. The clock tree, the macros, the outline and the pins on the other edges
+stay frozen, at most 4% of the base's standard cells are added, resized or
+moved, and the weight stream keeps its latency in cycles. The ECO needs no RTL
+or test change. Its routed netlist is proved equivalent to the base's, and its
+sign-off variant has the same limits, its 417 ps budgets and a table of
+frozen objects.
 
-The base design prepares for the ECO in four ways. The stream ports are
-registered at the pins, the ``m_wt_tready`` enable tree is built within the
-ECO's 349 ps, the output FIFO and the ``m_wt_`` output flops sit in the
-northeast, and rows near the east edge are left free.
+Room in the base layout
+-----------------------
+
+The base flow reserves no rows for the ECO. The routed base layout was
+measured instead (``scripts/eco_room.tcl`` on the base's final DEF), with fill
+and decap cells counted as free because they give way to new cells, and a
+cell that straddles a region's side counted with its sites inside. All
+coordinates here are die coordinates. The table below gives the result.
+
+=================  ===========================  =========  =======  ==============
+Region             x, y (µm)                    Sites      Logic    Fill and decap
+=================  ===========================  =========  =======  ==============
+East strip         207.9–217.9, 85.6–145.3      39,405     0        98.9%
+Output stage       139.6–217.9, 94.0–145.3      275,500    85,592   68.6%
+Whole core         2.4–217.9, 1.6–145.3         1,391,451  470,100  65.5%
+=================  ===========================  =========  =======  ==============
+
+The east strip lies within 10 µm of the core's east edge and above W3. The
+output stage region reaches from the cells of the weight output unit and the
+loads of ``m_wt_tready`` to the east edge. The strip along the east edge above W3 holds no logic
+cell, only fill and decap (98.9% of its sites) and taps (426 sites), so the
+ECO has room there although no script keeps it free.
+
+Pin map
+-------
+
+The die is 220.32 × 146.88 µm, and pins are given in die coordinates. The
+69 ``m_wt_`` pins stand on M4 at the east edge, on the M4 track grid, 16
+tracks (0.768 µm) apart. Each pin shape is 0.084 × 0.024 µm, centred at x =
+220.278 µm, so that it ends on the die edge. From north to south the order
+is ``m_wt_tready``, ``m_wt_tvalid``, ``m_wt_tlast``, ``m_wt_tuser[1]``,
+``m_wt_tuser[0]`` and ``m_wt_tdata[63]`` down to ``m_wt_tdata[0]``. The
+handshake stands at the north end, nearest the output stage, and the data
+bus keeps its bit order for the top level. The pin centres follow from the
+table below, pin ``k`` of that order standing at y = 141.996 − 0.768 k µm.
+
+===================  ==============  =========================================
+Pin                  y (µm)          Note
+===================  ==============  =========================================
+``m_wt_tready``      141.996         top pin, on the track nearest 142.0 µm
+``m_wt_tdata[63]``   138.156         first data bit
+``m_wt_tdata[0]``    89.772          lowest pin
+W3 top edge          85.632          with its 2 µm halo, 87.632 µm
+===================  ==============  =========================================
+
+The script stops if the lowest pin does not clear W3 and its halo, so that no
+pin wire crosses that bank. Every other pin keeps its shape, edge and order.
+Both revisions have their own hand-off views (GDS, abstract LEF, routed
+netlist, slow-corner timing model, SPEF and constraints), which the
+integration notes describe.
+
+Changes made by the script
+--------------------------
+
+The script changes the objects below and nothing else.
+
+=====================  =========================================================  ===========================================
+Object                 Change                                                     Reason
+=====================  =========================================================  ===========================================
+69 ``m_wt_`` pins      north edge (M5) to east edge (M4)                          the revision's pin map
+``input702``           BUFx3_ASAP7_75t_L to BUFx6f_ASAP7_75t_SL, moved from       the outside driver would otherwise drive
+                       (146.0, 145.0) µm into its pin's row at the east edge      about 75 µm of wire to the old place
+Fill and decap         removed on the buffer's new sites, gap filled again        room for the buffer
+70 nets                wires removed and routed again                             the 69 port nets and the buffer's output
+=====================  =========================================================  ===========================================
+
+``input702`` is the input buffer of ``m_wt_tready``. The 68 output buffers stay where they are. Their routed wires to the east
+edge are 38.6 to 116.3 µm long (25 of them over 75 µm). The longest is
+``m_wt_tdata[4]``, whose buffer stands at (157.8, 144.7) µm. It keeps 179.3
+ps at 417 ps at SS, with a slew of 122 ps at the pin (26 ps in the base).
+The moved buffer's output net grows from 38.3 to 105.1 µm. No register is
+added, so no clock leaf or scan chain changes and the weight stream keeps its
+latency. Global routing is redone for the 70 nets alone. The detailed router
+may still touch a neighbouring wire, so the frozen check's count of rerouted
+nets is bounded at 70 by a goal, and the clock insertion, skew and
+port-register spread are measured again on the revision.
+
+Timing at 417 ps
+----------------
+
+A port path has 833 − 417 − 25 − 42 = 349 ps inside the block, as in the
+timing budgets above. An input path also pays the 5% OCV derate on both
+clock arrivals, because the budget counts from the reference register's late
+arrival and the capture register is checked at its early one. On about 234 ps
+of clock path at SS that costs about 34 ps, so an input has about 315 ps in
+the ECO and 402 ps in the base. An output path launches at the late arrival,
+as the reference does, and keeps the 349 ps. The figures below are slacks
+measured with the sign-off constraints, so they include these derates.
+
+The ``m_wt_tready`` path runs from the pin through the input buffer, the
+ready gate of the output stage (an OA21) and a chain of three inverters with
+fanouts of 22, 44 and 22, to the AO32 in front of each output register and
+to the FIFO pop. At SS the base layout leaves it 55.8 ps at 417 ps with the
+pin beside the buffer. With the pin on the east edge and the buffer left in
+place, the outside driver would see about 11 fF and the path would miss by
+about 4 ps at global route. With the buffer moved and sized up, it keeps
+49.0 ps with sign-off's parasitics (run 013). The sample stream inputs keep
+212 ps and the outputs over 179 ps, because their registers stand at the
+pins. Hold only gains, because every change lengthens a wire. Scan shift is
+timed for both revisions in the same mode, whose constraints do not change.
+
+Cell budget and frozen objects
+------------------------------
+
+4% of the base's 48,213 standard cells (fill, decap and taps aside) is 1,928
+cells. The ECO resizes and moves one cell, which the sign-off figures count
+once as resized and once as moved, so its share is 0.004%. The sign-off
+variant ``eco`` holds the base's final DEF as its start and keeps the
+ports, the clock tree, the logic, the placement, the pins, the pin order and
+the outline. Its exceptions are the ``m_wt_`` pins (pins and pin order) and
+``input702`` (placement), and a goal bounds the share of added, resized and
+moved cells at 4%, and a second goal bounds the rerouted nets at 70. The
+frozen logic shows that every register and its
+next-state logic are unchanged, so the weight stream keeps its latency in
+cycles. The equivalence proof compares the ECO's routed netlist with the
+base's, register by register from the first cycle, with the equivalence tool
+(``make eco-equivalence``).
