@@ -212,23 +212,16 @@ layout-image: $(LAYOUT_DIR)/final.gds
 	    IMAGE_LEFS="$(LAYOUT_LEFS)" openroad -gui -no_init -no_splash $(PROJECT_DIR)/flow/image.tcl
 
 # ------------------------------------------------------------------
+# ECO revision
+# ------------------------------------------------------------------
+
+include $(PROJECT_DIR)/mk/eco.mk
+
+# ------------------------------------------------------------------
 # Hand-off views
 # ------------------------------------------------------------------
 
-HANDOFF_DIR := $(BUILD)/handoff
-
-# One session for the slow corner alone, so that the model carries its delays.
-.PHONY: handoff
-handoff: $(LAYOUT_DIR)/final.gds
-	rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_DIR)
-	cp $(LAYOUT_DIR)/final.gds $(HANDOFF_DIR)/$(DESIGN).gds
-	HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_CORNER=SS HANDOFF_DEF=$(LAYOUT_DIR)/final.def \
-	HANDOFF_LEFS="$(LAYOUT_LEFS)" HANDOFF_LIBS="$(SLOW_CELLS) $(SRAM_LIBS)" \
-	HANDOFF_SDC=$(PROJECT_DIR)/constraints/$(DESIGN)_func.sdc \
-	HANDOFF_RC=$(PLATFORM_DIR)/setRC.tcl HANDOFF_RCX=$(PLATFORM_DIR)/rcx_patterns.rules \
-	$(LAYOUT_TOOL) -threads $(NUM_CORES) -exit $(PROJECT_DIR)/flow/handoff.tcl > $(HANDOFF_DIR)/handoff.log 2>&1 \
-	    || { tail -20 $(HANDOFF_DIR)/handoff.log; exit 1; }
-	ls -l $(HANDOFF_DIR)
+include $(PROJECT_DIR)/mk/handoff.mk
 
 clean:
 	rm -rf $(BUILD)/*
@@ -245,28 +238,82 @@ ci: ci-model ci-function flow-ci
 ci-model:
 	cd $(PROJECT_DIR) && $(PYTHON) -m pytest -q model
 
-# Lock, design, bench, coverage and mutants need only the sources.
+# Lock, design, bench, coverage and mutants need only the sources. The ECO's
+# configuration is read too, for its lock.
 ci-function:
 	cd $(PROJECT_DIR) && signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants \
 	    -j $(NUM_CORES) --out build/signoff/ci-function
+	cd $(PROJECT_DIR) && signoff run $(SIGNOFF_CONFIG) -D variant=eco --only lock \
+	    --out build/signoff/ci-eco-lock
 
 # ------------------------------------------------------------------
 # Sign-off
 # ------------------------------------------------------------------
 
-# The whole sign-off on the routed layout, then the project's own checks, which read
-# its parasitics; both run to the end, and their verdicts are kept in one excerpt.
-SIGNOFF_DIR     := build/signoff/$(DESIGN)-base
+# Both revisions are built to GDS first. Each gets the whole sign-off, the
+# project's own checks (which extract their own parasitics), the path report and,
+# for the ECO, the equivalence proof against the base. Every step runs to the end,
+# the verdicts are kept in one excerpt, and the target fails unless every one passed.
+REVISIONS       := base eco
 SIGNOFF_EXCERPT := $(BUILD)/signoff_excerpt.txt
+signoff-dir      = build/signoff/$(DESIGN)-$(1)
 
-signoff: $(LAYOUT_DIR)/final.gds
-	cd $(PROJECT_DIR) && signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) --out $(SIGNOFF_DIR) \
-	    > $(BUILD)/signoff.log 2>&1; echo "signoff exit $$?" >> $(BUILD)/signoff.log
-	$(MAKE) --no-print-directory checks > $(BUILD)/checks.log 2>&1; echo "checks exit $$?" >> $(BUILD)/checks.log
-	{ grep -E '^(FAIL|OPEN|ERROR|SIGNOFF)|^signoff exit' $(BUILD)/signoff.log; \
-	  grep -E '^RESULT|SLVT|FAIL|PASS|^checks exit' $(BUILD)/checks.log; } > $(SIGNOFF_EXCERPT)
+signoff: $(LAYOUT_DIR)/final.gds $(ECO_DIR)/final.gds
+	rm -f $(SIGNOFF_EXCERPT)
+	for revision in $(REVISIONS); do \
+	    cd $(PROJECT_DIR) && signoff run $(SIGNOFF_CONFIG) -D variant=$$revision -j $(NUM_CORES) \
+	        --out $(call signoff-dir,$$revision) > $(BUILD)/signoff_$$revision.log 2>&1; \
+	    echo "signoff exit $$?" >> $(BUILD)/signoff_$$revision.log; \
+	    $(MAKE) --no-print-directory checks VARIANT=$$revision > $(BUILD)/checks_$$revision.log 2>&1; \
+	    echo "checks exit $$?" >> $(BUILD)/checks_$$revision.log; \
+	    $(MAKE) --no-print-directory report-paths VARIANT=$$revision > $(BUILD)/paths_$$revision.log 2>&1; \
+	    echo "paths exit $$?" >> $(BUILD)/paths_$$revision.log; \
+	    { echo "== $$revision"; grep -E '^(FAIL|OPEN|ERROR|SIGNOFF)|^signoff exit' $(BUILD)/signoff_$$revision.log; \
+	      grep -E '^RESULT|SLVT|FAIL|PASS|^checks exit' $(BUILD)/checks_$$revision.log; \
+	      grep -E '^paths exit' $(BUILD)/paths_$$revision.log; } >> $(SIGNOFF_EXCERPT); \
+	done
+	$(MAKE) --no-print-directory eco-equivalence > $(BUILD)/eco_equivalence.log 2>&1; \
+	    echo "equivalence exit $$?" >> $(BUILD)/eco_equivalence.log
+	{ echo "== eco equivalence"; grep -E '^(EQUIVALENT|NOT|NO ANSWER)|^equivalence exit' $(BUILD)/eco_equivalence.log; } >> $(SIGNOFF_EXCERPT)
 	cat $(SIGNOFF_EXCERPT)
-	grep -q '^SIGNOFF PASS' $(BUILD)/signoff.log && grep -q '^checks exit 0' $(BUILD)/checks.log
+	test $$(grep -c '^SIGNOFF PASS' $(SIGNOFF_EXCERPT)) -eq $(words $(REVISIONS))
+	test $$(grep -cE '^(checks|paths) exit 0$$' $(SIGNOFF_EXCERPT)) -eq $$((2 * $(words $(REVISIONS))))
+	grep -q '^equivalence exit 0$$' $(SIGNOFF_EXCERPT)
+
+# ------------------------------------------------------------------
+# Worst paths and stream port paths
+# ------------------------------------------------------------------
+
+# Read with the extracted parasitics of the sign-off run that read this very
+# layout. Each revision is timed at both stream budgets.
+VARIANT       ?= base
+PATHS_DIR      = $(BUILD)/paths/$(VARIANT)
+PATHS_LAYOUT   = $(if $(filter eco,$(VARIANT)),$(ECO_DIR),$(LAYOUT_DIR))/final.def
+PATHS_SDC_330  = $(PROJECT_DIR)/constraints/$(DESIGN)_func.sdc
+PATHS_SDC_417  = $(PROJECT_DIR)/eco/$(DESIGN)_eco_func.sdc
+PATHS_RUN     ?= $(PROJECT_DIR)/$(call signoff-dir,$(VARIANT))
+PATHS_JOBS     = SS:setup:330 SS:setup:417 FF:hold:$(if $(filter eco,$(VARIANT)),417,330)
+
+.PHONY: report-paths
+report-paths:
+	rm -rf $(PATHS_DIR) && mkdir -p $(PATHS_DIR)
+	$(PYTHON) $(PROJECT_DIR)/scripts/spef_source.py --root $(PROJECT_DIR) \
+	    --run $(PATHS_RUN) --def $(PATHS_LAYOUT)
+	for job in $(PATHS_JOBS); do \
+	    corner=$${job%%:*}; rest=$${job#*:}; kind=$${rest%%:*}; budget=$${rest#*:}; \
+	    sdc=$(PATHS_SDC_330); [ $$budget = 417 ] && sdc=$(PATHS_SDC_417); \
+	    PATHS_LEFS="$(LAYOUT_LEFS)" PATHS_LIBS="$$($(MAKE) -s --no-print-directory print-corner-libs CORNER=$$corner)" \
+	    PATHS_DEF=$(PATHS_LAYOUT) PATHS_SDC=$$sdc PATHS_CORNER=$$corner PATHS_KIND=$$kind \
+	    PATHS_SPEF=$(PATHS_RUN)/parasitics/$$corner.spef \
+	    PATHS_RESULT=$(PATHS_DIR)/$${corner}_$${kind}_$$budget.txt \
+	    $(CHECK_TIMEOUT) openroad -no_init -no_splash -threads 1 -exit $(PROJECT_DIR)/scripts/report_paths.tcl \
+	        > $(PATHS_DIR)/$${corner}_$${kind}_$$budget.log 2>&1 || exit 1; \
+	done
+	cat $(PATHS_DIR)/*.txt
+
+.PHONY: print-corner-libs
+print-corner-libs:
+	@echo $(call corner-libs,$(CORNER))
 
 # ------------------------------------------------------------------
 # Own checks of the layout

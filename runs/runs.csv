@@ -10,3 +10,5 @@ run,date,stage,wns_ps,tns_ps,worst_hold_ps,overflow_tracks,drc_markers,area_um2
 009_sram_grid_m8_mesh,2026-12-25,gds + signoff (ir drc grid routing),21.4,0,9.9,1,0,15215
 010_signoff_3,2026-12-25,signoff (slack electrical clocks ir drc routing grid placement macros),27.0,0,9.8,1,0,15215
 011_signoff_full,2026-12-25,signoff (full: SIGNOFF PASS),27.0,0,9.8,1,0,15215
+012_release_base,2026-12-25,signoff --release (SIGNOFF PASS),27.0,0,9.8,1,0,15215
+013_eco_first,2026-12-25,eco to GDS + signoff (all but record),27.0,0,9.7,,0,15215

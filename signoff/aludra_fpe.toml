@@ -9,18 +9,11 @@ design  = "design.json"
 [vars]
 variant = "base"
 
-[files]
-synth = "build/synth/aludra_fpe.v"
-def   = "build/layout/final.def"
-gds   = "build/layout/final.gds"
-
 # ------------------------------------------------------------------
 # Modes
 # ------------------------------------------------------------------
 
-[[mode]]
-name = "func"
-sdc  = ["constraints/aludra_fpe_func.sdc"]
+# Each revision gives its own functional mode; scan shift is common to both.
 
 [[mode]]
 name = "shift"

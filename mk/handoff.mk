@@ -1,0 +1,135 @@
+# ------------------------------------------------------------------
+# handoff.mk  Hand-off views of each layout revision
+# ------------------------------------------------------------------
+
+HANDOFF_REVISIONS ?= base eco
+HANDOFF_DIR       := $(BUILD)/handoff
+HANDOFF_WORK      := $(HANDOFF_DIR)/work
+HANDOFF_SHIFT_SDC := $(PROJECT_DIR)/constraints/$(DESIGN)_shift.sdc
+HANDOFF_FILES     := $(addprefix $(DESIGN),.gds .lef .v _SS.lib _SS.spef _FF.spef _func.sdc _shift.sdc) \
+                     clock_insertion.txt
+
+# Timer settings of the layout tool for the view sessions
+HANDOFF_TIMER_TCL := $(PROJECT_DIR)/tools/handoff_timer.tcl
+
+# Layout and functional constraints of each revision
+base_LAYOUT   = $(LAYOUT_DIR)/final
+base_FUNC_SDC = $(PROJECT_DIR)/constraints/$(DESIGN)_func.sdc
+eco_LAYOUT    = $(BUILD)/eco/final
+eco_FUNC_SDC  = $(PROJECT_DIR)/eco/$(DESIGN)_eco_func.sdc
+eco_RECORDS   = $(PROJECT_DIR)/eco/eco.tcl $(PROJECT_DIR)/tools/logs/eco_equivalence.log
+
+.PHONY: handoff $(foreach rev,base eco,handoff-$(rev) check-views-$(rev) check-views-bad-$(rev)) \
+        check-views check-views-bad
+
+handoff: $(addprefix handoff-,$(HANDOFF_REVISIONS))
+
+# ------------------------------------------------------------------
+# Sessions
+# ------------------------------------------------------------------
+
+# $(call handoff-corner,REV,CORNER,VIEWS): parasitics, the named views and the
+# clock insertion rows of one corner, in a session of its own.
+define handoff-corner
+HANDOFF_DEF=$($(1)_LAYOUT).def HANDOFF_SDC=$($(1)_FUNC_SDC) HANDOFF_CORNER=$(2) HANDOFF_VIEWS="$(3)" \
+HANDOFF_OUT=$(HANDOFF_DIR)/$(1) HANDOFF_WORK=$(HANDOFF_WORK)/$(1) HANDOFF_TIMER_TCL=$(HANDOFF_TIMER_TCL) \
+HANDOFF_LEFS="$(LAYOUT_LEFS)" HANDOFF_LIBS="$(call corner-libs,$(2))" \
+HANDOFF_RC=$(PLATFORM_DIR)/setRC.tcl HANDOFF_RCX=$(PLATFORM_DIR)/rcx_patterns.rules \
+$(LAYOUT_TOOL) -threads $(NUM_CORES) -exit $(PROJECT_DIR)/flow/handoff.tcl > $(HANDOFF_WORK)/$(1)/$(2).log 2>&1 \
+    || { tail -20 $(HANDOFF_WORK)/$(1)/$(2).log; exit 1; }
+endef
+
+# $(call handoff-mode,REV,MODE,SDC): the constraints of one mode, complete with
+# driving cells, on the slow corner's parasitics.
+define handoff-mode
+HANDOFF_DEF=$($(1)_LAYOUT).def HANDOFF_MODE=$(2) HANDOFF_MODE_SDC=$(3) \
+HANDOFF_SPEF=$(HANDOFF_DIR)/$(1)/$(DESIGN)_SS.spef HANDOFF_OUT=$(HANDOFF_DIR)/$(1) \
+HANDOFF_TIMER_TCL=$(HANDOFF_TIMER_TCL) HANDOFF_LEFS="$(LAYOUT_LEFS)" HANDOFF_LIBS="$(call corner-libs,SS)" \
+$(LAYOUT_TOOL) -threads $(NUM_CORES) -exit $(PROJECT_DIR)/flow/handoff_sdc.tcl > $(HANDOFF_WORK)/$(1)/sdc_$(2).log 2>&1 \
+    || { tail -20 $(HANDOFF_WORK)/$(1)/sdc_$(2).log; exit 1; }
+endef
+
+# ------------------------------------------------------------------
+# Views
+# ------------------------------------------------------------------
+
+# $(call handoff-views,REV): GDS, abstract, netlist, slow-corner model, SPEF at SS
+# and FF, both modes' SDC and the clock insertion table. The router's abstract
+# obstructs each layer in use over the whole die, pins included, so its
+# obstructions are opened around the pins afterwards.
+define handoff-views
+for file in $($(1)_LAYOUT).def $($(1)_LAYOUT).v $($(1)_LAYOUT).gds $($(1)_FUNC_SDC) $($(1)_RECORDS); do \
+    test -f $$file || { echo "$(1): $$file is missing"; exit 1; }; done
+rm -rf $(HANDOFF_DIR)/$(1) $(HANDOFF_WORK)/$(1)
+mkdir -p $(HANDOFF_DIR)/$(1) $(HANDOFF_WORK)/$(1)
+cp $($(1)_LAYOUT).gds $(HANDOFF_DIR)/$(1)/$(DESIGN).gds
+cp $($(1)_LAYOUT).v $(HANDOFF_DIR)/$(1)/$(DESIGN).v
+$(if $($(1)_RECORDS),cp $($(1)_RECORDS) $(HANDOFF_DIR)/$(1)/)
+$(call handoff-corner,$(1),SS,spef model lef)
+$(call handoff-corner,$(1),TT,)
+$(call handoff-corner,$(1),FF,spef)
+$(call handoff-mode,$(1),func,$($(1)_FUNC_SDC))
+$(call handoff-mode,$(1),shift,$(HANDOFF_SHIFT_SDC))
+$(PYTHON) $(PROJECT_DIR)/scripts/abstract_obs.py --tech-lef $(firstword $(LAYOUT_LEFS)) $(HANDOFF_DIR)/$(1)/$(DESIGN).lef
+for file in $(foreach corner,SS TT FF,$(HANDOFF_WORK)/$(1)/insertion_$(corner).txt $(HANDOFF_WORK)/$(1)/reference_$(corner).txt); do \
+    test -s $$file || { echo "$(1): $$file was not written"; exit 1; }; done
+{ echo "Clock insertion of $(DESIGN) ($(1)) in func mode with propagated clocks, in ps. Arrivals are taken at the"; \
+  echo "clock pins of the registers and SRAMs from an ideal edge at the clock port, with the OCV derates of"; \
+  echo "the constraints. The port budgets count from the arrival at the reference register (ref_early for"; \
+  echo "hold, ref_late for setup)."; \
+  echo; \
+  printf '%-9s %-6s %9s %6s %9s %7s %7s %10s %9s\n' clock corner registers SRAMs earliest mean latest ref_early ref_late; \
+  cat $(foreach corner,SS TT FF,$(HANDOFF_WORK)/$(1)/insertion_$(corner).txt); \
+  echo; \
+  echo "Reference registers:"; \
+  cat $(foreach corner,SS TT FF,$(HANDOFF_WORK)/$(1)/reference_$(corner).txt); } > $(HANDOFF_DIR)/$(1)/clock_insertion.txt
+for file in $(addprefix $(HANDOFF_DIR)/$(1)/,$(HANDOFF_FILES)); do \
+    test -s $$file || { echo "$(1): $$file was not written"; exit 1; }; done
+if grep -l -a -E '(^|[^A-Za-z0-9_.])/(work|var/cache|opt)/' $(addprefix $(HANDOFF_DIR)/$(1)/,$(HANDOFF_FILES)); then \
+    echo "$(1): the views above name files of the build machine"; exit 1; fi
+cat $(HANDOFF_DIR)/$(1)/clock_insertion.txt
+ls -l $(HANDOFF_DIR)/$(1)
+endef
+
+# The base layout is taken as it stands. Naming it as a prerequisite would rerun
+# the whole flow whenever a fingerprint upstream has changed.
+handoff-base:
+	$(call handoff-views,base)
+
+handoff-eco: $(BUILD)/eco/final.gds
+	$(call handoff-views,eco)
+
+# ------------------------------------------------------------------
+# Checks
+# ------------------------------------------------------------------
+
+# $(call view-check,REV,EXTRA ARGUMENTS)
+view-check = $(PYTHON) $(PROJECT_DIR)/scripts/check_views.py --set $(HANDOFF_DIR)/$(1) --revision $(1) \
+    --design $(DESIGN) --def $($(1)_LAYOUT).def --func-sdc $($(1)_FUNC_SDC) \
+    --constraints $(PROJECT_DIR)/constraints --lefs $(LAYOUT_LEFS) --libs $(call corner-libs,SS) --sram-libs $(SRAM_LIBS) \
+    --work $(HANDOFF_WORK)/$(1)/check --threads $(NUM_CORES) $(2)
+
+check-views: $(addprefix check-views-,$(HANDOFF_REVISIONS))
+check-views-bad: $(addprefix check-views-bad-,$(HANDOFF_REVISIONS))
+
+check-views-base check-views-eco: check-views-%:
+	mkdir -p $(HANDOFF_WORK)/$*
+	$(call view-check,$*) > $(HANDOFF_WORK)/$*/check_views.txt; status=$$?; \
+	    cat $(HANDOFF_WORK)/$*/check_views.txt; exit $$status
+
+# The check must refuse an abstract whose s_fwd_tvalid has moved to the east
+# edge, and a model that has lost the arcs from core_clk to m_wt_tvalid.
+check-views-bad-base check-views-bad-eco: check-views-bad-%:
+	mkdir -p $(HANDOFF_WORK)/$*/bad
+	$(PYTHON) $(PROJECT_DIR)/scripts/check_views.py --move-pin s_fwd_tvalid east \
+	    $(HANDOFF_DIR)/$*/$(DESIGN).lef $(HANDOFF_WORK)/$*/bad/$(DESIGN).lef
+	if $(call view-check,$*,--lef $(HANDOFF_WORK)/$*/bad/$(DESIGN).lef) > $(HANDOFF_WORK)/$*/bad/moved_pin.txt; then \
+	    cat $(HANDOFF_WORK)/$*/bad/moved_pin.txt; echo "the moved pin passed"; exit 1; fi
+	grep -E '^(FAIL abstract: s_fwd_tvalid|RESULT)' $(HANDOFF_WORK)/$*/bad/moved_pin.txt
+	grep -q '^FAIL abstract: s_fwd_tvalid is on the east edge' $(HANDOFF_WORK)/$*/bad/moved_pin.txt
+	$(PYTHON) $(PROJECT_DIR)/scripts/check_views.py --drop-arc m_wt_tvalid core_clk \
+	    $(HANDOFF_DIR)/$*/$(DESIGN)_SS.lib $(HANDOFF_WORK)/$*/bad/$(DESIGN)_SS.lib
+	if $(call view-check,$*,--model $(HANDOFF_WORK)/$*/bad/$(DESIGN)_SS.lib) > $(HANDOFF_WORK)/$*/bad/dropped_arc.txt; then \
+	    cat $(HANDOFF_WORK)/$*/bad/dropped_arc.txt; echo "the model without an arc passed"; exit 1; fi
+	grep -E '^(m_wt_\* outputs|FAIL model|RESULT)' $(HANDOFF_WORK)/$*/bad/dropped_arc.txt
+	grep -q '^FAIL model: m_wt_\* outputs setup' $(HANDOFF_WORK)/$*/bad/dropped_arc.txt
