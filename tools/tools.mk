@@ -67,7 +67,7 @@ endef
 define run-eco-equivalence
 rm -rf $(ECO_EQ_DIR) && mkdir -p $(ECO_EQ_DIR)/in
 cp $(LAYOUT_DIR)/final.v $(ECO_EQ_DIR)/in/base.v
-cp $(ECO_DIR)/final.v $(ECO_EQ_DIR)/in/eco.v
+cp $(ECO_EQ_CANDIDATE) $(ECO_EQ_DIR)/in/eco.v
 cd $(ECO_EQ_DIR) && $(EQUIV_TOOL) in/base.v in/eco.v --top $(DESIGN) $(addprefix --lib ,$(EQ_LIBS)) \
     --paired --clock core_clk --clock fab_clk --threads $(NUM_CORES) --wall 1800 \
     --report report.json --log eqcheck.log > verdict.txt 2>&1; \
