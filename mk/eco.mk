@@ -32,8 +32,23 @@ $(ECO_DIR)/final.gds: $(HASH_DIR)/eco.sha
 # Equivalence of the two routed netlists
 # ------------------------------------------------------------------
 
-ECO_EQ_DIR := $(shell readlink -f $(BUILD))/eco_equivalence
-ECO_EQ_LOG := $(PROJECT_DIR)/tools/logs/eco_equivalence.log
+ECO_EQ_DIR       = $(shell readlink -f $(BUILD))/eco_equivalence
+ECO_EQ_LOG       = $(PROJECT_DIR)/tools/logs/eco_equivalence.log
+ECO_EQ_CANDIDATE = $(ECO_DIR)/final.v
 
 eco-equivalence: $(ECO_DIR)/final.gds
 	$(run-eco-equivalence)
+
+# The proof must refuse a copy of the ECO netlist whose m_wt_tready buffer is an
+# inverter.
+.PHONY: eco-equivalence-bad
+eco-equivalence-bad: $(ECO_DIR)/final.gds
+	rm -rf $(BUILD)/eco_equivalence_bad && mkdir -p $(BUILD)/eco_equivalence_bad
+	sed 's/^ *BUFx6f_ASAP7_75t_SL input702 (/ INVx3_ASAP7_75t_L input702 (/' $(ECO_DIR)/final.v \
+	    > $(BUILD)/eco_equivalence_bad/eco_inverted.v
+	grep -q 'INVx3_ASAP7_75t_L input702 (' $(BUILD)/eco_equivalence_bad/eco_inverted.v
+	if $(MAKE) --no-print-directory eco-equivalence ECO_EQ_DIR=$(shell readlink -f $(BUILD))/eco_equivalence_bad/run \
+	        ECO_EQ_LOG=$(BUILD)/eco_equivalence_bad/excerpt.log \
+	        ECO_EQ_CANDIDATE=$(BUILD)/eco_equivalence_bad/eco_inverted.v > $(BUILD)/eco_equivalence_bad/make.log 2>&1; then \
+	    echo "the inverted buffer passed"; exit 1; fi
+	grep -E '^NOT EQUIVALENT|^exit 1$$' $(BUILD)/eco_equivalence_bad/excerpt.log
