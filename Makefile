@@ -206,6 +206,8 @@ image: $(LAYOUT_DIR)/placed.def
 	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$< IMAGE_PNG=$(IMAGE) IMAGE_LEFS="$(LAYOUT_LEFS)" \
 	    openroad -gui -no_init -no_splash $(PROJECT_DIR)/flow/image.tcl
 
+include $(PROJECT_DIR)/mk/picture.mk
+
 # The routed layout with its wires, for the documents
 layout-image: $(LAYOUT_DIR)/final.gds
 	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(LAYOUT_DIR)/final.def IMAGE_PNG=$(PROJECT_DIR)/doc/layout.png IMAGE_WIRES=1 IMAGE_RESOLUTION=0.45 \
