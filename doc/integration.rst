@@ -5,22 +5,57 @@ Aludra-FPE Integration Notes
 .. sectnum::
    :depth: 2
 
-Aludra-FPE is delivered as one hardened block with its views for a base
-revision and an ECO revision. The top level must meet the requirements below.
-The ports and their budgets are those of the interface specification, section
-Ports.
+Aludra-FPE is delivered as one hardened ASAP7 block with an outline of
+220.32 × 146.88 µm, in two revisions. The base revision has the weight stream
+on the north edge and 330 ps stream budgets. The ECO revision moves the
+weight stream to the east edge and gives the top level 417 ps on the streams.
+Each revision has its own set of views. The ports and their budgets are those
+of the interface specification, section Ports, and all coordinates below are
+die coordinates with the origin at the lower left corner of the outline.
 
 Clocks
 ======
 
 ``core_clk`` is the 4.8 GS/s converter clock divided by four and must reach
-the pin at the southwest corner. The stream budgets are taken against this
-clock as it arrives at the block boundary, so the sample and weight streams
-of the top level must be timed to the same divided clock or its phase at the
-boundary. ``fab_clk`` is the 300 MHz fabric clock and may have any phase or
-frequency relation to ``core_clk``. Both clocks must run whenever either
-reset is asserted, because every reset inside the block is synchronous. In
-scan shift both clocks run at 100 MHz.
+the pin at the southwest corner. The stream budgets count from this clock's
+arrival at the block's registers (section Port budgets), so the sample and
+weight streams of the top level must be timed to the same divided clock or
+its phase at the boundary. ``fab_clk`` is the 300 MHz fabric clock and may
+have any phase or frequency relation to ``core_clk``. Both clocks must run
+whenever either reset is asserted, because every reset inside the block is
+synchronous. In scan shift both clocks run at 100 MHz.
+
+Clock insertion
+---------------
+
+The insertion delay of each clock is listed below for balancing the top-level
+clocks. ``core_clk`` reaches 6,350 registers and the 13 SRAMs, and
+``fab_clk`` reaches 277 registers. The arrivals were taken in ``func`` mode
+with propagated clocks and each corner's extracted parasitics, at the clock
+pins of the registers and SRAMs, from an ideal edge at the clock pin and with
+the OCV derates of the constraints. Earliest is the smallest early arrival,
+latest the largest late arrival, and mean the mean over all sinks of the
+midpoint between early and late arrival. The earliest, mean and latest
+figures are the same in both revisions, because the ECO leaves the clock tree
+as it is. The last two columns give the early and late arrival at the
+reference register of the port budgets, which differs between the revisions.
+All figures are in ps.
+
+==========  ======  ========  =====  ======  ==============  ==============
+Clock       Corner  Earliest  Mean   Latest  Reference,      Reference,
+                                             base            ECO
+==========  ======  ========  =====  ======  ==============  ==============
+core_clk    SS      207.8     233.3  279.4   214.4 / 252.2   215.8 / 250.8
+core_clk    TT      162.9     183.3  215.8   169.9 / 196.7   170.0 / 196.6
+core_clk    FF      138.5     157.3  182.6   146.3 / 168.2   146.5 / 168.1
+fab_clk     SS      43.6      50.3   56.7    45.9 / 54.8     45.9 / 54.8
+fab_clk     TT      34.7      39.7   44.8    36.3 / 43.1     36.3 / 43.1
+fab_clk     FF      30.0      34.2   39.1    31.4 / 37.0     31.4 / 37.0
+==========  ======  ========  =====  ======  ==============  ==============
+
+``make handoff`` writes these figures into ``clock_insertion.txt`` of each
+set, together with the name of each reference register. The driver and wire
+of the top level in front of the clock pin add to every figure.
 
 Resets
 ======
@@ -43,43 +78,83 @@ After a core reset the block holds both ``tready`` outputs low until its
 weight store is cleared, which STATUS[2] shows. The configuration is copied
 to the core again without software action.
 
+Port budgets
+============
+
+Each budget is the delay allowed outside the block. It counts from the clock
+arrival at the reference register of the port's clock, which is the register
+whose arrival lies nearest the mean arrival of all the clock's registers at
+every corner. Setup counts from its late arrival and hold from its early
+arrival, and the minimum external delay is 0 on every port. A top-level
+register whose clock arrives with the block's reference register therefore
+has the whole budget for its own clock-to-output or setup time and the wire.
+The budgets of the two revisions are listed below.
+
+==================================  ===========  ==================  ==================
+Ports                               Clock        Base                ECO
+==================================  ===========  ==================  ==================
+``s_fwd_`` and ``s_fb_``            core_clk     330 ps              417 ps
+``m_wt_``                           core_clk     330 ps              417 ps
+``ahb_`` and ``fab_rst_n``          fab_clk      1.5 ns              1.5 ns
+``scan_en``, ``scan_mode``,         core_clk,    300 ps              300 ps
+``scan_in``, ``scan_out``           fab_clk
+                                    (chain 15)
+``core_rst_n``                      none         833 ps max delay,   833 ps max delay,
+                                                 no hold check       no hold check
+==================================  ===========  ==================  ==================
+
+The block's constraints assume a ``BUFx2_ASAP7_75t_L`` driver at every input
+and a load of 3 fF at every output. The scan budgets apply in shift, where
+both clocks have a 10 ns period.
+
 Pins
 ====
 
-The pin groups and their edges are listed below. Pin order within a group is
-set by the floorplan script, and each group stays contiguous.
+Every pin is a rectangle on the die edge. M5 pins on the north and south
+edges are 0.024 µm wide and reach 0.084 µm into the die, and M4 pins on the
+west and east edges have the same size turned by 90 degrees. The pin groups of
+the base revision are listed below with the span of their pin centres.
 
-================================  ====================================  ====
-Group                             Edge                                  Pins
-================================  ====================================  ====
-``s_fwd_``                        west                                  37
-``s_fb_``                         west                                  37
-``m_wt_``                         east half of the north edge           69
-``ahb_``                          south                                 86
-``scan_``                         south                                 34
-``core_clk``, ``core_rst_n``      south, at the southwest corner        2
-``fab_clk``, ``fab_rst_n``        south, beside the ``ahb_`` pins       2
-================================  ====================================  ====
+================  ====  =====  =====  ===================
+Group             Pins  Edge   Layer  Span (µm)
+================  ====  =====  =====  ===================
+``s_fwd_``        37    west   M4     y 65.484 to 78.060
+``s_fb_``         37    west   M4     y 70.572 to 120.684
+``m_wt_``         69    north  M5     x 145.260 to 188.172
+``ahb_``          86    south  M5     x 5.004 to 108.492
+``scan_``         34    south  M5     x 17.100 to 109.932
+``core_clk``      1     south  M5     x 1.212
+``core_rst_n``    1     south  M5     x 2.412
+``fab_clk``       1     south  M5     x 75.852
+``fab_rst_n``     1     south  M5     x 84.396
+================  ====  =====  =====  ===================
 
-Signals of the block and of the top level route on M1 to M7 over the block. M8
-and M9 over the block carry its power mesh only.
+The floorplan sets the edge of each group and the two corner pins. Within an
+edge the pin placer sets the order, so groups of one edge interleave. The
+``s_fb_tready`` and ``s_fb_tvalid`` pins lie among the ``s_fwd_`` pins, and
+the scan pins, ``fab_clk`` and ``fab_rst_n`` lie among the AHB-Lite pins. The
+abstract of each revision gives the place of every pin. The ECO revision's
+pins are given in section ECO revision.
 
-ECO revision
-============
+Routing over the block
+======================
 
-The ECO revision moves the 69 ``m_wt_`` pins to the east edge, in its
-northern part above the weight banks, beside the lane and the output FIFO.
-It also tightens the external delay of both sample streams and of the weight
-stream to 417 ps, so the top level must deliver and take these streams within
-that budget. All other pins, the clock entry and the macros keep their places,
-and the weight stream keeps its latency in cycles. The top level must route
-the weight stream to the east edge when it takes the ECO revision.
+The block's signals use M1 to M7, and M8 and M9 carry its power mesh only.
+The abstract obstructs M1 to M3 and M6 to M8 over the whole outline, M4 and
+M5 everywhere but at the pins, and M9 everywhere but around the supply
+straps. Each pin is cut out of the obstruction on its layer, grown by two
+routing pitches (0.18 µm deep at the edge). The top level therefore routes no
+wire over the block and reaches each pin from outside the outline.
 
 Power and bumps
 ===============
 
-The block is fed only through bumps placed over it, and the top level must
-provide them as follows.
+The block is fed only through bumps placed over it. Its supply pins are the
+M9 straps of its mesh, which run north to south over the core (y 1.611 to
+145.269 µm), 2 µm wide at a pitch of 5 µm for each rail. The abstract has
+42 VDD straps, whose left edges lie at x = 6.93 + 5k µm, and 43 VSS straps,
+whose left edges lie at x = 4.43 + 5k µm. The top level must provide the
+bumps as follows.
 
 * Each rail has its own square lattice of bumps at a 50 µm pitch.
 * The VDD and VSS lattices are offset from each other by 25 µm in both
@@ -87,37 +162,227 @@ provide them as follows.
 * Each bump stands over a 16 µm pad that lands on the block's M9 straps of its
   rail.
 
-The lattice positions relative to the core origin are those of the datasheet,
-section Power grid. The block's IR drop stays within 2% of the supply on each
-rail, measured from its bumps. The drop of the package and the top-level grid
-up to the bumps adds to it and must be budgeted at the top level.
+The lattices are defined from the core origin in the datasheet, section Power
+grid. In die coordinates the bump centres are those listed below.
+
+====  ===========================================  =========================  =====
+Rail  x (µm)                                       y (µm)                     Bumps
+====  ===========================================  =========================  =====
+VDD   14.93, 64.93, 114.93, 164.93 and 214.93      14.12, 64.12 and 114.12    15
+VSS   39.93, 89.93, 139.93 and 189.93              39.12, 89.12 and 139.12    12
+====  ===========================================  =========================  =====
+
+The pads of the eastern VDD column and of the northern VSS row reach past the
+outline. The IR analysis of sign-off feeds each bump over the part of its pad
+inside the core. With these bumps the static drop in the block is 0.898% on
+VDD and 1.117% on VSS in both revisions (runs 011 and 013), within 2% of the
+supply, measured from the bumps. The block draws 149.5 mW in the workload
+run, 127.8 mW of it in the SRAMs (run 011). The SRAM power is their Liberty
+power plus the specification's allowance, so these figures are estimates.
+The drop of the package and of the top-level grid up to the bumps adds to the
+block's drop and must be budgeted at the top level.
 
 Scan
 ====
 
 ``scan_en`` and ``scan_mode`` must be held at 0 in functional operation. The
 block has 16 chains from ``scan_in`` to ``scan_out``, and no chain crosses a
-clock domain. ``scan_mode`` keeps the synchronized core reset
-inactive during shift. The clock gates are transparent while ``scan_en`` is
-high.
+clock domain. ``scan_mode`` keeps the synchronized core reset inactive during
+shift. The clock gates are transparent while ``scan_en`` is high. The chains
+are listed below as the scan shift simulation of the routed netlist
+(``make check-scan``) found them, the same in both revisions. An inverted
+chain shows the complement of each bit shifted in.
+
+======================================  ========  =========  ============
+Chains                                  Clock     Registers  ``scan_out``
+======================================  ========  =========  ============
+0, 1, 3, 4, 6, 7, 9, 10, 12 and 13      core_clk  423        inverted
+2, 5, 8, 11 and 14                      core_clk  424        not inverted
+15                                      fab_clk   277        inverted
+======================================  ========  =========  ============
 
 Hand-off views
 ==============
 
-Both revisions are handed over with the views listed below.
+Each revision is handed over as one set of files, which ``make handoff``
+builds into ``build/handoff/base`` and ``build/handoff/eco``
+(``make handoff HANDOFF_REVISIONS=base`` builds one set). None of the views is
+kept in the repository. The files of a set are listed below.
 
-=============  ==============================================================
-View           Content
-=============  ==============================================================
-GDS            layout with the macros merged
-LEF            abstract with pins, obstructions and the M8 and M9 straps
-Liberty        timing model at the slow corner
-Netlist        routed gate-level Verilog
-SPEF           extracted parasitics of the routed design
-SDC            constraints of the ``func`` and ``shift`` modes
-=============  ==============================================================
+=============================  =================================================
+File                           Content
+=============================  =================================================
+``aludra_fpe.gds``             layout, with the SRAMs as references only
+``aludra_fpe.lef``             abstract
+``aludra_fpe.v``               routed gate-level netlist
+``aludra_fpe_SS.lib``          timing model at the slow corner
+``aludra_fpe_SS.spef``         parasitics, read at SS
+``aludra_fpe_FF.spef``         parasitics, read at FF
+``aludra_fpe_func.sdc``        constraints of ``func``
+``aludra_fpe_shift.sdc``       constraints of ``shift``
+``clock_insertion.txt``        clock insertion table (section Clock insertion)
+``eco.tcl``                    ECO script (ECO set only)
+``eco_equivalence.log``        excerpt of the equivalence proof (ECO set only)
+=============================  =================================================
 
-The ECO revision also comes with its script and the proof that its netlist is
-equivalent to the base. The SRAM macros have typical timing only, so the
-Liberty model and every timing figure that rests on them are estimates. The
-Makefile builds every view from a clean checkout.
+Building and checking
+---------------------
+
+The base set is taken from the routed layout of ``make final`` as it stands,
+and the ECO set from that of ``make eco``, which ``make handoff`` runs first
+where needed. The GDS and the netlist are copies of the layout's own. One
+session for each corner reads the routed DEF and extracts its parasitics. The
+SS session writes the SS SPEF, the model and the abstract, the FF session the
+FF SPEF, and all three write their rows of the insertion table. Two further
+sessions read the constraints of each mode on the SS parasitics and write
+them back. The recipe stops when a view is missing or empty, or when a view
+names a file of the build machine.
+
+``make check-views`` holds each set to its layout. The abstract must carry
+every pin of the routed DEF with the same shapes, edge and layer, the supply
+pins on the M9 straps, and obstructions on M1 to M9 that cover no pin. The
+model is timed as the one instance of a wrapper netlist with the revision's
+functional constraints, and its worst setup and hold slack in each port group
+must lie within 5 ps of the block's own timing at SS (routed netlist and SS
+parasitics). On the present sets both revisions pass, with the model within
+1.8 ps of the block in every group. ``make check-views-bad`` runs the check
+on an abstract whose ``s_fwd_tvalid`` has moved to the east edge and on a
+model without the arcs from ``core_clk`` to ``m_wt_tvalid``, and fails unless
+the check refuses both.
+
+Abstract
+--------
+
+The abstract is one macro ``aludra_fpe`` of class BLOCK and size 220.32 by
+146.88 µm, with its origin at the lower left corner. It holds 267 signal pins
+and the VDD and VSS pins on the M9 straps (section Power and bumps). In the
+base revision 74 pins lie on the west edge on M4, 69 on the north edge on M5
+and 124 on the south edge on M5. In the ECO revision the 69 north pins stand
+on the east edge on M4. Besides the metal layers of section Routing over the
+block, the implant layers (LVTN, LVTP, RVTN, RVTP, SLVTN and SLVTP) are
+obstructed over the whole outline.
+
+Timing model
+------------
+
+The model is the library ``aludra_fpe_SS`` with the one cell ``aludra_fpe``,
+at 0.63 V and 100 °C, in ps and fF. It is extracted from the routed block at
+SS in ``func`` with propagated clocks and the OCV derates. The model writer
+would count the driving cell of the clock ports into every arc, so the
+constraints are read without their driving cells and every port is driven
+ideally. The timed inputs have setup and hold arcs. Each output has a late
+and an early clock-to-output arc, and the early one is the group with an
+``sdf_cond``.
+Both clocks have minimum and maximum clock-tree-path arcs, a minimum pulse
+width and a minimum period (809.9 ps for ``core_clk`` and 587.8 ps for
+``fab_clk`` in both revisions). The set holds no model for TT, FF or
+``shift``, so hold at the fast corner is timed with the netlist and the FF
+parasitics. The SRAMs have typical timing only, which the constraints derate
+by 10%, so the model and every timing figure that rests on the SRAMs are
+estimates.
+
+Constraints
+-----------
+
+The SDC files are the ``func`` and ``shift`` constraints as the timer writes
+them back after reading them on the routed design. Each input and output
+delay therefore names the clock pin of its clock's reference register
+(``-reference_pin``). The files also hold
+both clocks with their uncertainties, the 833 ps maximum delay and the hold
+false paths of the crossings and of ``core_rst_n``, case analysis on
+``scan_en`` and ``scan_mode``, the 5% OCV derates, the 10% derates of the
+SRAM cell delays, the ``BUFx2_ASAP7_75t_L`` driver at all 147 inputs and the
+3 fF load at all 120 outputs. Because they name a register pin inside the
+block, they apply to the netlist and not to the model. With the model the
+reference arrivals of ``clock_insertion.txt`` take the place of that pin. The
+ECO set's ``shift`` constraints are the base's, so they keep the 330 ps
+stream budgets against the 10 ns shift clock.
+
+Parasitics and netlist
+----------------------
+
+The SPEF files hold the parasitics of the routed design, extracted with the
+platform's rules. These rules hold one corner, so the SS and FF files hold
+nearly the same values and the corners differ mainly in the cells. The
+netlist holds the 13 SRAMs as instances of their cells. It holds no fill,
+decap or tap cells and no supply connections.
+
+SRAM layouts
+------------
+
+The ASAP7 platform supplies the SRAMs with LEF and Liberty views and no
+layout. The GDS merge of the flow is therefore allowed to leave every cell
+named ``fake*`` empty (``GDS_ALLOW_EMPTY``), and it reports the three SRAM
+cells as ignored. The GDS of each set holds 13 references to these cells,
+each at its place and orientation and with the instance name as property 1,
+but no structure of these names. There are no shapes, pin shapes or outline
+of the SRAMs, and KLayout reads the three names as empty ghost cells. The
+block's own wires to the SRAM pins, its M5 straps over the SRAMs and the M8
+and M9 mesh are present. The cells are listed below. Their places are those
+of the datasheet, section Floorplan, in both revisions.
+
+======================  ============  ==========  ==================================================
+Cell                    Size (µm)     References  Instances (N = 0 to 3)
+======================  ============  ==========  ==================================================
+``fakeregfile_128x64``  8.36 × 33.6   8           ``u_wset_a.u_bankN.u_mem``, ``u_wset_b.u_bankN.u_mem``
+``fakeram_256x128``     16.72 × 84.0  4           ``u_wstore.u_bankN.u_mem``
+``fakeram7_256x32``     8.36 × 42.0   1           ``u_fbbank.u_bank.u_mem``
+======================  ============  ==========  ==================================================
+
+The integrator must merge a layout for each of the three cells under exactly
+its cell name, with its origin at the lower left corner of the LEF outline
+(``FOREIGN`` at 0 0) and the size above, so that the references resolve.
+The DRC and LVS of sign-off took the three cells as black boxes given by
+their LEF pins (runs 011 and 013). No check has seen the SRAM layouts
+together with the block, so DRC and LVS of the merged layout remain to be
+run at the top level.
+
+ECO revision
+============
+
+The ECO revision lengthens the top level's share of both sample streams and
+of the weight stream from 330 ps to 417 ps and moves the 69 ``m_wt_`` pins to
+the east edge, north of the weight bank W3 and beside the output stage. The
+top level must route the weight stream to the east edge when it takes this
+revision. The ECO is a script (``eco.tcl`` in the ECO set) run on the base's
+final database, and it changes the objects below and nothing else.
+
+* The 69 ``m_wt_`` pins move from the north edge on M5 to the east edge on M4.
+* The ``m_wt_tready`` input buffer ``input702`` changes from
+  ``BUFx3_ASAP7_75t_L`` to ``BUFx6f_ASAP7_75t_SL`` and moves into the row of
+  its pin at the east edge. The fill on its new sites is removed and the gap
+  filled again.
+* The 70 nets of the moved pins and of the buffer's output are routed again.
+
+The other pins, the macros, the clock tree, the outline and every register
+stay as they are, so the weight stream keeps its latency in cycles. The two
+netlists differ in the buffer's cell alone. The ECO's routed netlist was
+proved equivalent to the base's in strict mode (``make eco-equivalence``).
+All 120 outputs and 6,629 state elements match register by register, with
+the 13 SRAMs as boxes compared at their pins. The proof's log excerpt is kept
+in ``tools/logs/eco_equivalence.log`` and copied into the ECO set. The proof
+does not judge the clock crossings, which the ECO leaves unchanged.
+
+East-edge pin map
+-----------------
+
+The 69 pins stand on M4, 16 tracks (0.768 µm) apart, each centred at x =
+220.278 µm. Pin k of the order below stands at y = 141.996 − 0.768 k µm, with
+the handshake at the north end and the data bus in bit order. The positions
+are listed below.
+
+===================  ======  =========================
+Pin                  k       y (µm)
+===================  ======  =========================
+``m_wt_tready``      0       141.996
+``m_wt_tvalid``      1       141.228
+``m_wt_tlast``       2       140.460
+``m_wt_tuser[1]``    3       139.692
+``m_wt_tuser[0]``    4       138.924
+``m_wt_tdata[63]``   5       138.156
+``m_wt_tdata[n]``    68 − n  141.996 − 0.768 (68 − n)
+``m_wt_tdata[0]``    68      89.772
+===================  ======  =========================
+
+The lowest pin clears W3 and its 2 µm halo, whose top lies at 87.632 µm. The
+derivation of this map is in the datasheet, section ECO revision.
