@@ -271,7 +271,7 @@ signoff: $(LAYOUT_DIR)/final.gds $(ECO_DIR)/final.gds
 	    $(MAKE) --no-print-directory report-paths VARIANT=$$revision > $(BUILD)/paths_$$revision.log 2>&1; \
 	    echo "paths exit $$?" >> $(BUILD)/paths_$$revision.log; \
 	    { echo "== $$revision"; grep -E '^(FAIL|OPEN|ERROR|SIGNOFF)|^signoff exit' $(BUILD)/signoff_$$revision.log; \
-	      grep -E '^RESULT|SLVT|FAIL|PASS|^checks exit' $(BUILD)/checks_$$revision.log; \
+	      grep -E '^(RESULT|SLVT share|PASS|FAIL)|^checks exit' $(BUILD)/checks_$$revision.log; \
 	      grep -E '^paths exit' $(BUILD)/paths_$$revision.log; } >> $(SIGNOFF_EXCERPT); \
 	done
 	$(MAKE) --no-print-directory eco-equivalence > $(BUILD)/eco_equivalence.log 2>&1; \
