@@ -13,3 +13,4 @@ run,date,stage,wns_ps,tns_ps,worst_hold_ps,overflow_tracks,drc_markers,area_um2
 012_release_base,2026-12-25,signoff --release (SIGNOFF PASS),27.0,0,9.8,1,0,15215
 013_eco_first,2026-12-25,eco to GDS + signoff (all but record),27.0,0,9.7,,0,15215
 014_eco_record,2026-12-25,eco signoff --record (SIGNOFF PASS),27.0,0,9.7,,0,15215
+015_release,2026-12-25,signoff --release base + eco (SIGNOFF PASS both),27.0,0,9.7,1,0,15215

@@ -133,7 +133,21 @@ foreach group {s_fwd_t* s_fb_t* m_wt_t*} {
             [find_timing_paths -path_delay $delay -to $outputs -group_path_count 1]
     }
 }
-write_paths $out "m_wt_tready to its registers, $corner" \
-    [find_timing_paths -path_delay $delay -from [get_ports m_wt_tready] -group_path_count 8 -endpoint_path_count 1 \
-         -unique_paths_to_endpoint]
+set ready_paths [find_timing_paths -path_delay $delay -from [get_ports m_wt_tready] -group_path_count 1000 \
+                     -endpoint_path_count 1 -unique_paths_to_endpoint]
+set load_enable {}
+set fifo_pop {}
+foreach path_end $ready_paths {
+    set end [get_full_name [get_property $path_end endpoint]]
+    if {[string match {u_wout.m_wt_t*} $end]} {
+        if {[llength $load_enable] < 3} {
+            lappend load_enable $path_end
+        }
+    } elseif {[llength $fifo_pop] < 3} {
+        lappend fifo_pop $path_end
+    }
+}
+write_paths $out "m_wt_tready to the output registers' load enable, $corner" $load_enable
+write_paths $out "m_wt_tready to the FIFO pop and other registers, $corner" $fifo_pop
+puts $out "m_wt_tready reaches [llength $ready_paths] register endpoints"
 close $out
