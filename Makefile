@@ -241,12 +241,14 @@ ci-model:
 	cd $(PROJECT_DIR) && $(PYTHON) -m pytest -q model
 
 # Lock, design, bench, coverage and mutants need only the sources. The ECO's
-# configuration is read too, for its lock.
+# configuration is read too, for its lock and design. Where no locked copy lies
+# beside the checkout, lock has nothing to judge, and design keeps the run from
+# judging nothing.
 ci-function:
 	cd $(PROJECT_DIR) && signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants \
 	    -j $(NUM_CORES) --out build/signoff/ci-function
-	cd $(PROJECT_DIR) && signoff run $(SIGNOFF_CONFIG) -D variant=eco --only lock \
-	    --out build/signoff/ci-eco-lock
+	cd $(PROJECT_DIR) && signoff run $(SIGNOFF_CONFIG) -D variant=eco --only lock,design \
+	    -j $(NUM_CORES) --out build/signoff/ci-eco-lock
 
 # ------------------------------------------------------------------
 # Sign-off
