@@ -722,7 +722,7 @@ Room in the base layout
 -----------------------
 
 The base flow reserves no rows for the ECO. The routed base layout was
-measured instead (``scripts/eco_room.tcl`` on the base's final DEF), with fill
+measured instead (``make eco-room``, ``scripts/eco_room.tcl`` on the base's final DEF), with fill
 and decap cells counted as free because they give way to new cells, and a
 cell that straddles a region's side counted with its sites inside. All
 coordinates here are die coordinates. The table below gives the result.

@@ -52,3 +52,14 @@ eco-equivalence-bad: $(ECO_DIR)/final.gds
 	        ECO_EQ_CANDIDATE=$(BUILD)/eco_equivalence_bad/eco_inverted.v > $(BUILD)/eco_equivalence_bad/make.log 2>&1; then \
 	    echo "the inverted buffer passed"; exit 1; fi
 	grep -E '^NOT EQUIVALENT|^exit 1$$' $(BUILD)/eco_equivalence_bad/excerpt.log
+
+# ------------------------------------------------------------------
+# Room for the ECO in the base layout
+# ------------------------------------------------------------------
+
+# Sites along the east edge above W3 and between the output stage and that edge
+.PHONY: eco-room
+eco-room: $(LAYOUT_DIR)/final.gds
+	ROOM_LEFS="$(LAYOUT_LEFS)" ROOM_DEF=$(LAYOUT_DIR)/final.def ROOM_STRIP_UM=10 \
+	    openroad -no_init -no_splash -threads 1 -exit $(PROJECT_DIR)/scripts/eco_room.tcl \
+	    | grep -v '^\[INFO'
