@@ -14,3 +14,4 @@ run,date,stage,wns_ps,tns_ps,worst_hold_ps,overflow_tracks,drc_markers,area_um2
 013_eco_first,2026-12-25,eco to GDS + signoff (all but record),27.0,0,9.7,,0,15215
 014_eco_record,2026-12-25,eco signoff --record (SIGNOFF PASS),27.0,0,9.7,,0,15215
 015_release,2026-12-25,signoff --release base + eco (SIGNOFF PASS both),27.0,0,9.7,1,0,15215
+016_clean_signoff,2026-12-25,clean make signoff base + eco + views (all pass),27.0,0,9.7,1,0,15215
