@@ -4,7 +4,7 @@ Aludra-FPE Release Notes 1.0
 
 .. sectnum::
 
-Release 1.0 of Aludra-FPE is the commit that adds these notes. Its sign-off
+Release 1.0 of Aludra-FPE is commit 42a342b, which adds these notes. Its sign-off
 runs were made at commit 3be1218, and the commits after it change documents
 only. It delivers the
 feedback path estimator block in two revisions, both signed off: the base,

@@ -75,7 +75,7 @@ Open points that no check fails:
 
 ## Release 1.0
 
-Release 1.0 is the commit that adds the release notes. Its sign-off runs
+Release 1.0 is commit 42a342b, which adds the release notes. Its sign-off runs
 (runs 015 and 016) were made at commit 3be1218, and the commits after it
 change documents only. It holds the RTL (frozen at b12f8d1;
 the only later RTL change refuses `LANES` values other than 1 and leaves the
