@@ -125,7 +125,7 @@ $(LAYOUT_DIR)/placed.def: $(HASH_DIR)/place.sha
 	$(FLOW) run RUN_SCRIPT=$(PROJECT_DIR)/flow/export.tcl RUN_LOG_NAME_STEM=3_export \
 	    EXPORT_ODB=3_place.odb EXPORT_SDC=3_place.sdc EXPORT_PREFIX=$(LAYOUT_DIR)/placed EXPORT_EQUIVALENCE=1
 
-CTS_INPUTS   := $(CONFIG) $(addprefix $(PROJECT_DIR)/flow/,clock_trunk.tcl clock_repair.tcl) \
+CTS_INPUTS   := $(CONFIG) $(addprefix $(PROJECT_DIR)/flow/,clock_trunk.tcl clock_repair.tcl scan_restitch.tcl) \
                 $(PROJECT_DIR)/tools/trunk_routing.tcl
 FINAL_INPUTS := $(CONFIG) $(addprefix $(PROJECT_DIR)/flow/,final_rc.tcl export.tcl)
 
@@ -324,3 +324,9 @@ print-corner-libs:
 # ------------------------------------------------------------------
 
 include $(PROJECT_DIR)/mk/checks.mk
+
+# ------------------------------------------------------------------
+# Diagnosis of hold buffers, power, gating and hold margin
+# ------------------------------------------------------------------
+
+include $(PROJECT_DIR)/mk/diagnosis.mk
