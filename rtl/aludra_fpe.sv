@@ -146,6 +146,7 @@ module aludra_fpe #(
     .status_error_power (status_error_power),
     .clk                (core_clk),
     .rst                (rst),
+    .scan_en            (scan_en),
     .band_enable        (band_enable),
     .step               (config_step),
     .smooth             (config_smooth),
@@ -181,6 +182,7 @@ module aludra_fpe #(
   input_framer u_framer (
     .clk           (core_clk),
     .rst           (rst),
+    .scan_en       (scan_en),
     .ready_clear   (ready_clear),
     .s_fwd_tvalid  (s_fwd_tvalid),
     .s_fwd_tready  (s_fwd_tready),
@@ -455,6 +457,7 @@ module aludra_fpe #(
   weight_store u_wstore (
     .clk          (core_clk),
     .rst          (rst),
+    .scan_en      (scan_en),
     .read_enable  (ws_rd_en),
     .read_index   (ws_rd_index),
     .read_data    (ws_rd_data),
@@ -467,6 +470,7 @@ module aludra_fpe #(
   weight_output u_wout (
     .clk         (core_clk),
     .rst         (rst),
+    .scan_en     (scan_en),
     .issue       (wo_issue),
     .credit      (wo_credit),
     .push        (wo_push),

@@ -86,15 +86,6 @@ module bin_lane (
     end
   endfunction
 
-  // The lane has no clock gate. Verilator evaluates a latch-gated clock
-  // after the flops on clk have updated at the same edge, so flops
-  // behind a gate would take next-cycle values in the bench.
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic unused_scan_en;
-  /* verilator lint_on UNUSEDSIGNAL */
-
-  assign unused_scan_en = scan_en;
-
   // ================================================================
   // Pass control
   // ================================================================
@@ -113,15 +104,47 @@ module bin_lane (
   assign issue    = issuing && (!pass_weight || wo_credit);
   assign wo_issue = issue && pass_weight;
 
-  always_ff @(posedge clk) begin
-    if (start && !busy) begin
-      pass_clear    <= pass == 3'd0;
-      pass_filter   <= pass == 3'd1;
-      pass_error    <= pass == 3'd2;
-      pass_gradient <= pass == 3'd3;
-      pass_weight   <= pass == 3'd4;
-      half_pass     <= pass == 3'd0 || pass == 3'd2;
-    end
+  // ================================================================
+  // Clock gates
+  // ================================================================
+
+  // Registers with a reset stay on clk. The pipeline runs while a pass
+  // is in flight, and the rest load only under their own enables.
+  logic       pass_load;
+  logic       pipe_clk;
+  logic       load_clk;
+  logic       ring_load;
+  logic [3:0] ring_clk;
+  logic       energy_clk;
+  logic       result_clk;
+  logic       weight_hold_clk;
+  logic       ep_load;
+  logic       weight_hold_load;
+
+  assign pass_load = start && !busy;
+
+  clock_gate u_pipe_gate (
+    .clk         (clk),
+    .enable      (busy || start),
+    .test_enable (scan_en),
+    .gated_clk   (pipe_clk)
+  );
+
+  clock_gate u_load_gate (
+    .clk         (clk),
+    .enable      (pass_load),
+    .test_enable (scan_en),
+    .gated_clk   (load_clk)
+  );
+
+
+  always_ff @(posedge load_clk) begin
+    pass_clear    <= pass == 3'd0;
+    pass_filter   <= pass == 3'd1;
+    pass_error    <= pass == 3'd2;
+    pass_gradient <= pass == 3'd3;
+    pass_weight   <= pass == 3'd4;
+    half_pass     <= pass == 3'd0 || pass == 3'd2;
   end
 
   always_ff @(posedge clk) begin
@@ -132,7 +155,7 @@ module bin_lane (
       done    <= 1'b0;
     end else begin
       done <= drain == 5'd1;
-      if (start && !busy) begin
+      if (pass_load) begin
         busy    <= 1'b1;
         issuing <= 1'b1;
       end else if (done) begin
@@ -151,8 +174,8 @@ module bin_lane (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (start && !busy) begin
+  always_ff @(posedge pipe_clk) begin
+    if (pass_load) begin
       count <= 9'd0;
     end else if (issue) begin
       count <= count + 9'd1;
@@ -173,16 +196,14 @@ module bin_lane (
 
   // Right-shift counts of the two scalers: 16 - e for the power and
   // 24 - e for the alignment, with e the scaling exponent of the step.
-  always_ff @(posedge clk) begin
-    if (start && !busy) begin
-      band_hold     <= band;
-      step_hold     <= step;
-      smooth_hold   <= smooth;
-      floor_hold    <= floor;
-      power_count   <= 6'(clamp_count(12'sd44 - (12'(exp_x) <<< 1), 7'd53));
-      align_count   <= (pass == 3'd2) ? clamp_count(12'sd24 - 12'(exp_y), 7'd78) : clamp_count(12'sd2 - 12'(exp_g), 7'd78);
-      gradient_base <= 12'sd52 - 12'(exp_x) - 12'(exp_e);
-    end
+  always_ff @(posedge load_clk) begin
+    band_hold     <= band;
+    step_hold     <= step;
+    smooth_hold   <= smooth;
+    floor_hold    <= floor;
+    power_count   <= 6'(clamp_count(12'sd44 - (12'(exp_x) <<< 1), 7'd53));
+    align_count   <= (pass == 3'd2) ? clamp_count(12'sd24 - 12'(exp_y), 7'd78) : clamp_count(12'sd2 - 12'(exp_g), 7'd78);
+    gradient_base <= 12'sd52 - 12'(exp_x) - 12'(exp_e);
   end
 
   // ================================================================
@@ -196,11 +217,14 @@ module bin_lane (
   always_ff @(posedge clk) begin
     // Tags of the previous pass can still be in the upper stages when
     // the next one starts, and would act under the new pass's decode.
-    if (rst || (start && !busy)) begin
+    if (rst || pass_load) begin
       stage_valid <= '0;
     end else begin
       stage_valid <= {stage_valid[STAGES-2:0], issue};
     end
+  end
+
+  always_ff @(posedge pipe_clk) begin
     stage_odd  <= {stage_odd[7:0], count[0]};
     stage_last <= {stage_last[3:0], count == 9'd511};
   end
@@ -227,10 +251,13 @@ module bin_lane (
   // Set A holds X for passes 1 and 3; every other operand is in set B.
   assign lane_rd_set[1] = 1'b1;
 
-  always_ff @(posedge clk) begin
-    if (start && !busy) begin
-      lane_rd_set[0] <= pass == 3'd2 || pass == 3'd4;
-      error_read_count   <= 9'd0;
+  always_ff @(posedge load_clk) begin
+    lane_rd_set[0] <= pass == 3'd2 || pass == 3'd4;
+  end
+
+  always_ff @(posedge pipe_clk) begin
+    if (pass_load) begin
+      error_read_count <= 9'd0;
     end else if (stage_valid[5] && pass_gradient) begin
       error_read_count <= error_read_count + 9'd1;
     end
@@ -276,13 +303,16 @@ module bin_lane (
   logic [15:0]        feedback_re [2];
   logic [15:0]        feedback_im [2];
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pipe_clk) begin
     delayed_re[0] <= first_re;
     delayed_im[0] <= first_im;
     for (int i = 1; i < 6; i++) begin
       delayed_re[i] <= delayed_re[i-1];
       delayed_im[i] <= delayed_im[i-1];
     end
+  end
+
+  always_ff @(posedge pipe_clk) begin
     power_old[0] <= power_field;
     for (int i = 1; i < 4; i++) begin
       power_old[i] <= power_old[i-1];
@@ -303,7 +333,7 @@ module bin_lane (
   logic signed [42:0] product_im;
 
   lane_cmul u_cmul (
-    .clk        (clk),
+    .clk        (pipe_clk),
     .conjugate  (pass_gradient),
     .round      (pass_filter),
     .a_re       (pass_gradient ? delayed_re[5] : first_re),
@@ -321,7 +351,7 @@ module bin_lane (
   logic [35:0] magnitude;
 
   lane_square u_square (
-    .clk       (clk),
+    .clk       (pipe_clk),
     .value_re  (pass_gradient ? first_re : lane_wr_data[0][17:0]),
     .value_im  (pass_gradient ? first_im : lane_wr_data[0][41:24]),
     .magnitude (magnitude)
@@ -343,14 +373,14 @@ module bin_lane (
     .COUNT_WIDTH   (6),
     .SIGNED_OUTPUT (1'b0)
   ) u_power_shift (
-    .clk    (clk),
+    .clk    (pipe_clk),
     .value  ({1'b0, magnitude}),
     .count  (power_count),
     .result (power_in)
   );
 
   lane_power u_power (
-    .clk         (clk),
+    .clk         (pipe_clk),
     .power_in    (power_in),
     .power_old   (power_old[3]),
     .smooth      (smooth_hold),
@@ -359,7 +389,7 @@ module bin_lane (
   );
 
   lane_normalize u_normalize (
-    .clk     (clk),
+    .clk     (pipe_clk),
     .power   (power_new),
     .step    (step_hold),
     .scale   (scale),
@@ -375,7 +405,7 @@ module bin_lane (
   logic [6:0]         gradient_count [2];
 
   lane_scale u_scale (
-    .clk         (clk),
+    .clk         (pipe_clk),
     .gradient_re (37'(product_re)),
     .gradient_im (37'(product_im)),
     .scale       (scale),
@@ -383,7 +413,7 @@ module bin_lane (
     .product_im  (scaled_im)
   );
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pipe_clk) begin
     gradient_count[0] <= clamp_count(gradient_base + 12'(leading), 7'd78);
     gradient_count[1] <= gradient_count[0];
   end
@@ -405,7 +435,7 @@ module bin_lane (
     .COUNT_WIDTH   (7),
     .SIGNED_OUTPUT (1'b1)
   ) u_align_re (
-    .clk    (clk),
+    .clk    (pipe_clk),
     .value  (pass_gradient ? scaled_re : 54'(first_re)),
     .count  (align_select),
     .result (aligned_re)
@@ -418,7 +448,7 @@ module bin_lane (
     .COUNT_WIDTH   (7),
     .SIGNED_OUTPUT (1'b1)
   ) u_align_im (
-    .clk    (clk),
+    .clk    (pipe_clk),
     .value  (pass_gradient ? scaled_im : 54'(first_im)),
     .count  (align_select),
     .result (aligned_im)
@@ -465,9 +495,9 @@ module bin_lane (
                         || (pass_error && stage_valid[4])
                         || (pass_gradient && stage_valid[15]);
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pipe_clk) begin
     lane_wr_data[0] <= {24'(signed'(result_im)), 24'(signed'(result_re))};
-    if (start && !busy) begin
+    if (pass_load) begin
       write_count <= 9'd0;
     end else if (lane_wr_en_next) begin
       write_count <= write_count + 9'd1;
@@ -488,7 +518,7 @@ module bin_lane (
       lane_wr_en[0] <= lane_wr_en_next;
       lane_wr_en[1] <= pass_error && stage_valid[4];
       guard_clear_b <= lane_wr_en_next && clear_pending;
-      if (start && !busy) begin
+      if (pass_load) begin
         clear_pending <= pass != 3'd0 && pass != 3'd4;
       end else if (lane_wr_en_next) begin
         clear_pending <= 1'b0;
@@ -505,23 +535,40 @@ module bin_lane (
 
   assign error_energy_rounded = 37'((45'(error_energy) + 45'd128) >> 8);
 
-  always_ff @(posedge clk) begin
-    if (start && !busy) begin
+  clock_gate u_energy_gate (
+    .clk         (clk),
+    .enable      (pass_load || (pass_error && stage_valid[7])),
+    .test_enable (scan_en),
+    .gated_clk   (energy_clk)
+  );
+
+  always_ff @(posedge energy_clk) begin
+    if (pass_load) begin
       error_energy <= 44'd0;
-    end else if (pass_error && stage_valid[7]) begin
+    end else begin
       error_energy <= error_energy + 44'(magnitude);
     end
   end
+
+  assign ep_load = pass_error && drain == 5'd1;
+
+  clock_gate u_result_gate (
+    .clk         (clk),
+    .enable      (ep_load),
+    .test_enable (scan_en),
+    .gated_clk   (result_clk)
+  );
 
   always_ff @(posedge clk) begin
     if (rst) begin
       ep_valid <= 1'b0;
     end else begin
-      ep_valid <= pass_error && drain == 5'd1;
+      ep_valid <= ep_load;
     end
-    if (pass_error && drain == 5'd1) begin
-      ep_value <= (error_energy_rounded[36:32] != 5'd0) ? 32'hffff_ffff : error_energy_rounded[31:0];
-    end
+  end
+
+  always_ff @(posedge result_clk) begin
+    ep_value <= (error_energy_rounded[36:32] != 5'd0) ? 32'hffff_ffff : error_energy_rounded[31:0];
   end
 
   // ================================================================
@@ -536,7 +583,7 @@ module bin_lane (
   assign sum_re = 25'(signed'(weight_carry[1][23:0])) + 25'(signed'(aligned_re));
   assign sum_im = 25'(signed'(weight_carry[1][47:24])) + 25'(signed'(aligned_im));
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pipe_clk) begin
     if (sum_re[24] != sum_re[23]) begin
       updated_weight[23:0] <= sum_re[24] ? 24'h80_0000 : 24'h7f_ffff;
     end else begin
@@ -556,6 +603,9 @@ module bin_lane (
     end else begin
       wo_push <= pass_weight && stage_valid[4];
     end
+  end
+
+  always_ff @(posedge pipe_clk) begin
     wo_last <= stage_last[4];
   end
 
@@ -572,7 +622,7 @@ module bin_lane (
   // 7 cycles after the odd bin's issue in pass 4, so a write-back never
   // meets a read of its bank. Pass 3 keeps each pair's weights in a
   // four-entry ring until then, because the word is written whole.
-  logic [95:0] ring [4];
+  logic [3:0][95:0] ring;
   logic [1:0]  ring_write;
   logic [1:0]  ring_read;
   logic [15:0] hold_power;
@@ -583,15 +633,42 @@ module bin_lane (
   assign write_back = (pass_gradient && stage_valid[7] && stage_odd[7])
                    || (pass_weight && stage_valid[4] && stage_odd[4]);
 
-  always_ff @(posedge clk) begin
-    if (start && !busy) begin
+  assign ring_load        = pass_gradient && stage_valid[2] && !stage_odd[2];
+  assign weight_hold_load = pass_weight && stage_valid[5] && !stage_odd[5];
+
+  // One gate for each ring entry, so that an entry loads without a data mux
+  for (genvar entry = 0; entry < 4; entry++) begin : g_ring
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (ring_load && ring_write == 2'(entry)),
+      .test_enable (scan_en),
+      .gated_clk   (ring_clk[entry])
+    );
+
+    always_ff @(posedge ring_clk[entry]) begin
+      ring[entry] <= {weight_word_odd, weight_word_even};
+    end
+  end
+
+  clock_gate u_weight_hold_gate (
+    .clk         (clk),
+    .enable      (weight_hold_load),
+    .test_enable (scan_en),
+    .gated_clk   (weight_hold_clk)
+  );
+
+  always_ff @(posedge weight_hold_clk) begin
+    hold_weight <= updated_weight;
+  end
+
+  always_ff @(posedge pipe_clk) begin
+    if (pass_load) begin
       ring_write <= 2'd0;
       ring_read  <= 2'd0;
       pair_count <= 8'd0;
     end else begin
-      if (pass_gradient && stage_valid[2] && !stage_odd[2]) begin
-        ring[ring_write] <= {weight_word_odd, weight_word_even};
-        ring_write       <= ring_write + 2'd1;
+      if (ring_load) begin
+        ring_write <= ring_write + 2'd1;
       end
       if (ws_wr_en && pass_gradient) begin
         ring_read <= ring_read + 2'd1;
@@ -603,9 +680,8 @@ module bin_lane (
     if (pass_gradient && stage_valid[8] && !stage_odd[8]) begin
       hold_power <= power_new;
     end
-    if (pass_weight && stage_valid[5] && !stage_odd[5]) begin
-      hold_power  <= updated_power;
-      hold_weight <= updated_weight;
+    if (weight_hold_load) begin
+      hold_power <= updated_power;
     end
     ws_wr_index <= pass_clear ? {count[7:0], 2'b00} : {band_hold, pair_count};
     ws_wr_all   <= pass_clear;

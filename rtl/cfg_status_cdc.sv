@@ -21,6 +21,7 @@ module cfg_status_cdc (
 
   input  logic         clk,
   input  logic         rst,
+  input  logic         scan_en,
   output logic [3:0]   band_enable,
   output logic [7:0]   step,
   output logic [2:0]   smooth,
@@ -220,10 +221,17 @@ module cfg_status_cdc (
   assign status_load = !status_req && !status_ack_sync && (status_wait == 4'd0)
                     && (status_dirty || status_need_sync) && !rst;
 
-  always_ff @(posedge clk) begin
-    if (status_load) begin
-      status_hold <= {core_error, core_ready, core_updates, core_drops, core_error_power};
-    end
+  logic status_clk;
+
+  clock_gate u_status_gate (
+    .clk         (clk),
+    .enable      (status_load),
+    .test_enable (scan_en),
+    .gated_clk   (status_clk)
+  );
+
+  always_ff @(posedge status_clk) begin
+    status_hold <= {core_error, core_ready, core_updates, core_drops, core_error_power};
   end
 
   always_ff @(posedge clk) begin

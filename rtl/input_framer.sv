@@ -5,6 +5,7 @@
 module input_framer (
   input  logic        clk,
   input  logic        rst,
+  input  logic        scan_en,
   input  logic        ready_clear,
 
   input  logic        s_fwd_tvalid,
@@ -58,6 +59,7 @@ module input_framer (
   stream_skid #(.WIDTH(35)) u_fwd_skid (
     .clk         (clk),
     .rst         (rst),
+    .scan_en     (scan_en),
     .ready_clear (ready_clear),
     .allow       (fwd_allow),
     .in_valid    (s_fwd_tvalid),
@@ -70,6 +72,7 @@ module input_framer (
   stream_skid #(.WIDTH(35)) u_fb_skid (
     .clk         (clk),
     .rst         (rst),
+    .scan_en     (scan_en),
     .ready_clear (ready_clear),
     .allow       (fb_allow),
     .in_valid    (s_fb_tvalid),
@@ -140,11 +143,18 @@ module input_framer (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (fwd_take) begin
-      fr_wr_addr <= fwd_count[8:0];
-      fr_wr_data <= {{8{fwd_data[31]}}, fwd_data[31:16], {8{fwd_data[15]}}, fwd_data[15:0]};
-    end
+  logic fwd_clk;
+
+  clock_gate u_fwd_gate (
+    .clk         (clk),
+    .enable      (fwd_take),
+    .test_enable (scan_en),
+    .gated_clk   (fwd_clk)
+  );
+
+  always_ff @(posedge fwd_clk) begin
+    fr_wr_addr <= fwd_count[8:0];
+    fr_wr_data <= {{8{fwd_data[31]}}, fwd_data[31:16], {8{fwd_data[15]}}, fwd_data[15:0]};
   end
 
   // ----------------------------------------------------------------
@@ -202,11 +212,18 @@ module input_framer (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (fb_take) begin
-      fb_wr_addr <= fb_count[7:0];
-      fb_wr_data <= fb_beat[31:0];
-    end
+  logic fb_clk;
+
+  clock_gate u_fb_gate (
+    .clk         (clk),
+    .enable      (fb_take),
+    .test_enable (scan_en),
+    .gated_clk   (fb_clk)
+  );
+
+  always_ff @(posedge fb_clk) begin
+    fb_wr_addr <= fb_count[7:0];
+    fb_wr_data <= fb_beat[31:0];
   end
 
   // ----------------------------------------------------------------

@@ -7,6 +7,7 @@ module stream_skid #(
 ) (
   input  logic             clk,
   input  logic             rst,
+  input  logic             scan_en,
   input  logic             ready_clear,
   input  logic             allow,
   input  logic             in_valid,
@@ -47,30 +48,39 @@ module stream_skid #(
   assign count_next = count + {1'b0, pin_valid} - {1'b0, pop};
 
   // Skid entries
-  always_ff @(posedge clk) begin
-    case (count)
-      2'd0: begin
-        if (pin_valid && !pop) begin
-          entry0 <= pin_data;
-        end
-      end
-      2'd1: begin
-        if (pin_valid && pop) begin
-          entry0 <= pin_data;
-        end
-        if (pin_valid && !pop) begin
-          entry1 <= pin_data;
-        end
-      end
-      default: begin
-        if (pop) begin
-          entry0 <= entry1;
-        end
-        if (pin_valid && pop) begin
-          entry1 <= pin_data;
-        end
-      end
-    endcase
+  // Each entry has a gate of its own, so that only entry 0 keeps a mux.
+  logic entry0_load;
+  logic entry1_load;
+  logic entry0_clk;
+  logic entry1_clk;
+
+  assign entry0_load = (count == 2'd0) ? pin_valid && !pop
+                     : (count == 2'd1) ? pin_valid && pop
+                     :                   pop;
+  assign entry1_load = (count == 2'd1) ? pin_valid && !pop
+                     : (count == 2'd0) ? 1'b0
+                     :                   pin_valid && pop;
+
+  clock_gate u_entry0_gate (
+    .clk         (clk),
+    .enable      (entry0_load),
+    .test_enable (scan_en),
+    .gated_clk   (entry0_clk)
+  );
+
+  clock_gate u_entry1_gate (
+    .clk         (clk),
+    .enable      (entry1_load),
+    .test_enable (scan_en),
+    .gated_clk   (entry1_clk)
+  );
+
+  always_ff @(posedge entry0_clk) begin
+    entry0 <= (count == 2'd0 || count == 2'd1) ? pin_data : entry1;
+  end
+
+  always_ff @(posedge entry1_clk) begin
+    entry1 <= pin_data;
   end
 
   always_ff @(posedge clk) begin

@@ -8,6 +8,7 @@ module weight_output #(
 ) (
   input  logic        clk,
   input  logic        rst,
+  input  logic        scan_en,
   input  logic        issue,
   output logic        credit,
   input  logic        push,
@@ -65,7 +66,7 @@ module weight_output #(
   // FIFO
   // ================================================================
 
-  logic [66:0]              entry [DEPTH];
+  logic [DEPTH-1:0][66:0]   entry;
   logic [POINTER_WIDTH-1:0] write_pointer;
   logic                     write_lap;
   logic [POINTER_WIDTH-1:0] read_pointer;
@@ -80,9 +81,19 @@ module weight_output #(
   assign load = !m_wt_tvalid || m_wt_tready;
   assign pop  = load && !empty;
 
-  always_ff @(posedge clk) begin
-    if (push) begin
-      entry[write_pointer] <= {push_last, push_band, push_data};
+  // One gate for each entry, so that an entry loads without a data mux
+  logic [DEPTH-1:0] entry_clk;
+
+  for (genvar index = 0; index < DEPTH; index++) begin : g_entry
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (push && write_pointer == POINTER_WIDTH'(index)),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk[index])
+    );
+
+    always_ff @(posedge entry_clk[index]) begin
+      entry[index] <= {push_last, push_band, push_data};
     end
   end
 

@@ -5,6 +5,7 @@
 module weight_store (
   input  logic         clk,
   input  logic         rst,
+  input  logic         scan_en,
   input  logic         read_enable,
   input  logic [9:0]   read_index,
   output logic [127:0] read_data,
@@ -110,10 +111,17 @@ module weight_store (
     pending_bank <= read_bank;
   end
 
-  always_ff @(posedge clk) begin
-    if (read_pending) begin
-      read_data <= bank_data[pending_bank];
-    end
+  logic read_clk;
+
+  clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (read_pending),
+    .test_enable (scan_en),
+    .gated_clk   (read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
+    read_data <= bank_data[pending_bank];
   end
 
 endmodule

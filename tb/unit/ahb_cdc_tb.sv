@@ -138,6 +138,7 @@ module ahb_cdc_tb;
     .status_error_power (status_error_power),
     .clk                (core_clk),
     .rst                (rst),
+    .scan_en            (1'b0),
     .band_enable        (band_enable),
     .step               (step),
     .smooth             (smooth),

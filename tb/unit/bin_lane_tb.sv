@@ -108,6 +108,7 @@ module bin_lane_tb;
   weight_store u_wstore (
     .clk          (clk),
     .rst          (rst),
+    .scan_en      (1'b0),
     .read_enable  (ws_rd_en),
     .read_index   (ws_rd_index),
     .read_data    (ws_rd_data),
@@ -120,6 +121,7 @@ module bin_lane_tb;
   weight_output u_wout (
     .clk         (clk),
     .rst         (rst),
+    .scan_en     (1'b0),
     .issue       (wo_issue),
     .credit      (wo_credit),
     .push        (wo_push),
@@ -285,6 +287,10 @@ module bin_lane_tb;
       $readmemh($sformatf("%s/step%0d_bout.hex", folder, s), expected_b);
       $readmemh($sformatf("%s/step%0d_wt.hex", folder, s), expected_beats);
       $readmemh($sformatf("%s/step%0d_ep.hex", folder, s), expected_energy);
+
+      // Inputs change on the falling edge, away from the edge that samples them,
+      // so that the lane's clock gates see start in the same cycle as its flops.
+      @(negedge clk);
       pass       <= steps[s][71:68];
       band       <= steps[s][67:64];
       exp_x      <= steps[s][63:56];
@@ -301,7 +307,7 @@ module bin_lane_tb;
       cycles        <= 0;
       tracking      <= 1'b1;
       start         <= 1'b1;
-      @(posedge clk);
+      @(negedge clk);
       start <= 1'b0;
       @(posedge clk);
       while (busy) begin

@@ -84,6 +84,7 @@ module framer_tb;
   input_framer u_framer (
     .clk           (clk),
     .rst           (rst),
+    .scan_en       (1'b0),
     .ready_clear   (ready_clear),
     .s_fwd_tvalid  (s_fwd_tvalid),
     .s_fwd_tready  (s_fwd_tready),

@@ -26,6 +26,7 @@ module skid_tb;
   stream_skid #(.WIDTH(16)) u_skid (
     .clk         (clk),
     .rst         (rst),
+    .scan_en     (1'b0),
     .ready_clear (ready_clear),
     .allow       (allow),
     .in_valid    (in_valid),
