@@ -8,3 +8,12 @@ set mode func
 set constraints_dir [file dirname [file normalize [info script]]]
 source [file join $constraints_dir aludra_fpe_clocks.sdc]
 source [file join $constraints_dir aludra_fpe_ports.sdc]
+
+# SRAM inputs
+# The flow's hold repair keeps HOLD_SLACK_MARGIN at every endpoint. The SRAM inputs
+# need 1 ps more, where the flow's estimate errs most, so their clock pins alone
+# carry that much more hold uncertainty than the core clock's 8 ps.
+set sram_hold_extra 1
+set sram_cells [get_cells -filter "ref_name =~ fake*" *]
+set_clock_uncertainty -hold [expr {8 + $sram_hold_extra}] \
+    [get_pins -of_objects $sram_cells -filter "lib_pin_name =~ *clk"]

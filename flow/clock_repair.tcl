@@ -59,8 +59,10 @@ utl::info FLW 920 "[llength $leaves] leaf nets on the core_clk register tree"
 # ------------------------------------------------------------------
 
 # An SRAM clock pin loads 25 fF, as much as forty registers, so each SRAM gets a buffer
-# of its own beside its pins. The buffer hangs on the net above the nearest leaf, level
-# with the leaf buffers, so the SRAM is clocked with the registers around it.
+# of its own beside its pins. The buffer hangs two levels above the nearest leaf, so
+# that the SRAM is clocked about 25 ps before the registers around it. Its inputs need
+# 50 ps of hold, and at the leaves' level they took two to four hold buffers a pin.
+set ::sram_clock_levels 2
 set sram_master [[ord::get_db] findMaster BUFx6f_ASAP7_75t_SL]
 set dbu [$block getDefUnits]
 set sram_pins [dict create]
@@ -84,7 +86,14 @@ dict for {inst_name pin_names} $sram_pins {
             set best_distance $distance
         }
     }
-    set parent [[[[$best getFirstOutput] getInst] findITerm A] getNet]
+    set parent $best
+    for {set level 0} {$level < $::sram_clock_levels} {incr level} {
+        set above [[[[$parent getFirstOutput] getInst] findITerm A] getNet]
+        if {[$above getName] in $::trunk_nets} {
+            break
+        }
+        set parent $above
+    }
 
     # Just outside the halo, on the pin edge of the macro
     set box [$macro getBBox]
@@ -109,6 +118,12 @@ detailed_placement
 set_dont_touch $sram_buffers
 
 # ------------------------------------------------------------------
+# Scan order by clock leaf
+# ------------------------------------------------------------------
+
+source $::env(SCAN_RESTITCH_TCL)
+
+# ------------------------------------------------------------------
 # Constraints behind the tree
 # ------------------------------------------------------------------
 
@@ -126,6 +141,8 @@ report_clock_skew -hold
 # Repair
 # ------------------------------------------------------------------
 
+# The restitched scan nets are new, so their slew and load are repaired first.
+repair_design
 repair_timing_helper
 detailed_placement
 check_placement -verbose

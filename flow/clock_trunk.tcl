@@ -140,6 +140,85 @@ foreach name [lrange $::trunk_nets 0 end-1] {
 set ::trunk_span_nets [lrange $::trunk_nets 1 end-1]
 source_env_var_if_exists TRUNK_ROUTING_TCL
 
+# ------------------------------------------------------------------
+# Clock gate copies
+# ------------------------------------------------------------------
+
+# A gate with more than 600 registers behind it is copied, and its registers are split
+# between the copies by halving along the longer side of their spread. One gate for the
+# lane's 2,044 pipeline registers took 170 ps of tree below it, which the whole tree then
+# had to match; each copy has the same enable, test enable and clock.
+set gate_limit 600
+
+proc ::split_sinks {sinks limit} {
+    if {[llength $sinks] <= $limit} {
+        return [list $sinks]
+    }
+    set xs [lmap sink $sinks { lindex $sink 1 }]
+    set ys [lmap sink $sinks { lindex $sink 2 }]
+    set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set axis [expr {$width >= $height ? 1 : 2}]
+    set sorted [lsort -real -index $axis $sinks]
+    set half [expr {[llength $sorted] / 2}]
+    concat [::split_sinks [lrange $sorted 0 [expr {$half - 1}]] $limit] \
+           [::split_sinks [lrange $sorted $half end] $limit]
+}
+
+set copied_gates 0
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+        continue
+    }
+    set gated_net [[$inst findITerm GCLK] getNet]
+    set sinks {}
+    foreach iterm [$gated_net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend sinks [list $iterm {*}[::pin_xy $iterm]]
+        }
+    }
+    set groups [::split_sinks $sinks $gate_limit]
+    if {[llength $groups] == 1} {
+        continue
+    }
+    set copy 0
+    foreach group $groups {
+        if {$copy == 0} {
+            set gate $inst
+            set net $gated_net
+        } else {
+            set gate [odb::dbInst_create $block [$inst getMaster] "[$inst getName]_copy$copy"]
+            foreach pin {CLK ENA SE} {
+                [$gate findITerm $pin] connect [[$inst findITerm $pin] getNet]
+            }
+            set net [odb::dbNet_create $block "[$gated_net getName]_copy$copy"]
+            $net setSigType CLOCK
+            [$gate findITerm GCLK] connect $net
+            incr copied_gates
+        }
+        set sum_x 0.0
+        set sum_y 0.0
+        foreach sink $group {
+            set iterm [lindex $sink 0]
+            if {$copy > 0} {
+                $iterm disconnect
+                $iterm connect $net
+            }
+            set sum_x [expr {$sum_x + [lindex $sink 1]}]
+            set sum_y [expr {$sum_y + [lindex $sink 2]}]
+        }
+        set x [expr {$sum_x / [llength $group]}]
+        set y [expr {$sum_y / [llength $group]}]
+        $gate setLocation [expr {round(round($x / $site_w) * $site_w * $dbu)}] \
+            [expr {round(round($y / $row_h) * $row_h * $dbu)}]
+        $gate setPlacementStatus PLACED
+        incr copy
+    }
+    utl::info FLW 913 [format "%s copied into %d gates of %s registers" [$inst getName] [llength $groups] \
+        [join [lmap group $groups { llength $group }] ", "]]
+}
+global_connect
+
 detailed_placement
 foreach inst $::trunk_insts {
     $inst setPlacementStatus FIRM

@@ -90,6 +90,7 @@ export MAX_ROUTING_LAYER     = M7
 # the tree below the tap, behind the clock gates and at fab_clk.
 export PRE_CTS_TCL            = $(FLOW_DIR)/clock_trunk.tcl
 export POST_CTS_TCL           = $(FLOW_DIR)/clock_repair.tcl
+export SCAN_RESTITCH_TCL      = $(FLOW_DIR)/scan_restitch.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export LAYOUT_SDC             = $(PROJECT_DIR)/constraints/aludra_fpe_flow.sdc
 
@@ -99,8 +100,9 @@ export CTS_ROOT_BUF = BUFx16f_ASAP7_75t_SL
 export CTS_MAX_SKEW = 40
 export CTS_MAX_SLEW = 50
 
-# The SRAM inputs need about 50 ps of hold at every corner.
-export HOLD_SLACK_MARGIN = 15
+# The largest error of the flow's hold estimate at a flip-flop, measured against
+# sign-off at FF; the SRAM inputs get 1 ps more in the flow's constraints.
+export HOLD_SLACK_MARGIN = 14
 
 # ------------------------------------------------------------------
 # Routing
