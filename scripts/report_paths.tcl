@@ -150,4 +150,24 @@ foreach path_end $ready_paths {
 write_paths $out "m_wt_tready to the output registers' load enable, $corner" $load_enable
 write_paths $out "m_wt_tready to the FIFO pop and other registers, $corner" $fifo_pop
 puts $out "m_wt_tready reaches [llength $ready_paths] register endpoints"
+puts $out ""
+
+# ------------------------------------------------------------------
+# Clock gate enables
+# ------------------------------------------------------------------
+
+# Worst path to the enable of each clock gate
+set gates [get_cells -filter "ref_name =~ ICG*" *]
+if {![llength $gates]} {
+    error "no clock gate found"
+}
+puts $out "== clock gate enables, $corner"
+foreach gate [lsort [lmap cell $gates { get_full_name $cell }]] {
+    set path_ends [find_timing_paths -path_delay $delay -to [get_pins $gate/ENA] -group_path_count 1]
+    if {![llength $path_ends]} {
+        error "the enable of $gate is not timed"
+    }
+    lassign [describe [lindex $path_ends 0]] start end slack
+    puts $out [format "%-44s slack %7s ps  from %s" $gate $slack $start]
+}
 close $out
