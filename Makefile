@@ -289,14 +289,16 @@ signoff: $(LAYOUT_DIR)/final.gds $(ECO_DIR)/final.gds
 # ------------------------------------------------------------------
 
 # Read with the extracted parasitics of the sign-off run that read this very
-# layout. Each revision is timed at both stream budgets.
+# layout. Each revision is timed at both stream budgets, and in shift for the clock
+# gate enables.
 VARIANT       ?= base
 PATHS_DIR      = $(BUILD)/paths/$(VARIANT)
 PATHS_LAYOUT   = $(if $(filter eco,$(VARIANT)),$(ECO_DIR),$(LAYOUT_DIR))/final.def
 PATHS_SDC_330  = $(PROJECT_DIR)/constraints/$(DESIGN)_func.sdc
 PATHS_SDC_417  = $(PROJECT_DIR)/eco/$(DESIGN)_eco_func.sdc
 PATHS_RUN     ?= $(PROJECT_DIR)/$(call signoff-dir,$(VARIANT))
-PATHS_JOBS     = SS:setup:330 SS:setup:417 FF:hold:$(if $(filter eco,$(VARIANT)),417,330)
+PATHS_SDC_SHIFT = $(PROJECT_DIR)/constraints/$(DESIGN)_shift.sdc
+PATHS_JOBS     = SS:setup:330 SS:setup:417 SS:setup:shift FF:hold:$(if $(filter eco,$(VARIANT)),417,330)
 
 .PHONY: report-paths
 report-paths:
@@ -305,7 +307,7 @@ report-paths:
 	    --run $(PATHS_RUN) --def $(PATHS_LAYOUT)
 	for job in $(PATHS_JOBS); do \
 	    corner=$${job%%:*}; rest=$${job#*:}; kind=$${rest%%:*}; budget=$${rest#*:}; \
-	    sdc=$(PATHS_SDC_330); [ $$budget = 417 ] && sdc=$(PATHS_SDC_417); \
+	    sdc=$(PATHS_SDC_330); [ $$budget = 417 ] && sdc=$(PATHS_SDC_417); [ $$budget = shift ] && sdc=$(PATHS_SDC_SHIFT); \
 	    PATHS_LEFS="$(LAYOUT_LEFS)" PATHS_LIBS="$$($(MAKE) -s --no-print-directory print-corner-libs CORNER=$$corner)" \
 	    PATHS_DEF=$(PATHS_LAYOUT) PATHS_SDC=$$sdc PATHS_CORNER=$$corner PATHS_KIND=$$kind \
 	    PATHS_SPEF=$(PATHS_RUN)/parasitics/$$corner.spef \
