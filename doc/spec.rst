@@ -275,7 +275,7 @@ u_lane0         bin_lane         shared complex multiplier, power smoother,     
 u_wstore        weight_store     weight banks W0 to W3                           macros
 u_fbbank        feedback_bank    feedback bank F                                 macros
 u_seq           sequencer        update program, addresses, bank mapping,        2,500
-                                 clock-gate enables
+                                 transform and lane pass starts
 u_wout          weight_output    output FIFO, credits, stream master             1,500
 u_regs          ahb_regfile      AHB-Lite slave, registers, crossings            2,500
 u_cdc           cfg_status_cdc   configuration and status handshakes             in u_regs
@@ -520,26 +520,150 @@ one period of the faster clock, and a ``set_false_path -hold``. The
 stage has the same 833 ps limit and no hold check. The
 synchronizers are ``sync_2ff`` wrappers.
 
-Scan and clock gating
-=====================
+Clock gating
+============
+
+The clock gates are ``ICGx1_ASAP7_75t_R`` cells behind the ``clock_gate``
+wrapper, with the test enable on ``scan_en``, so that every register shifts in
+``shift``. A group of registers gets a gate where it shares one enable, which
+then replaces the group's data muxes, or where the unit is idle for most of the
+workload. Registers with a synchronous reset stay on the free-running clock,
+so that a reset never waits for an enable, and so do the valid, request and
+write-enable bits, which all have a reset. A register goes behind a gate only
+where every load it made before had the gate's enable high, or where its value
+is read only under a valid bit that the gated registers carry along. The gates
+are listed below, with the enable of each and the worst slack of its enable at
+SS in ``func`` (base layout, release 1.1).
+
+==========  ===========================  ==================================================  =========  ==========
+Unit        Gate                         Enable                                              Registers  Slack (ps)
+==========  ===========================  ==================================================  =========  ==========
+u_fft       ``u_gate``                   transform active                                    1,176      +387.9
+u_xbar      ``u_gate``                   read pending, one cycle after a bank read           216        +548.7
+u_lane0     ``u_pipe_gate``              pass in flight or starting (``busy | start``)       2,044      +359.6
+u_lane0     ``u_load_gate``              pass starting (``start & !busy``)                   61         +430.0
+u_lane0     ``g_ring[0..3].u_gate``      gradient pass loads ring entry *n*                  4 × 96     +349.0
+u_lane0     ``u_energy_gate``            pass start, or a valid error bin                    44         +402.6
+u_lane0     ``u_result_gate``            error pass ends (``ep_value`` load)                 32         +394.3
+u_lane0     ``u_weight_hold_gate``       weight pass, even bin at stage 5                    48         +327.2
+u_wout      ``g_entry[0..8].u_gate``     push to FIFO entry *n*                              9 × 67     +374.0
+u_framer    ``u_fwd_gate``               forward beat taken                                  57         +263.4
+u_framer    ``u_fb_gate``                feedback beat taken                                 40         +335.4
+u_framer    ``u_*_skid.u_entry0_gate``   skid entry 0 loads                                  2 × 35     +215.1
+u_framer    ``u_*_skid.u_entry1_gate``   skid entry 1 loads                                  2 × 35     +255.7
+u_wstore    ``u_read_gate``              read pending                                        128        +508.5
+u_cdc       ``u_status_gate``            core-side status holding register loads             162        +355.2
+==========  ===========================  ==================================================  =========  ==========
+
+The 28 gates hold 5,135 of the 6,627 registers. The layout copies a gate that
+has more than 600 registers behind it before the clock tree is built, and
+splits the registers between the copies by location, so that no branch below
+a gate is deeper than about 100 ps: the pipeline gate of the lane becomes four
+and the transform engine's two, 32 gates in all. The status gate's enable is
+that of the holding register before: request and synchronized acknowledge low,
+no wait pending, and a change or a request to send. The lane is busy for 23% of
+the workload and the output FIFO holds data for 6%, which the release 1.0
+power report showed as the largest share of register power left ungated. The
+output register of the weight stream (``m_wt_tdata``) keeps its load mux,
+because a gate would put ``m_wt_tready`` on a gate enable, which is timed
+against the earlier clock at the gate and would eat the port's budget. The
+``fab_clk`` registers, the sequencer and the port input registers stay
+ungated.
+
+An enable is timed against the clock at its gate, which arrives earlier than
+at the registers behind it by that branch's insertion (up to about 110 ps
+after the copies). Every enable comes from registers through a few gates, the
+framer's through the skid count and the window state, and each keeps over
+200 ps at SS. In ``shift`` the test enable holds every gate open, and the
+enables, still timed, keep over 9 ns.
+
+Scan
+====
 
 The design has full scan on 16 chains, which shift at 100 MHz. The chains never
 mix clock domains, so no lockup latch is needed. The ``fab_clk`` flops form
 chain 15 and the ``core_clk`` flops chains 0 to 14, balanced in length.
 ``scan_in`` is read by nothing in the RTL and ``scan_out`` is tied low there.
-The layout stitches both.
 
-The clock gates are ``ICGx1_ASAP7_75t_R`` cells behind the ``clock_gate``
-wrapper, with the test enable on ``scan_en``. There is at most one gate per
-unit, for the butterflies, the lane, the framer and the crossbar read
-registers. The sequencer drives their enables.
+The layout stitches the chains by location after global placement, so that
+placement sees the scan wires. Once the clock tree is built, the chains are
+stitched again leaf by leaf. The registers of each domain are ordered by clock
+leaf, with the leaves taken in vertical stripes of 20 µm, up one stripe and
+down the next, and each leaf's registers by nearest neighbour. The order is cut
+into the chains as before, and no chain ends on a register that takes data from
+the other domain or from ``core_rst_n``. Neighbours on a chain then share a
+leaf, so a shift path sees almost no skew and needs a hold buffer only where
+its margin is short. Release 1.0 stitched by location alone and carried 1,688
+hold buffers that fed only scan inputs. In release 1.1, 6,335 of the 6,627
+hops lie within one leaf, and 350 hold buffers feed only scan inputs, on hops
+between leaves or between gate branches. A same-leaf hop keeps about 15 ps of
+hold at FF without a buffer (clock to QN 30 ps, SI hold time 7 ps, 8 ps of
+uncertainty), just over the margin. The chains stay in one clock domain, so
+hold buffers, not lockup latches, cover the skew between branches.
+
+Hold fixing
+===========
+
+Hold is repaired by the layout flow after the clock tree and again after
+global routing, with a margin (``HOLD_SLACK_MARGIN``) that covers the error of
+the flow's estimate against sign-off. The error was measured on the release
+1.0 layout at FF in ``func``, as the flow's global-route estimate less the
+sign-off slack, on every endpoint whose sign-off hold slack is below 60 ps. It
+is listed below.
+
+================  =========  ======  ========  =======
+Endpoint          Endpoints  Mean    99%       Maximum
+================  =========  ======  ========  =======
+Flip-flop D       4,676      −0.7    6.0       13.4
+Flip-flop SI      6,604      0.5     5.4       11.8
+SRAM input        1,099      2.7     11.9      14.7
+================  =========  ======  ========  =======
+
+The margin is the largest error at a flip-flop, 13.4 ps, rounded up to 14 ps,
+so that no endpoint judged would fail sign-off. The SRAM inputs need 1 ps more,
+which the flow's constraints give them alone as hold uncertainty on the SRAM
+clock pins (9 ps against the core clock's 8 ps). The sign-off constraints keep
+8 ps. The placement estimate errs by up to 34.5 ps at the SRAM inputs, so the
+repair after the clock tree leaves some of them to the repair after global
+routing.
+
+The same measurement on the release 1.1 base, repaired with these margins,
+gave at most 12.9 ps at flip-flop D pins, 9.4 ps at SI pins and 12.8 ps at SRAM
+inputs, and its worst sign-off hold slack is +12.8 ps. The maxima rest on two
+layouts and may be exceeded on a third. Sign-off times hold on the extracted
+parasitics of every routed layout in both modes at every corner, and an
+endpoint that it fails is mended by an ECO on the routed database.
+
+The SRAM clock buffers hang two levels above the nearest register leaf, so an
+SRAM is clocked about 25 ps before its neighbours. That takes about 25 ps off
+the delay that each SRAM input needs for its 50 ps of hold, and the SRAM's read
+path, which has room, starts earlier.
+
+Threshold voltages
+==================
+
+Registers are LVT and clock buffers SLVT, and logic is LVT except where timing
+needs SLVT. The clock gates are the RVT ``ICGx1_ASAP7_75t_R`` and each drives
+only the root buffer of its branch. SLVT cells are at most 28% of all cells:
+10,097 of 48,213 (20.9%) in release 1.0 and 9,236 of 43,087 (21.4%) in
+release 1.1.
+
+At TT, the sign-off power corner, the standard cells of the release 1.1 base
+leak 0.17 mW, of which the SLVT cells 0.13 mW; the SRAMs' 1.68 mW is most of
+the block's leakage. Swapping every SLVT cell on a path with slack to LVT would
+save under 0.13 mW, 0.8% of the standard-cell power, at a timing risk in every
+corner, so no cell is swapped after routing. The flow's repair chooses the
+threshold with both corners loaded.
 
 Floorplan
 =========
 
 The outline is a 3:2 rectangle, long east-west, at 47% utilization counting
 the macros as used area. The figures below are estimates and will be
-recomputed from the first synthesis.
+recomputed from the first synthesis. The outline was frozen with the RTL of
+release 1.0, whose netlist filled it to 46.9% at the floorplan. The smaller
+netlist of release 1.1 fills the same outline to 45.9%, and the floorplan check
+holds the starting utilization to at most 48%.
 
 ==============================================  ===================
 Quantity                                        Value
@@ -635,6 +759,14 @@ clock pins, SRAM clock pins included. The port registers arrive within 42 ps
 every corner, which the skew cap leaves little room for, so hold buffers at
 the bank inputs are expected. The clock check (``scripts/check_clock``) reads
 insertion and skew at every corner and mode on the routed design.
+
+The clock gates sit on the distribution, and the tree below each gate is built
+first, so that the distribution sees the gate's branch as its insertion and
+balances the branches against each other. The deepest branch then sets the
+whole tree's insertion, which is why a gate with more than 600 registers is
+copied (Clock gating). In the release 1.1 base the deepest branch takes about
+100 ps below its gate, and insertion and skew are 295.5 ps and 56.1 ps at SS,
+against 294.7 ps and 40.3 ps in release 1.0.
 
 Power grid
 ==========

@@ -199,10 +199,14 @@ def utilization(layout, masters, core):
     return cells / ((core[2] - core[0]) * (core[3] - core[1]))
 
 
+# The outline was sized at 47% and frozen with the release 1.0 netlist (46.9%). A
+# netlist that has shrunk since fills the frozen outline less; one that fills it
+# more than planned fails.
 def check_utilization(report, floorplan, placed, masters, core):
     start = utilization(floorplan, masters, core)
-    report.check("start utilization", abs(start - START_UTILIZATION) <= UTILIZATION_TOLERANCE,
-                 f"{100 * start:.1f} % of the core at the floorplan (cells after scan, taps, macros)")
+    report.check("start utilization", start <= START_UTILIZATION + UTILIZATION_TOLERANCE,
+                 f"{100 * start:.1f} % of the frozen core at the floorplan (cells after scan, taps, "
+                 f"macros), at most {100 * (START_UTILIZATION + UTILIZATION_TOLERANCE):.0f} %")
     print(f"      placed utilization     {100 * utilization(placed, masters, core):.1f} %")
 
 
