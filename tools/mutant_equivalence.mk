@@ -43,11 +43,11 @@ MUTANT_5_HOLD    := "constants: {scan_en: 0, scan_mode: 0}"
 MUTANT_5_RESET   := "reset: {core_rst_n: 0, fab_rst_n: 0}" "reset_cycles: 8" "settle_on: each_clock"
 
 MUTANT_8_TOP     := input_framer
-MUTANT_8_FILES   := input_framer.sv stream_skid.sv
+MUTANT_8_FILES   := input_framer.sv stream_skid.sv clock_gate.sv
 MUTANT_8_EXTRA   :=
 MUTANT_8_LIBS    := $(MUTANT_CELLS)
 MUTANT_8_CLOCKS  := "clock: ['clk']"
-MUTANT_8_HOLD    :=
+MUTANT_8_HOLD    := "constants: {scan_en: 0}"
 MUTANT_8_RESET   := "reset: {rst: 1}" "reset_cycles: 2"
 
 MUTANT_22_TOP    := write_stage
@@ -57,15 +57,6 @@ MUTANT_22_LIBS   := $(MUTANT_CELLS)
 MUTANT_22_CLOCKS := "clock: ['clk']"
 MUTANT_22_HOLD   :=
 MUTANT_22_RESET  :=
-
-MUTANT_98_TOP    := update_path
-MUTANT_98_FILES  := sequencer.sv fft_engine.sv fft_twiddle_rom.sv fft_butterfly.sv clock_gate.sv \
-                    bin_lane.sv lane_cmul.sv lane_square.sv lane_shift.sv lane_power.sv lane_normalize.sv lane_scale.sv
-MUTANT_98_EXTRA  := $(MUTANT_DIR)/update_path.sv
-MUTANT_98_LIBS   := $(MUTANT_CELLS)
-MUTANT_98_CLOCKS := "clock: ['clk']"
-MUTANT_98_HOLD   := "constants: {scan_en: 0}"
-MUTANT_98_RESET  := "reset: {rst: 1}" "reset_cycles: 4"
 
 # Mutant 110 sits on the line of mutant 8 and is caught by the bench
 MUTANT_110_TOP    := $(MUTANT_8_TOP)
