@@ -44,7 +44,7 @@ proc ::restitch_xy {inst} {
 # Removes a driver left with nothing to drive, and the single-input cells behind it.
 proc ::restitch_prune {net} {
     set removed 0
-    while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
+    while {$net ne "NULL" && [llength [$net getBTerms]] == 0 && ![dict exists $::restitch_kept [$net getName]]} {
         foreach iterm [$net getITerms] {
             if {![$iterm isOutputSignal]} {
                 return $removed
@@ -339,10 +339,10 @@ for {set index 0} {$index < $chain_count} {incr index} {
 # ------------------------------------------------------------------
 
 # Old scan connections go first, with any buffer that drove only scan inputs.
-# The nets behind the scan_in buffers stay.
-set kept {}
+# The nets behind the scan_in buffers stay, and pruning stops at them.
+set ::restitch_kept {}
 for {set index 0} {$index < $chain_count} {incr index} {
-    dict set kept [$head_net($index) getName] 1
+    dict set ::restitch_kept [$head_net($index) getName] 1
 }
 set old_nets {}
 foreach inst [dict keys $members] {
@@ -363,7 +363,7 @@ for {set index 0} {$index < $chain_count} {incr index} {
 set pruned 0
 foreach name [dict keys $old_nets] {
     set net [$block findNet $name]
-    if {$net ne "NULL" && ![dict exists $kept $name]} {
+    if {$net ne "NULL" && ![dict exists $::restitch_kept $name]} {
         incr pruned [::restitch_prune $net]
     }
 }
