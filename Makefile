@@ -254,18 +254,20 @@ ci-function:
 # Sign-off
 # ------------------------------------------------------------------
 
-# Both revisions are built to GDS first. Each gets the whole sign-off, the
-# project's own checks (which extract their own parasitics), the path report and,
-# for the ECO, the equivalence proof against the base. Every step runs to the end,
-# the verdicts are kept in one excerpt, and the target fails unless every one passed.
+# Both revisions are built to GDS first. Each gets the whole sign-off with the
+# release bars (SIGNOFF_FLAGS), the project's own checks (which extract their own
+# parasitics), the path report and, for the ECO, the equivalence proof against the
+# base. Every step runs to the end, the verdicts are kept in one excerpt, and the
+# target fails unless every one passed.
 REVISIONS       := base eco
+SIGNOFF_FLAGS   ?= --release
 SIGNOFF_EXCERPT := $(BUILD)/signoff_excerpt.txt
 signoff-dir      = build/signoff/$(DESIGN)-$(1)
 
 signoff: $(LAYOUT_DIR)/final.gds $(ECO_DIR)/final.gds
 	rm -f $(SIGNOFF_EXCERPT)
 	for revision in $(REVISIONS); do \
-	    cd $(PROJECT_DIR) && signoff run $(SIGNOFF_CONFIG) -D variant=$$revision -j $(NUM_CORES) \
+	    cd $(PROJECT_DIR) && signoff run $(SIGNOFF_CONFIG) -D variant=$$revision $(SIGNOFF_FLAGS) -j $(NUM_CORES) \
 	        --out $(call signoff-dir,$$revision) > $(BUILD)/signoff_$$revision.log 2>&1; \
 	    echo "signoff exit $$?" >> $(BUILD)/signoff_$$revision.log; \
 	    $(MAKE) --no-print-directory checks VARIANT=$$revision > $(BUILD)/checks_$$revision.log 2>&1; \
