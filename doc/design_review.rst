@@ -207,3 +207,129 @@ The findings E1 to E7 are listed below.
        with the pins' x, shape and pitch and the die size, and the plan names
        the revision's hand-off views.
      - ``check-floorplan-final VARIANT=eco``; ``check-views``
+
+Area and power recovery plan
+============================
+
+The recovery plan of release 1.1 (the sections Clock gating, Scan, Hold fixing
+and Threshold voltages of the specification) was reviewed by a reader who had
+only the requirements and the specification, before the gate slacks were
+known. The findings A1 to A11 are listed below with what was measured on the
+release 1.1 base (runs 018 and 019).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 8 30 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - A1
+     - A gate closes on a register that was also written outside its
+       enable: a block exponent behind the transform gate, a write-enable bit
+       without a reset frozen at 1 when the lane goes idle, pass settings
+       taken at every lane pass instead of at the update's start.
+     - high
+     - The rule is now written: valid, request and write-enable bits all
+       have a reset and stay on the free clock, and a register goes behind a
+       gate only where every earlier load had the enable high or its value is
+       read only under such a bit. The block exponents are on the free clock,
+       and the transform gate is that of release 1.0. The lane loads its pass
+       settings at each pass start as before, from the sequencer's copy taken
+       at the update's start.
+     - the locked testbench on the RTL and on both netlists from random and
+       all-ones starts (sign-off ``bench`` and ``gatesim``), the unit
+       testbenches of the lane, framer, skid buffer and crossing. An
+       equivalence proof against release 1.0 with each gate taken as a hold
+       mux was not run.
+   * - A2
+     - With the gate at the top of its branch, the lane's 2,044 registers
+       sit 160 ps below it and the whole tree must match that: insertion
+       over the 330 ps target, skew toward the 80 ps cap.
+     - high
+     - Seen as stated: 346.5 ps at SS on the first layout. The layout copies
+       every gate with more than 600 registers (four for the lane's pipeline,
+       two for the transform engine) and splits the registers by location.
+       Each gate drives only its branch's root buffer.
+     - ``make checks``: 295.5 ps and 56.1 ps at SS in both modes; sign-off
+       ``clocks`` (31.5 ps clock-pin slew at TT)
+   * - A3
+     - Nothing shows that 46,300 cells and 19.5 mW are reached.
+     - high
+     - Measured at each step: 36,615 cells after synthesis (40,363 before),
+       43,087 placed, 15.34 mW of standard-cell power. Run 018 gives the
+       before-and-after table.
+     - sign-off ``goals`` of both revisions
+   * - A4
+     - Fewer cells raise the SLVT share, and swapping cells one at a time by
+       slack double counts on shared paths.
+     - high
+     - The share is 21.4% (9,236 cells). No cell is swapped after routing,
+       because the SLVT cells leak 0.13 mW at TT in all.
+     - ``make checks`` (SLVT share), sign-off ``power``
+   * - A5
+     - The margin is the maximum of one layout, measured at FF in ``func``
+       only, and the SRAM's extra 1 ps is void if sign-off reads the same
+       9 ps.
+     - high
+     - The 9 ps stand in the flow's constraints alone; sign-off keeps 8 ps.
+       The error was measured again on the release 1.1 base: at most 12.9 ps
+       at D pins, 9.4 ps at SI pins and 12.8 ps at SRAM inputs, all within the
+       margin. Sign-off times hold in both modes at every corner, and an ECO
+       on the routed database is the fallback for an endpoint that fails.
+     - ``make diagnose`` on run 018's layout; sign-off ``slack`` (hold
+       +12.8 ps at FF)
+   * - A6
+     - "Status copy loads" names the ``fab_clk`` copies, which have a reset;
+       gated, a read just after ``fab_rst_n`` returns stale data.
+     - medium
+     - The gate is on the core-side holding register, with the holding
+       register's own load condition as its enable; the register-side copies
+       are unchanged. The specification now names it.
+     - sign-off ``crossings``, ``fab_reset`` and ``both_resets`` runs,
+       ``make checks`` (four-state)
+   * - A7
+     - The ECO names ``input702`` and a position that a new base may not
+       reproduce, and its budgets come from release 1.0.
+     - medium
+     - No change is needed. The script finds the buffer as the one load of
+       ``m_wt_tready`` and ran unchanged: the port buffers keep their names,
+       ``input702`` included, and the frozen check's exception still names it.
+     - ``make eco`` (1 cell, 70 nets), ECO sign-off ``frozen`` and ``goals``,
+       ``make eco-equivalence``
+   * - A8
+     - An enable is timed against the earlier clock at its gate, and the plan
+       set no floor for it.
+     - medium
+     - Measured: the worst enable keeps 215.1 ps at SS in ``func`` (the
+       forward skid's entry 0) and 9,382 ps in ``shift``.
+     - ``make report-paths`` (clock gate enables), sign-off ``slack``
+   * - A9
+     - A restitched chain crosses between gate branches with up to 80 ps of
+       skew, and a same-leaf hop may not meet the margin at all.
+     - medium
+     - A same-leaf hop keeps about 15 ps at FF unbuffered. The chains are
+       restitched before the hold repair, a leaf goes to the stripe of its
+       registers' centroid, and the 350 buffers on scan inputs alone cover the
+       hops between leaves and branches.
+     - ``make checks`` (scan shift through every chain), ``check-floorplan``
+       (chain balance and ends), sign-off hold in ``shift``
+   * - A10
+     - Gated clock nets are not in an RTL activity dump, so the power report
+       could miss or overstate the saving.
+     - medium
+     - No change is needed. Sign-off takes the workload's activity from a
+       simulation of the routed netlist, gated clock nets included, at TT:
+       the lane's pipeline gate passes 23.2% of the edges and each FIFO entry
+       gate 0.7%. Release 1.0 was measured the same way.
+     - sign-off ``power``; ``make diagnose`` (gate activity)
+   * - A11
+     - Enable mutants such as ``busy | start`` stuck at 1 change no output,
+       and ``start & !busy`` may be an unreachable branch.
+     - low
+     - Sign-off replaces a mutant that a proof shows changes no output. No
+       survivor of the release 1.1 draw is a gate enable, and branch
+       coverage is 99.76%.
+     - sign-off ``mutants`` (27 of 30, 20 of 20) and ``coverage``
