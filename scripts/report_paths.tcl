@@ -10,6 +10,9 @@ foreach lib $::env(PATHS_LIBS) {
 }
 read_def $::env(PATHS_DEF)
 
+# The parasitics go in before the constraints as well, so that the port budgets take
+# their reference register from the extracted clock tree, as the sign-off timer does.
+read_spef $::env(PATHS_SPEF)
 set ::clock_tree_built 1
 read_sdc $::env(PATHS_SDC)
 set_propagated_clock [all_clocks]
