@@ -42,15 +42,15 @@ The workload run's standard-cell power is 21.74 mW (``power_mw`` 149.50 less
 ``macro_power_mw`` 127.75). By group and by unit it splits as listed below, in
 mW.
 
-===============================  =====  ======
-Group                            Cells  Power
-===============================  =====  ======
-Registers                        6,627  10.78
-Clock tree buffers               226    4.39
-Other combinational              37,559 6.02
-Hold buffers                     3,799  0.55
-Clock gates                      2      0.01
-===============================  =====  ======
+===============================  ======  ======
+Group                            Cells   Power
+===============================  ======  ======
+Registers                        6,627   10.78
+Clock tree buffers               226     4.39
+Other combinational              37,559  6.02
+Hold buffers                     3,799   0.55
+Clock gates                      2       0.01
+===============================  ======  ======
 
 =========  =========  ==============  =====
 Unit       Registers  Other cells     Total

@@ -15,3 +15,6 @@ run,date,stage,wns_ps,tns_ps,worst_hold_ps,overflow_tracks,drc_markers,area_um2
 014_eco_record,2026-12-25,eco signoff --record (SIGNOFF PASS),27.0,0,9.7,,0,15215
 015_release,2026-12-25,signoff --release base + eco (SIGNOFF PASS both),27.0,0,9.7,1,0,15215
 016_clean_signoff,2026-12-25,clean make signoff base + eco + views (all pass),27.0,0,9.7,1,0,15215
+017_diagnosis,2026-12-25,diagnosis of release 1.0 (reads only),,,,,,
+018_recovery_layouts,2026-12-25,five layouts to GDS + signoff (layout 4 all but record; ECO setup fail),26.0,0,12.8,,0,14821
+019_release_1_1,2026-12-25,record + clean make signoff --release base + eco (SIGNOFF PASS both),23.7,0,11.3,,0,14763
