@@ -253,21 +253,21 @@ release 1.1 base (runs 018 and 019).
        every gate with more than 600 registers (four for the lane's pipeline,
        two for the transform engine) and splits the registers by location.
        Each gate drives only its branch's root buffer.
-     - ``make checks``: 295.5 ps and 56.1 ps at SS in both modes; sign-off
-       ``clocks`` (31.5 ps clock-pin slew at TT)
+     - ``make checks``: 304.0 ps and 45.4 ps at SS in both modes; sign-off
+       ``clocks`` (33.3 ps clock-pin slew at TT)
    * - A3
      - Nothing shows that 46,300 cells and 19.5 mW are reached.
      - high
-     - Measured at each step: 36,615 cells after synthesis (40,363 before),
-       43,087 placed, 15.34 mW of standard-cell power. Run 018 gives the
-       before-and-after table.
+     - Measured at each step: 36,825 cells after synthesis (40,363 before),
+       42,728 placed, 15.23 mW of standard-cell power. Runs 018 and 019 give
+       the before-and-after table.
      - sign-off ``goals`` of both revisions
    * - A4
      - Fewer cells raise the SLVT share, and swapping cells one at a time by
        slack double counts on shared paths.
      - high
-     - The share is 21.4% (9,236 cells). No cell is swapped after routing,
-       because the SLVT cells leak 0.13 mW at TT in all.
+     - The share is 21.1% (9,007 cells). No cell is swapped after routing,
+       because the SLVT cells leak 0.12 mW at TT in all.
      - ``make checks`` (SLVT share), sign-off ``power``
    * - A5
      - The margin is the maximum of one layout, measured at FF in ``func``
@@ -275,12 +275,14 @@ release 1.1 base (runs 018 and 019).
        9 ps.
      - high
      - The 9 ps stand in the flow's constraints alone; sign-off keeps 8 ps.
-       The error was measured again on the release 1.1 base: at most 12.9 ps
-       at D pins, 9.4 ps at SI pins and 12.8 ps at SRAM inputs, all within the
-       margin. Sign-off times hold in both modes at every corner, and an ECO
-       on the routed database is the fallback for an endpoint that fails.
-     - ``make diagnose`` on run 018's layout; sign-off ``slack`` (hold
-       +12.8 ps at FF)
+       The error was measured again on the release 1.1 base: at most 15.9 ps
+       at D pins, on an endpoint that keeps over 40 ps, 12.6 ps at SI pins and
+       14.0 ps at SRAM inputs; at most 13 ps on the endpoints under 30 ps. The
+       finding stands in part: a maximum moves between layouts. Sign-off times
+       hold in both modes at every corner, and an ECO on the routed database
+       is the fallback for an endpoint that fails.
+     - ``make diagnose`` on the release layout (run 019); sign-off ``slack``
+       (hold +11.3 ps at FF)
    * - A6
      - "Status copy loads" names the ``fab_clk`` copies, which have a reset;
        gated, a read just after ``fab_rst_n`` returns stale data.
@@ -303,8 +305,8 @@ release 1.1 base (runs 018 and 019).
      - An enable is timed against the earlier clock at its gate, and the plan
        set no floor for it.
      - medium
-     - Measured: the worst enable keeps 215.1 ps at SS in ``func`` (the
-       forward skid's entry 0) and 9,382 ps in ``shift``.
+     - Measured: the worst enable keeps 225.6 ps at SS in ``func`` (the
+       lane's held weight) and 9,392 ps in ``shift``.
      - ``make report-paths`` (clock gate enables), sign-off ``slack``
    * - A9
      - A restitched chain crosses between gate branches with up to 80 ps of
@@ -312,7 +314,7 @@ release 1.1 base (runs 018 and 019).
      - medium
      - A same-leaf hop keeps about 15 ps at FF unbuffered. The chains are
        restitched before the hold repair, a leaf goes to the stripe of its
-       registers' centroid, and the 350 buffers on scan inputs alone cover the
+       registers' centroid, and the 337 buffers on scan inputs alone cover the
        hops between leaves and branches.
      - ``make checks`` (scan shift through every chain), ``check-floorplan``
        (chain balance and ends), sign-off hold in ``shift``

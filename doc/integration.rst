@@ -39,18 +39,20 @@ midpoint between early and late arrival. The earliest, mean and latest
 figures are the same in both revisions, because the ECO leaves the clock tree
 as it is. The last two columns give the early and late arrival at the
 reference register of the port budgets, which differs between the revisions.
-All figures are in ps.
+All figures are in ps and come from the views of release 1.1. The clock
+gates of release 1.1 sit inside the tree, so these figures already hold the
+gated branches.
 
 ==========  ======  ========  =====  ======  ==============  ==============
 Clock       Corner  Earliest  Mean   Latest  Reference,      Reference,
                                              base            ECO
 ==========  ======  ========  =====  ======  ==============  ==============
-core_clk    SS      207.8     233.3  279.4   214.4 / 252.2   215.8 / 250.8
-core_clk    TT      162.9     183.3  215.8   169.9 / 196.7   170.0 / 196.6
-core_clk    FF      138.5     157.3  182.6   146.3 / 168.2   146.5 / 168.1
-fab_clk     SS      43.6      50.3   56.7    45.9 / 54.8     45.9 / 54.8
-fab_clk     TT      34.7      39.7   44.8    36.3 / 43.1     36.3 / 43.1
-fab_clk     FF      30.0      34.2   39.1    31.4 / 37.0     31.4 / 37.0
+core_clk    SS      211.4     246.3  292.1   225.8 / 266.8   225.7 / 266.9
+core_clk    TT      166.5     191.8  224.4   176.8 / 206.7   176.0 / 207.6
+core_clk    FF      141.5     163.6  190.2   150.7 / 176.4   150.7 / 176.4
+fab_clk     SS      47.4      52.5   57.8    48.2 / 56.8     48.2 / 56.8
+fab_clk     TT      37.1      41.1   45.3    37.9 / 44.4     37.9 / 44.4
+fab_clk     FF      31.5      35.1   38.5    32.4 / 37.7     32.4 / 37.7
 ==========  ======  ========  =====  ======  ==============  ==============
 
 ``make handoff`` writes these figures into ``clock_insertion.txt`` of each
@@ -174,10 +176,10 @@ VSS   39.93, 89.93, 139.93 and 189.93              39.12, 89.12 and 139.12    12
 
 The pads of the eastern VDD column and of the northern VSS row reach past the
 outline. The IR analysis of sign-off feeds each bump over the part of its pad
-inside the core. With these bumps the static drop in the block is 0.898% on
-VDD and 1.117% on VSS in both revisions (runs 011 and 013), within 2% of the
-supply, measured from the bumps. The block draws 149.5 mW in the workload
-run, 127.8 mW of it in the SRAMs (run 011). The SRAM power is their Liberty
+inside the core. With these bumps the static drop in the block is 0.908% on
+VDD and 1.114% on VSS in both revisions of release 1.1 (run 019), within 2% of
+the supply, measured from the bumps. The block draws 143.0 mW in the workload
+run, 127.7 mW of it in the SRAMs (run 019). The SRAM power is their Liberty
 power plus the specification's allowance, so these figures are estimates.
 The drop of the package and of the top-level grid up to the bumps adds to the
 block's drop and must be budgeted at the top level.
@@ -244,8 +246,8 @@ pins on the M9 straps, and obstructions on M1 to M9 that cover no pin. The
 model is timed as the one instance of a wrapper netlist with the revision's
 functional constraints, and its worst setup and hold slack in each port group
 must lie within 5 ps of the block's own timing at SS (routed netlist and SS
-parasitics). On the present sets both revisions pass, with the model within
-1.8 ps of the block in every group. ``make check-views-bad`` runs the check
+parasitics). On the sets of release 1.1 both revisions pass, with the model
+within 2.1 ps of the block in every group. ``make check-views-bad`` runs the check
 on an abstract whose ``s_fwd_tvalid`` has moved to the east edge and on a
 model without the arcs from ``core_clk`` to ``m_wt_tvalid``, and fails unless
 the check refuses both.

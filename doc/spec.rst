@@ -538,21 +538,21 @@ SS in ``func`` (base layout, release 1.1).
 ==========  ===========================  ==================================================  =========  ==========
 Unit        Gate                         Enable                                              Registers  Slack (ps)
 ==========  ===========================  ==================================================  =========  ==========
-u_fft       ``u_gate``                   transform active                                    1,176      +387.9
-u_xbar      ``u_gate``                   read pending, one cycle after a bank read           216        +548.7
-u_lane0     ``u_pipe_gate``              pass in flight or starting (``busy | start``)       2,044      +359.6
-u_lane0     ``u_load_gate``              pass starting (``start & !busy``)                   61         +430.0
-u_lane0     ``g_ring[0..3].u_gate``      gradient pass loads ring entry *n*                  4 × 96     +349.0
-u_lane0     ``u_energy_gate``            pass start, or a valid error bin                    44         +402.6
-u_lane0     ``u_result_gate``            error pass ends (``ep_value`` load)                 32         +394.3
-u_lane0     ``u_weight_hold_gate``       weight pass, even bin at stage 5                    48         +327.2
-u_wout      ``g_entry[0..8].u_gate``     push to FIFO entry *n*                              9 × 67     +374.0
-u_framer    ``u_fwd_gate``               forward beat taken                                  57         +263.4
-u_framer    ``u_fb_gate``                feedback beat taken                                 40         +335.4
-u_framer    ``u_*_skid.u_entry0_gate``   skid entry 0 loads                                  2 × 35     +215.1
-u_framer    ``u_*_skid.u_entry1_gate``   skid entry 1 loads                                  2 × 35     +255.7
-u_wstore    ``u_read_gate``              read pending                                        128        +508.5
-u_cdc       ``u_status_gate``            core-side status holding register loads             162        +355.2
+u_fft       ``u_gate``                   transform active                                    1,176      +407.6
+u_xbar      ``u_gate``                   read pending, one cycle after a bank read           216        +529.7
+u_lane0     ``u_pipe_gate``              pass in flight or starting (``busy | start``)       2,044      +391.0
+u_lane0     ``u_load_gate``              pass starting (``start & !busy``)                   61         +413.9
+u_lane0     ``g_ring[0..3].u_gate``      gradient pass loads ring entry *n*                  4 × 96     +357.4
+u_lane0     ``u_energy_gate``            pass start, or a valid error bin                    44         +416.2
+u_lane0     ``u_result_gate``            error pass ends (``ep_value`` load)                 32         +356.0
+u_lane0     ``u_weight_hold_gate``       weight pass, even bin at stage 5                    48         +225.6
+u_wout      ``g_entry[0..8].u_gate``     push to FIFO entry *n*                              9 × 67     +368.8
+u_framer    ``u_fwd_gate``               forward beat taken                                  57         +342.7
+u_framer    ``u_fb_gate``                feedback beat taken                                 40         +357.8
+u_framer    ``u_*_skid.u_entry0_gate``   skid entry 0 loads                                  2 × 35     +289.1
+u_framer    ``u_*_skid.u_entry1_gate``   skid entry 1 loads                                  2 × 35     +259.0
+u_wstore    ``u_read_gate``              read pending                                        128        +469.2
+u_cdc       ``u_status_gate``            core-side status holding register loads             162        +252.4
 ==========  ===========================  ==================================================  =========  ==========
 
 The 28 gates hold 5,135 of the 6,627 registers. The layout copies a gate that
@@ -594,8 +594,8 @@ into the chains as before, and no chain ends on a register that takes data from
 the other domain or from ``core_rst_n``. Neighbours on a chain then share a
 leaf, so a shift path sees almost no skew and needs a hold buffer only where
 its margin is short. Release 1.0 stitched by location alone and carried 1,688
-hold buffers that fed only scan inputs. In release 1.1, 6,335 of the 6,627
-hops lie within one leaf, and 350 hold buffers feed only scan inputs, on hops
+hold buffers that fed only scan inputs. In release 1.1, 6,296 of the 6,627
+hops lie within one leaf, and 337 hold buffers feed only scan inputs, on hops
 between leaves or between gate branches. A same-leaf hop keeps about 15 ps of
 hold at FF without a buffer (clock to QN 30 ps, SI hold time 7 ps, 8 ps of
 uncertainty), just over the margin. The chains stay in one clock domain, so
@@ -628,9 +628,12 @@ repair after the clock tree leaves some of them to the repair after global
 routing.
 
 The same measurement on the release 1.1 base, repaired with these margins,
-gave at most 12.9 ps at flip-flop D pins, 9.4 ps at SI pins and 12.8 ps at SRAM
-inputs, and its worst sign-off hold slack is +12.8 ps. The maxima rest on two
-layouts and may be exceeded on a third. Sign-off times hold on the extracted
+gave at most 15.9 ps at flip-flop D pins, 12.6 ps at SI pins and 14.0 ps at SRAM
+inputs. The 15.9 ps lie on an endpoint that keeps over 40 ps at sign-off; on
+the endpoints under 30 ps the error is at most 13 ps, and the worst sign-off
+hold slack is +11.3 ps. A maximum thus moves from layout to layout by a few
+ps, and the margin holds because the endpoints with the largest errors are
+not the ones left closest to zero. Sign-off times hold on the extracted
 parasitics of every routed layout in both modes at every corner, and an
 endpoint that it fails is mended by an ECO on the routed database.
 
@@ -645,13 +648,13 @@ Threshold voltages
 Registers are LVT and clock buffers SLVT, and logic is LVT except where timing
 needs SLVT. The clock gates are the RVT ``ICGx1_ASAP7_75t_R`` and each drives
 only the root buffer of its branch. SLVT cells are at most 28% of all cells:
-10,097 of 48,213 (20.9%) in release 1.0 and 9,236 of 43,087 (21.4%) in
+10,097 of 48,213 (20.9%) in release 1.0 and 9,007 of 42,728 (21.1%) in
 release 1.1.
 
 At TT, the sign-off power corner, the standard cells of the release 1.1 base
-leak 0.17 mW, of which the SLVT cells 0.13 mW; the SRAMs' 1.68 mW is most of
+leak 0.17 mW, of which the SLVT cells 0.12 mW; the SRAMs' 1.68 mW is most of
 the block's leakage. Swapping every SLVT cell on a path with slack to LVT would
-save under 0.13 mW, 0.8% of the standard-cell power, at a timing risk in every
+save under 0.12 mW, 0.8% of the standard-cell power, at a timing risk in every
 corner, so no cell is swapped after routing. The flow's repair chooses the
 threshold with both corners loaded.
 
@@ -662,7 +665,7 @@ The outline is a 3:2 rectangle, long east-west, at 47% utilization counting
 the macros as used area. The figures below are estimates and will be
 recomputed from the first synthesis. The outline was frozen with the RTL of
 release 1.0, whose netlist filled it to 46.9% at the floorplan. The smaller
-netlist of release 1.1 fills the same outline to 45.9%, and the floorplan check
+netlist of release 1.1 fills the same outline to 46.0%, and the floorplan check
 holds the starting utilization to at most 48%.
 
 ==============================================  ===================
@@ -765,7 +768,7 @@ first, so that the distribution sees the gate's branch as its insertion and
 balances the branches against each other. The deepest branch then sets the
 whole tree's insertion, which is why a gate with more than 600 registers is
 copied (Clock gating). In the release 1.1 base the deepest branch takes about
-100 ps below its gate, and insertion and skew are 295.5 ps and 56.1 ps at SS,
+100 ps below its gate, and insertion and skew are 304.0 ps and 45.4 ps at SS,
 against 294.7 ps and 40.3 ps in release 1.0.
 
 Power grid
