@@ -1,8 +1,120 @@
-==============================
-Aludra-FPE Release Notes 1.0
-==============================
+==========================
+Aludra-FPE Release Notes
+==========================
 
 .. sectnum::
+   :depth: 2
+
+Release 1.1
+===========
+
+Release 1.1 of Aludra-FPE is the commit that adds this section. Its sign-off
+runs were made at commit 3974126 (run 019), and the commits after it change
+documents, the tool notes and the path report only. It recovers standard-cell area and power
+in both revisions of release 1.0, with every other target kept, and both
+revisions are signed off again.
+
+Changes
+-------
+
+The changes of release 1.1 are listed below. The specification gives the
+plan (sections Clock gating, Scan, Hold fixing and Threshold voltages), the
+design review its findings A1 to A11.
+
+=====================  ==========================================================
+Area                   Change
+=====================  ==========================================================
+RTL                    26 new clock gates behind the ``clock_gate`` wrapper: the
+                       lane's pipeline, pass settings, ring entries, error energy,
+                       error power and held weight, each FIFO entry, the framer's
+                       write data and skid entries, the weight store's read data
+                       and the core-side status holding register. Registers with
+                       a reset stay on the free clock.
+Layout                 gates with more than 600 registers copied before the clock
+                       tree; scan chains stitched again leaf by leaf after the
+                       tree; SRAM clock buffers two levels above the leaf; hold
+                       margin 14 ps from the measured error of the flow's
+                       estimate, SRAM inputs 1 ps more; the ECO's 417 ps kept on
+                       ``m_wt_tready`` in the base's flow constraints
+Checks and reports     ``make diagnose``; clock gate enables in the path report;
+                       the path report reads the parasitics before the
+                       constraints; the floorplan check holds the starting
+                       utilization to at most 48% of the frozen outline
+Sign-off               two new goals in the locked limits (placed cells and
+                       standard-cell power); ``make signoff`` runs with the
+                       release bars
+ECO                    none: the ECO script ran unchanged on the new base
+=====================  ==========================================================
+
+Results
+-------
+
+The figures below come from the clean-checkout ``make signoff`` of commit
+3974126 (run 019), whose layouts are those of the record runs, and from the
+path report at commit 02bcf52 on those layouts. Release 1.0's figures are
+those of runs 015 and 016.
+
+=============================================  =======================  =======================  =======================
+Figure                                         Release 1.0              Release 1.1, base        Release 1.1, ECO
+=============================================  =======================  =======================  =======================
+Sign-off verdict, ``--release``                SIGNOFF PASS, both       SIGNOFF PASS             SIGNOFF PASS
+Placed standard cells (at most 46,300)         48,213                   42,728                   42,728
+Standard-cell power (at most 19.5 mW)          21.74 mW                 15.23 mW                 15.24 mW
+Clock, registers, logic (mW)                   4.40, 10.78, 6.57        3.04, 6.11, 6.08         3.04, 6.11, 6.08
+Synthesized cells                              40,363                   36,825                   36,825
+Registers behind a gate                        1,392 of 6,627           5,135 of 6,627           5,135 of 6,627
+Hold buffers (scan inputs alone)               3,799 (1,688)            2,673 (337)              2,673 (337)
+Setup slack, func, SS / TT / FF (ps)           +27.0 / +239.0 / +290.8  +23.7 / +240.1 / +321.1  +23.7 / +180.7 / +224.3
+Hold slack, func, SS / TT / FF (ps)            +29.9 / +19.5 / +9.8     +26.5 / +17.9 / +11.3    +26.6 / +17.9 / +11.3
+Setup slack, shift, SS (ps)                    +513.3                   +491.1                   +491.2
+TNS, every corner and mode                     0                        0                        0
+Worst stream port slack at the budget, SS      +142.8 ps (330)          +197.4 ps (330)          +100.4 ps (417)
+Worst clock gate enable slack, SS (ps)         not reported             +225.6                   +225.1
+``core_clk`` insertion, SS / TT / FF (ps)      294.7 / 226.7 / 192.3    304.0 / 234.5 / 198.4    same
+``core_clk`` skew, SS (ps)                     40.3                     45.4                     45.4
+Clock-pin slew at TT (ps)                      44.5                     33.3                     33.3
+Static IR drop, VDD / VSS                      0.898% / 1.117%          0.908% / 1.114%          same
+SLVT share                                     20.9%                    21.1%                    21.1%
+Placed utilization                             49.2%                    47.7%                    47.7%
+ECO cells added, resized, moved                0, 1, 1 (0.004%)         not applicable           0, 1, 1 (0.004%)
+Equivalence with the base                      equal, strict mode       not applicable           equal, strict mode
+View check (LEF and model)                     within 1.8 / 0.8 ps      within 2.1 ps            within 0.4 ps
+=============================================  =======================  =======================  =======================
+
+The power is that of the workload run at TT, with the SRAMs aside; with them
+the block draws 143.0 mW (149.5 mW in release 1.0). The worst stream port of
+both revisions is ``m_wt_tready`` to the FIFO pop.
+
+What was run and what was not
+-----------------------------
+
+The clean-checkout ``make signoff`` rebuilt both revisions from an empty build
+folder and ran the sign-off with the release bars, the project's own checks,
+the path reports and the ECO's equivalence proof. ``make check-views`` and
+``make check-views-bad`` ran on both view sets, and ``make diagnose`` on the
+release layout. The following were not run or not judged:
+
+- No equivalence proof compares the gated RTL with release 1.0's. The gating
+  rests on the locked testbench on the RTL and on both netlists, the unit
+  testbenches and sign-off's equivalence of each netlist with the RTL.
+- The hold margin rests on the error of the flow's estimate on two layouts;
+  the largest error on the release layout (15.9 ps at a D pin) lies on an
+  endpoint with over 40 ps of sign-off slack.
+- The DRC deck judges a sample of 69 of the die's 345 windows in each run.
+- The SRAMs have no layout and typical-only timing views, as in release 1.0.
+
+Open points
+-----------
+
+- The frozen outline holds the smaller netlist at 46.0% starting utilization,
+  against the requirement's 47% (46.9% in release 1.0).
+- Three mutants survive (5, 8 and 22), argued in the testbench notes; the
+  equivalence jobs of 5 and 22 end without an answer.
+- The clock gates are the RVT ``ICGx1_ASAP7_75t_R`` of release 1.0; no larger
+  gate was tried.
+
+Release 1.0
+===========
 
 Release 1.0 of Aludra-FPE is commit 42a342b, which adds these notes. Its sign-off
 runs were made at commit 3be1218, and the commits after it change documents
@@ -13,7 +125,7 @@ ECO revision, made by a script on the base's signed-off database, with the
 weight stream on the east edge and 417 ps budgets.
 
 Contents
-========
+--------
 
 The release contains the sources and scripts below. Nothing built is
 committed, so every view is built by make from a clean checkout.
@@ -40,7 +152,7 @@ and a clock insertion table. The ECO's set also holds its script and the log
 of its equivalence proof. The integration notes describe the views.
 
 Results
-=======
+-------
 
 The figures below come from the release runs of run 015 and from the
 project's own checks in the clean-checkout ``make signoff`` (run 016).
@@ -67,7 +179,7 @@ The worst stream port slack is that of ``m_wt_tready`` to the output
 registers' load enable in both revisions.
 
 What was run and what was not
-=============================
+-----------------------------
 
 The release runs ran every check of the sign-off command with the release
 bars on both revisions. The clean-checkout ``make signoff`` rebuilt both
@@ -94,13 +206,15 @@ run or not judged:
   instead.
 
 Open points
-===========
+-----------
 
 Each point below is known and left as it is, with its reason.
 
 - FF hold has the smallest margin (+9.8 ps base, +9.7 ps ECO) on the sample
   stream input registers, whose inputs have no minimum outside delay.
-- About 6,000 hold buffers sit mostly on scan paths.
+- 3,799 hold buffers, 1,688 of them on scan inputs alone and about 1,630 at
+  the SRAM inputs. Release 1.0 gave "about 6,000", the figure of run 001;
+  the count was corrected in release 1.1 (run 017).
 - The ECO's output wires run 38.6 to 116.3 µm to the east edge, with a slew of
   up to 122 ps at the pin, because the output buffers stay where the base put
   them.
