@@ -8,7 +8,7 @@ Aludra-FPE Release Notes
 Release 1.1
 ===========
 
-Release 1.1 of Aludra-FPE is the commit that adds this section. Its sign-off
+Release 1.1 of Aludra-FPE is commit 0ab9d44, which adds this section. Its sign-off
 runs were made at commit 3974126 (run 019), and the commits after it change
 documents, the tool notes and the path report only. It recovers standard-cell area and power
 in both revisions of release 1.0, with every other target kept, and both

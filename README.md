@@ -98,7 +98,7 @@ Open points that no check fails:
 
 ## Releases
 
-Release 1.1 is the commit that adds its [release notes](doc/release_notes.rst).
+Release 1.1 is commit 0ab9d44, which adds its [release notes](doc/release_notes.rst).
 Its sign-off runs were made at commit 3974126 (run 019), and the commits after
 it change documents, the tool notes and the path report only. Release 1.0 is commit 42a342b. It stays buildable from that
 commit, and its notes follow those of release 1.1 in the same file; its
