@@ -84,6 +84,18 @@ The worst stream port at SS is ``m_wt_tready`` to the FIFO read pointer:
 timed at 417 ps keeps +110.4 ps). The worst clock gate enable keeps +225.6 ps
 at SS in ``func`` and 9,392.6 ps in ``shift``.
 
+Idle hold buffers
+-----------------
+
+The hold buffers that the 1 ps smaller margin might leave idle were looked at
+on the release layout, from the sign-off hold slack of each chain's endpoints
+at FF (``make diagnose``) and about 13.5 ps a buffer. Of the 1,553 chains, 722
+could be judged this way (the rest reach pins that the table names otherwise),
+and 198 chains of 199 buffers lead only to endpoints whose slack exceeds the
+chain's delay and the 14 ps margin together. Removing them would save under
+0.5% of the cells and about 0.02 mW, each as an ECO on the routed database
+whose hold must be judged again, so they were left.
+
 Not run or not judged
 ---------------------
 
