@@ -39,6 +39,7 @@ Hold buffers: D pins, logic, SRAM pins         256, 1,543, 189            656, 1
 Setup, func, SS / TT / FF (ps)                 +27.0 / +239.0 / +290.8    +23.7 / +240.1 / +321.1    +23.7 / +180.7 / +224.3
 Hold, func, SS / TT / FF (ps)                  +29.9 / +19.5 / +9.8       +26.5 / +17.9 / +11.3      +26.6 / +17.9 / +11.3
 Setup, shift, SS / TT / FF (ps)                +513.3 / +588.9 / +627.8   +491.1 / +573.6 / +617.4   +491.2 / +573.8 / +617.3
+Hold, shift, SS / TT / FF (ps)                 +29.9 / +19.5 / +9.8       +26.5 / +17.9 / +11.3      +26.6 / +17.9 / +11.3
 TNS, every corner and mode                     0                          0                          0
 ``core_clk`` insertion, SS / TT / FF (ps)      294.7 / 226.7 / 192.3      304.0 / 234.5 / 198.4      304.0 / 234.5 / 198.4
 ``core_clk`` skew, SS / TT / FF (ps)           40.3 / 28.6 / 23.8         45.4 / 31.6 / 25.7         45.4 / 31.5 / 25.7
@@ -66,7 +67,9 @@ multiplicand. They are at +23.7 to +26.2 ps. The worst hold paths at FF are
 the core-side status holding register behind its gate, fed by the error power
 registers on the free clock (+11.3 to +11.9 ps), the feedback stream input
 ``s_fb_tdata[27]`` into its pin register (+11.3 ps), whose minimum outside
-delay is 0, and a scan input of the lane (+11.7 ps).
+delay is 0, and a scan input of the lane (+11.7 ps), the same five in both
+revisions. Each is limited by the skew between its launching and capturing
+leaves at FF, with the hold buffers that the flow's repair added to the margin.
 
 ::
 
