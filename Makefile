@@ -19,11 +19,12 @@ empty :=
 space := $(empty) $(empty)
 comma := ,
 
-.PHONY: all synth floorplan place cts grt route final signoff eq image layout-image early check-floorplan check-floorplan-bad flow-ci clean FORCE
+.PHONY: all synth floorplan place cts grt route final signoff eq image layout-image early check-floorplan check-floorplan-bad \
+        check-utilization-bad flow-ci clean FORCE
 all: place
 
 # The layout part of the landing checks
-flow-ci: check-floorplan check-floorplan-bad eq early
+flow-ci: check-floorplan check-floorplan-bad check-utilization-bad eq early
 
 # ------------------------------------------------------------------
 # Content fingerprints
@@ -184,6 +185,22 @@ check-floorplan-bad: $(LAYOUT_DIR)/placed.def
 	@$(PYTHON) $(PROJECT_DIR)/scripts/check_floorplan.py --move-pin s_fwd_tvalid top $< $(LAYOUT_DIR)/bad_pin.def
 	@if $(FLOORPLAN_CHECK) --placed $(LAYOUT_DIR)/bad_pin.def; then echo "the bad placement passed"; exit 1; fi
 	@echo "The check refused the bad placement, as it must."
+
+# The same cells in the core of release 1.1 (46.0 %) and in a core 1.5 % smaller
+# each way, 3 % in area (about 48.5 %), must fail the starting utilization.
+SPARSE_CORE := 2.430 1.620 217.890 145.260
+DENSE_CORE  := 2.430 1.620 212.220 141.480
+
+check-utilization-bad: $(LAYOUT_DIR)/placed.def
+	@for outline in sparse dense; do \
+	    core="$(SPARSE_CORE)"; [ $$outline = dense ] && core="$(DENSE_CORE)"; \
+	    $(PYTHON) $(PROJECT_DIR)/scripts/check_floorplan.py --resize-core $$core $(CONFIG) $(LAYOUT_DIR)/$${outline}_config.mk || exit 1; \
+	    if $(PYTHON) $(PROJECT_DIR)/scripts/check_floorplan.py --config $(LAYOUT_DIR)/$${outline}_config.mk \
+	            --floorplan $(LAYOUT_DIR)/floorplan.def --lef $(LAYOUT_LEFS) --placed $< > $(LAYOUT_DIR)/$${outline}_check.log; then \
+	        echo "the $$outline core passed"; exit 1; fi; \
+	    grep '^FAIL  start utilization' $(LAYOUT_DIR)/$${outline}_check.log || { echo "the $$outline core failed elsewhere only"; exit 1; }; \
+	done
+	@echo "The check refused both cores, as it must."
 
 EQ_DIR     := $(shell readlink -f $(BUILD))/equivalence
 EQ_NETLIST := $(LAYOUT_DIR)/placed_equivalence.v

@@ -6,11 +6,13 @@
 
     check_floorplan.py --config CONFIG --floorplan DEF --placed DEF --lef LEF... [--revision eco]
     check_floorplan.py --move-pin PORT SIDE IN_DEF OUT_DEF
+    check_floorplan.py --resize-core X0 Y0 X1 Y1 IN_CONFIG OUT_CONFIG
 
 The pin sides are those of the base revision unless --revision eco is given, in
 which the weight stream leaves on the east edge, north of weight bank W3. The
-second form writes a copy of a DEF with one pin moved to another edge, as input
-that the check must refuse.
+second and third forms write bad input that the check must refuse: a copy of a
+DEF with one pin moved to another edge, and a copy of the flow settings with
+another core outline.
 """
 
 import argparse
@@ -19,7 +21,7 @@ import re
 import sys
 
 START_UTILIZATION = 0.47
-UTILIZATION_TOLERANCE = 0.01
+UTILIZATION_TOLERANCE = 0.005
 OUTLINE_RATIO = 1.5
 RATIO_TOLERANCE = 0.005
 HALO = 2.0
@@ -199,14 +201,15 @@ def utilization(layout, masters, core):
     return cells / ((core[2] - core[0]) * (core[3] - core[1]))
 
 
-# The outline was sized at 47% and frozen with the release 1.0 netlist (46.9%). A
-# netlist that has shrunk since fills the frozen outline less; one that fills it
-# more than planned fails.
+# A 3:2 core on the site and row grid grows in steps of 2 rows and 15 sites, about
+# 0.36 point of utilization at 47%, and the floorplan's repair moves the cell area
+# by about 0.1 point more, so half a point either side is allowed.
 def check_utilization(report, floorplan, placed, masters, core):
     start = utilization(floorplan, masters, core)
-    report.check("start utilization", start <= START_UTILIZATION + UTILIZATION_TOLERANCE,
-                 f"{100 * start:.1f} % of the frozen core at the floorplan (cells after scan, taps, "
-                 f"macros), at most {100 * (START_UTILIZATION + UTILIZATION_TOLERANCE):.0f} %")
+    low, high = START_UTILIZATION - UTILIZATION_TOLERANCE, START_UTILIZATION + UTILIZATION_TOLERANCE
+    report.check("start utilization", low <= start <= high,
+                 f"{100 * start:.2f} % of the core at the floorplan (cells after scan, taps, "
+                 f"macros), {100 * low:.1f} % to {100 * high:.1f} %")
     print(f"      placed utilization     {100 * utilization(placed, masters, core):.1f} %")
 
 
@@ -531,6 +534,14 @@ def move_pin(port, side, source, target):
     open(target, "w").write(text)
 
 
+def resize_core(outline, source, target):
+    text, count = re.subn(r"^(\s*export\s+CORE_AREA\s*=).*$", rf"\g<1> {' '.join(outline)}", open(source).read(),
+                          count=1, flags=re.M)
+    if not count:
+        sys.exit(f"no CORE_AREA in {source}")
+    open(target, "w").write(text)
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
     parser.add_argument("--config")
@@ -539,9 +550,13 @@ def main():
     parser.add_argument("--lef", nargs="+", default=[])
     parser.add_argument("--revision", choices=["base", "eco"], default="base")
     parser.add_argument("--move-pin", nargs=4, metavar=("PORT", "SIDE", "IN", "OUT"))
+    parser.add_argument("--resize-core", nargs=6, metavar=("X0", "Y0", "X1", "Y1", "IN", "OUT"))
     args = parser.parse_args()
     if args.move_pin:
         move_pin(*args.move_pin)
+        return 0
+    if args.resize_core:
+        resize_core(args.resize_core[:4], *args.resize_core[4:])
         return 0
     if not (args.config and args.floorplan and args.placed and args.lef):
         parser.error("--config, --floorplan, --placed and --lef are needed")
