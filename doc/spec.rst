@@ -661,47 +661,82 @@ threshold with both corners loaded.
 Floorplan
 =========
 
-The outline is a 3:2 rectangle, long east-west, at 47% utilization counting
-the macros as used area. The figures below are estimates and will be
-recomputed from the first synthesis. The outline was frozen with the RTL of
-release 1.0, whose netlist filled it to 46.9% at the floorplan. The smaller
-netlist of release 1.1 fills the same outline to 46.0%, and the floorplan check
-holds the starting utilization to at most 48%.
+The outline is a 3:2 rectangle, long east-west, at 47% starting utilization,
+counting the macros as used area. The core is derived from the first synthesis
+of the netlist that is laid out, as listed below for release 1.2 (the netlist of
+release 1.1, whose RTL is unchanged).
 
 ==============================================  ===================
 Quantity                                        Value
 ==============================================  ===================
-Standard-cell area after scan insertion         about 6,700 µm²
-Macro area                                      8,216 µm²
-Core area, (6,700 + 8,216) / 0.47               about 31,700 µm²
-Core width, (31,700 · 3 / 2)^(1/2)              about 218 µm
-Core height, width · 2 / 3                      about 145 µm
+Standard cells after synthesis (36,825)         5,350.8 µm²
+Scan twins, 6,627 × 0.0729 µm²                  483.1 µm²
+Tap and end cells, 5,624 × 0.0292 µm²           164.0 µm²
+Macros                                          8,216.2 µm²
+Total                                           14,214.1 µm²
+Core at 47%                                     30,243 µm²
+3:2 core, (30,243 · 3 / 2)^(1/2) by 2/3 of it   213.0 by 142.0 µm
+Core on the grid, 3,945 sites by 526 rows       213.03 by 142.02 µm
+Die, with margins of 2.43 µm and 1.62 µm        217.89 by 145.26 µm
 ==============================================  ===================
+
+A core at exactly 3:2 on the 0.054 µm site and 0.27 µm row grid has an even
+row count and 7.5 sites per row, so it grows in steps of 2 rows and 15 sites,
+about 0.36 point of utilization. The floorplan's repair changes the cell area
+by about 0.1 point more. The floorplan check therefore holds the starting
+utilization to 47% within 0.5 point, and the core must be derived again
+whenever synthesis moves the total by more than 1%. The release 1.2 floorplan
+holds 14,243 µm², 47.1% of the core. Releases 1.0 and 1.1 kept a core of
+215.46 by 143.64 µm, which the release 1.1 netlist filled to only 46.0%.
 
 The arrangement follows the data flow from the inputs on the west edge through
 the working banks to the lane and the weight output in the northeast.
 
 ::
 
-   north        m_wt_ pins on the east half of the north edge
-   +------------------------------------------------------------+
-   | input  |A3|               |B3|  F   lane, output FIFO,      |
-   | regs,  |  |  crossbar,    |  |      weight output          |
-   | framer |A2|  butterflies, |B2|-----------------------------|
-   |        |  |  twiddles,    |  | W0 -> <- W1   W2 -> <- W3   |
-   | AHB,   |A1|  sequencer    |B1|                             |
-   | cross- |  |               |  |                             |
-   | ings   |A0|               |B0|                             |
-   +------------------------------------------------------------+
+   north                                m_wt_ pins on the east half of the north edge
+   +----------------------------------------------------------------------+
+   |  |A3|               |B3|                |F |  output FIFO, lane       |
+   |fr|  |  butterflies, |  |   lane         |  |                          |
+   |am|A2|  twiddles,    |B2|                +-----------------------------|
+   |er|  |  crossbar     |  |                | W0 -> <- W1    W2 -> <- W3  |
+   |  |A1|               |B1|                |                             |
+   |  |  |               |  |  crossings,    |                             |
+   |  |A0|               |B0|  registers     |                             |
+   +----------------------------------------------------------------------+
    SW core_clk    south: ahb_, fab_clk, fab_rst_n, scan_
 
-Set A is a column of four banks with pins facing east (MY), and set B a column
-with pins facing west (R0), so both face the channel of about 70 µm that holds
-the crossbar, the butterflies and the twiddle tables. The farthest bank pin is
-then about 90 µm from its select register, and the cells in the channel stay
-near 40% density. A column is 134.4 µm tall in a core of about 145 µm, which
-leaves room for a halo of 2 µm only. The platform's default of 10 µm does not
-fit.
+Release 1.1 left a strip of about 28 µm west of set A that held little more
+than the framer, and its lane lay in two parts, in the butterfly channel east
+of the transform engine and in the field north of the weight banks. The plan
+for the smaller core moves three things, each judged at placement and global
+route against the release 1.1 arrangement on the same core (run 020).
+
+* Set A moves west, 12 µm from the core's west edge. The strip keeps the
+  framer and the stream input registers next to their pins.
+* Set B follows, so that the channel between the columns is 46 µm wide. It
+  holds the transform engine and the crossbar, which read and write both
+  working sets.
+* The weight banks are packed against the east edge with pin channels of 12 µm,
+  and F stays above W0. The lane gets one field of about 37 µm between set B
+  and W0, which joins the field north of the weight banks, so the lane's
+  reads of set B, F and the weight banks all start from one region. The
+  crossings and the register file sit in the south of that field, near the
+  AHB-Lite pins.
+
+Set A faces east (MY) and set B west (R0), both into the channel. The lane
+reads set B's pins through the column, on M5 and above, as all macros block
+only M1 to M4. A working-set column is 4 × 33.6 + 3 × 2.016 = 140.45 µm tall,
+with banks on a 35.616 µm pitch (33.6 µm and the 2 µm halo, rounded up to the
+M4 track pitch). The core is 142.02 µm tall, so the column is centred with
+0.78 µm to the core's south edge and 0.79 µm to its north edge. Both gaps lie
+inside the halo, so no rows remain there and no cell can be placed between a
+bank and the core edge, and the halo extends 1.2 µm into the core margin,
+where there are no rows. The banks' pins lie on their long faces, which face
+the channel, so the core edge takes no pin access. The M5 straps of the macro
+grid cover each bank to its ends, and the M8 and M9 mesh runs over the whole
+die, so the ends of a column are fed like its middle. The weight banks stand
+0.012 µm above the core's south edge, on the track pitch, as before.
 
 The weight banks stand in the southeast in two facing pairs, each with a pin
 channel of 12 µm between its banks. The lane and the output FIFO sit in the
@@ -709,27 +744,27 @@ northeast, next to both the north and the east edge, so that moving the weight
 stream to the east edge needs no new pipeline stage. No rows are reserved for
 that ECO, but the routed base layout has no logic cell within 10 µm of the
 east edge above W3 (see the ECO revision). The macro places are listed below as the
-lower left corner in die coordinates, as the routed base layout holds them
-(the core's lower left corner is at 2.43, 1.62 µm).
+lower left corner in die coordinates (the core's lower left corner is at 2.43,
+1.62 µm).
 
 ========  ============  ====================================  ===========
 Macro     x (µm)        y (µm)                                Orientation
 ========  ============  ====================================  ===========
-A0..A3    32.616        3.216, 38.832, 74.448 and 110.064     MY
-B0..B3    109.080       3.216, 38.832, 74.448 and 110.064     R0
-W0        119.448       1.632                                 MY
-W1        150.930       1.632                                 R0
-W2        169.668       1.632                                 MY
-W3        201.150       1.632                                 R0
-F         119.448       87.648                                MY
+A0..A3    14.418        2.400, 38.016, 73.632 and 109.248     MY
+B0..B3    72.792        2.400, 38.016, 73.632 and 109.248     R0
+W0        122.526       1.632                                 MY
+W1        151.254       1.632                                 R0
+W2        169.992       1.632                                 MY
+W3        198.720       1.632                                 R0
+F         122.526       87.648                                MY
 ========  ============  ====================================  ===========
 
 Each macro has a halo of 2 µm, keeps its M4 pins horizontal (R0, MY, MX or
 R180 only) and abuts no other macro on its pin edge. The floorplan script
-finds macros and pins by query. Placement density and soft blockages keep
-logic out of the mouths of the pin channels. The floorplan check
-(``scripts/check_floorplan``) compares the placed design with these places,
-orientations and halos.
+finds macros and pins by query. Soft blockages 6 µm deep keep logic out of the
+north mouths of the weight channels and the two ends of the butterfly channel.
+The floorplan check (``scripts/check_floorplan``) compares the placed design
+with these places, orientations and halos.
 
 Clock tree
 ==========
@@ -797,13 +832,17 @@ Total per rail                      2.0%
 ==================================  ========
 
 The block is fed only at its bumps. Each rail has its own square lattice at a
-pitch of 50 µm. VDD bumps sit at ``(12.5 + 50·i, 12.5 + 50·j)`` µm and VSS
-bumps at ``(37.5 + 50·i, 37.5 + 50·j)`` µm in core coordinates, so the two
-lattices are offset by 25 µm in both directions. This gives 15 VDD and 12 VSS
-bumps over the estimated core, to be recomputed with the outline. Each bump is
-modelled as its 16 µm square pad footprint on the M9 straps of its rail, cut at
-the core edge where it reaches past it, and the IR check of sign-off uses these
-footprints as its sources.
+pitch of 50 µm, and the two lattices are offset by 25 µm in both directions.
+The 25 µm grid that both share is centred on the core, so VDD bumps sit at
+``(mx + 50·i, my + 50·j)`` µm and VSS bumps at ``(mx + 25 + 50·i, my + 25 +
+50·j)`` µm in core coordinates, where mx and my are half of what is left of
+the core width and height over a multiple of 25 µm (6.515 µm and 8.51 µm for
+the release 1.2 core). This gives 15 VDD and 12 VSS bumps, and every pad lies
+inside the die. Releases 1.0 and 1.1 started both lattices 12.5 µm from the
+core origin, which left the pads of the eastern VDD column and the northern VSS
+row reaching past the outline. Each bump is modelled as its 16 µm square pad
+footprint on the M9 straps of its rail, cut at the core edge where it reaches
+past it, and the IR check of sign-off uses these footprints as its sources.
 
 With alternating rails on a single 50 µm grid, the bumps of one rail would be
 70.7 µm apart and each would serve 5,000 µm², which a resistive-sheet estimate

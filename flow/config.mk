@@ -50,10 +50,10 @@ export SYNTH_NETLIST_FILES = $(SYNTH_NETLIST)
 # Floorplan
 # ------------------------------------------------------------------
 
-# Core 3990 sites by 532 rows (215.460 x 143.640 um), derived in README.rst; the
+# Core 3945 sites by 526 rows (213.030 x 142.020 um), derived in README.rst; the
 # margins of 45 sites and 6 rows keep the die at 3:2.
-export CORE_AREA = 2.430 1.620 217.890 145.260
-export DIE_AREA  = 0 0 220.320 146.880
+export CORE_AREA = 2.430 1.620 215.460 143.640
+export DIE_AREA  = 0 0 217.890 145.260
 
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
 export MACRO_PLACE_HALO    = 2 2

@@ -65,8 +65,14 @@ set bank_w     8.36
 set bank_pitch [::snap_up [expr {$bank_h + $halo}] $track_h]
 set column_h   [expr {3 * $bank_pitch + $bank_h}]
 set column_y   [::snap [expr {$core_y0 + ($core_h - $column_h) / 2}] $track_h]
-set set_a_x    [::snap [expr {$core_x0 + 0.14 * $core_w}] $site_w]
-set set_b_x    [::snap [expr {$core_x0 + 0.495 * $core_w}] $site_w]
+
+# Set A leaves a strip for the framer and the stream input registers on its west
+# side. The channel to set B holds the transform engine and the crossbar only;
+# the lane lies east of set B.
+set framer_w   12.0
+set channel_w  46.0
+set set_a_x    [::snap [expr {$core_x0 + $framer_w}] $site_w]
+set set_b_x    [::snap [expr {$set_a_x + $bank_w + $halo + $channel_w + $halo}] $site_w]
 
 for {set bank 0} {$bank < 4} {incr bank} {
     set y [expr {$column_y + $bank * $bank_pitch}]
@@ -78,15 +84,16 @@ for {set bank 0} {$bank < 4} {incr bank} {
 # Weight banks
 # ------------------------------------------------------------------
 
-# Two facing pairs on the south edge east of set B: W0 (MY) and W1 (R0) share a pin
-# channel, as do W2 (MY) and W3 (R0), and W3 ends at the east edge of the core.
+# Two facing pairs on the south edge, packed against the east edge of the core: W0
+# (MY) and W1 (R0) share a pin channel, as do W2 (MY) and W3 (R0). The lane's
+# field lies between set B and W0 and north of the banks.
 set weight_w  16.72
 set weight_h  84.0
-set w0_x      [::snap [expr {$set_b_x + $bank_w + $halo}] $site_w]
-set channel_w [expr {($core_x1 - $w0_x - 4 * $weight_w - $halo) / 2}]
-set w1_x      [::snap [expr {$w0_x + $weight_w + $channel_w}] $site_w]
-set w2_x      [::snap [expr {$w1_x + $weight_w + $halo}] $site_w]
+set pins_w    12.0
 set w3_x      [::snap [expr {$core_x1 - $weight_w}] $site_w]
+set w2_x      [::snap [expr {$w3_x - $pins_w - $weight_w}] $site_w]
+set w1_x      [::snap [expr {$w2_x - $halo - $weight_w}] $site_w]
+set w0_x      [::snap [expr {$w1_x - $pins_w - $weight_w}] $site_w]
 
 set weight_y  [::snap_up $core_y0 $track_h]
 ::put_macro u_wstore/u_bank0/u_mem $w0_x $weight_y MY $halo

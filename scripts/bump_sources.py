@@ -4,10 +4,11 @@
 # ------------------------------------------------------------------
 """Print the [power] sources of the sign-off configuration from a DEF.
 
-Each rail has its own 50 um lattice of bumps in core coordinates, VDD at
-(12.5 + 50 i, 12.5 + 50 j) and VSS at (37.5 + 50 i, 37.5 + 50 j). A bump is fed
-over its 16 um pad, cut at the core edge, through points along every M9 strap
-of its rail that crosses the pad.
+Each rail has its own 50 um lattice of bumps, and the two lattices are offset by
+25 um both ways. The 25 um grid of both is centred on the core, so VDD stands at
+(mx + 50 i, my + 50 j) and VSS at (mx + 25 + 50 i, my + 25 + 50 j) in core
+coordinates. A bump is fed over its 16 um pad, cut at the core edge, through
+points along every M9 strap of its rail that crosses the pad.
 """
 
 import argparse
@@ -17,14 +18,14 @@ import sys
 PITCH = 50.0
 PAD = 16.0
 STEP = 2.0
-ORIGINS = {"VDD": 12.5, "VSS": 37.5}
+RAILS = {"VDD": 0.0, "VSS": PITCH / 2}
 LAYER = "M9"
 
 
 def read_def(path):
     units = 1000.0
     core = None
-    straps = {net: [] for net in ORIGINS}
+    straps = {net: [] for net in RAILS}
     net = None
     in_special = False
     rows = []
@@ -65,27 +66,39 @@ def core_box(path):
     sys.exit(f"no CORE_AREA in {path}")
 
 
+def margins(core):
+    """Offsets that centre the 25 um grid of both lattices on the core."""
+    step = PITCH / 2
+    return [round((size - step * int(size // step)) / 2, 3) for size in (core[2] - core[0], core[3] - core[1])]
+
+
+def bumps(net, core):
+    x0, y0, x1, y1 = core
+    margin_x, margin_y = margins(core)
+    found = []
+    i = 0
+    while x0 + margin_x + RAILS[net] + PITCH * i <= x1:
+        j = 0
+        while y0 + margin_y + RAILS[net] + PITCH * j <= y1:
+            found.append((x0 + margin_x + RAILS[net] + PITCH * i, y0 + margin_y + RAILS[net] + PITCH * j))
+            j += 1
+        i += 1
+    return found
+
+
 def points(net, core, straps):
     x0, y0, x1, y1 = core
     found = []
-    origin = ORIGINS[net]
-    i = 0
-    while x0 + origin + PITCH * i <= x1:
-        j = 0
-        while y0 + origin + PITCH * j <= y1:
-            bump_x = x0 + origin + PITCH * i
-            bump_y = y0 + origin + PITCH * j
-            left, right = max(bump_x - PAD / 2, x0), min(bump_x + PAD / 2, x1)
-            bottom, top = max(bump_y - PAD / 2, y0), min(bump_y + PAD / 2, y1)
-            for centre, width, strap_bottom, strap_top in sorted(set(straps[net])):
-                if centre + width / 2 <= left or centre - width / 2 >= right:
-                    continue
-                low, high = max(bottom, strap_bottom), min(top, strap_top)
-                count = int((high - low) // STEP)
-                for k in range(count + 1):
-                    found.append((round(centre, 3), round(low + k * (high - low) / max(count, 1), 3)))
-            j += 1
-        i += 1
+    for bump_x, bump_y in bumps(net, core):
+        left, right = max(bump_x - PAD / 2, x0), min(bump_x + PAD / 2, x1)
+        bottom, top = max(bump_y - PAD / 2, y0), min(bump_y + PAD / 2, y1)
+        for centre, width, strap_bottom, strap_top in sorted(set(straps[net])):
+            if centre + width / 2 <= left or centre - width / 2 >= right:
+                continue
+            low, high = max(bottom, strap_bottom), min(top, strap_top)
+            count = int((high - low) // STEP)
+            for k in range(count + 1):
+                found.append((round(centre, 3), round(low + k * (high - low) / max(count, 1), 3)))
     return found
 
 
@@ -97,7 +110,7 @@ def main():
 
     _, _, straps = read_def(args.def_file)
     core = core_box(args.config)
-    for net in ORIGINS:
+    for net in RAILS:
         if not straps[net]:
             sys.exit(f"no {LAYER} straps of {net} in {args.def_file}")
         found = points(net, core, straps)
