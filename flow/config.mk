@@ -109,6 +109,7 @@ export HOLD_SLACK_MARGIN = 14
 # ------------------------------------------------------------------
 
 export FASTROUTE_TCL                 = $(FLOW_DIR)/fastroute.tcl
+export POST_GLOBAL_ROUTE_TCL         = $(FLOW_DIR)/port_release.tcl
 export DETAILED_ROUTE_END_ITERATION = 64
 
 # ------------------------------------------------------------------
