@@ -5,9 +5,9 @@
 """Print the [power] sources of the sign-off configuration from a DEF.
 
 Each rail has its own 50 um lattice of bumps, and the two lattices are offset by
-25 um both ways. The 25 um grid of both is centred on the core, so VDD stands at
-(mx + 50 i, my + 50 j) and VSS at (mx + 25 + 50 i, my + 25 + 50 j) in core
-coordinates. A bump is fed over its 16 um pad, cut at the core edge, through
+25 um east-west, so both share the same rows. The columns of both rails and the
+rows are centred on the core: VDD stands at (mx + 50 i, my + 50 j) and VSS at
+(mx + 25 + 50 i, my + 50 j) in core coordinates. A bump is fed over its 16 um pad, cut at the core edge, through
 points along every M9 strap of its rail that crosses the pad.
 """
 
@@ -67,9 +67,10 @@ def core_box(path):
 
 
 def margins(core):
-    """Offsets that centre the 25 um grid of both lattices on the core."""
-    step = PITCH / 2
-    return [round((size - step * int(size // step)) / 2, 3) for size in (core[2] - core[0], core[3] - core[1])]
+    """Offsets that centre the 25 um columns and the 50 um rows on the core."""
+    width, height = core[2] - core[0], core[3] - core[1]
+    column, row = PITCH / 2, PITCH
+    return [round((width - column * int(width // column)) / 2, 3), round((height - row * int(height // row)) / 2, 3)]
 
 
 def bumps(net, core):
@@ -79,8 +80,8 @@ def bumps(net, core):
     i = 0
     while x0 + margin_x + RAILS[net] + PITCH * i <= x1:
         j = 0
-        while y0 + margin_y + RAILS[net] + PITCH * j <= y1:
-            found.append((x0 + margin_x + RAILS[net] + PITCH * i, y0 + margin_y + RAILS[net] + PITCH * j))
+        while y0 + margin_y + PITCH * j <= y1:
+            found.append((x0 + margin_x + RAILS[net] + PITCH * i, y0 + margin_y + PITCH * j))
             j += 1
         i += 1
     return found
