@@ -335,3 +335,120 @@ release 1.1 base (runs 018 and 019).
        survivor of the release 1.1 draw is a gate enable, and branch
        coverage is 99.76%.
      - sign-off ``mutants`` (27 of 30, 20 of 20) and ``coverage``
+
+Floorplan of release 1.2
+========================
+
+The floorplan plan of release 1.2 (the sections Floorplan and Power grid of the
+specification, with the core derived again from the release 1.1 netlist) was
+reviewed by a reader who had only the requirements and the specification,
+before the release layout was built. The findings F1 to F10 are listed below
+with what was measured on the release 1.2 layouts (runs 020 and 021).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 8 30 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - The ECO's pin map still gave the die of releases 1.0 and 1.1
+       (220.32 × 146.88 µm), so pins centred at x = 220.278 µm would stand
+       2.39 µm outside the new die, and the wire lengths and slacks of the
+       ECO came from the old layout.
+     - high
+     - The script places the pins from the block's own die, so no script
+       change was needed: the pins stand at x = 217.848 µm, on the new die
+       edge. The pin map, the table of changes and the timing at 417 ps of
+       the specification were written again from the release 1.2 ECO.
+     - ``make eco``, floorplan check of the ECO (pin sides north of W3),
+       ECO sign-off ``frozen``, ``slack`` and ``goals``
+   * - F2
+     - The room for the ECO was measured on the old layout, and the plan
+       puts the output FIFO next to the east edge at a higher utilization.
+     - high
+     - ``make eco-room`` was run on the release 1.2 base before the ECO.
+       The strip within 10 µm of the east edge above W3 (x 205.46 to
+       215.46 µm, y 85.63 to 143.64 µm) holds no logic cell and is 98.4%
+       fill and decap. No blockage was added.
+     - ``make eco-room`` (run 021)
+   * - F3
+     - The 12 µm pin channels of the weight banks leave about 8 µm between
+       the halos for some 530 bus nets each, all leaving through the north
+       mouth.
+     - medium
+     - Measured, no change: global routing of the release 1.2 base had no
+       overflow, and its tightest area (113% of what detailed routing can
+       fill, over 0.1% of the die) lies over W1 at the south edge, not at a
+       mouth. Detailed routing ended with no violation.
+     - global route congestion report, sign-off ``routing`` and ``drc``
+   * - F4
+     - Only M6 runs east-west above the macros, so the traffic from the
+       channel to the lane must cross set B on one layer, and F with its halo
+       leaves the lane field joined to the northeast only by a 12 µm neck.
+     - medium
+     - F was tried at the north edge, which opens a gap between the weight
+       banks and F instead (run 020, layout v3): it took 3.4 mm more wire
+       and 306 more cells, with 140 fewer hold buffers and 1.2 ps less flow
+       slack at the end. F stays above W0. M6 carries 14.7% of its capacity
+       at global route, and no area overflows.
+     - run 020 (layouts v2 and v3), global route congestion report
+   * - F5
+     - Centred as one 25 µm checkerboard, each rail's lattice is off centre,
+       leaving a 33.5 µm strip along the north edge without a VDD bump and
+       the southeast corner 46 µm from a VSS bump.
+     - medium
+     - Confirmed: that lattice gave 1.218% on VDD at the north edge. The
+       two lattices now share rows centred on the core (21 µm from both
+       edges) and are offset by 25 µm east-west only: 1.103% on VDD and
+       1.135% on VSS on the release layout, which differs from the first only
+       around ``m_wt_tready``.
+     - sign-off ``ir`` (runs 020 and 021)
+   * - F6
+     - The ECO's changed-cell share was counted against release 1.0's
+       48,213 cells.
+     - medium
+     - The goal now divides by the release 1.2 base's 42,875 cells. One
+       cell is resized and moved, 0.0047%.
+     - ECO sign-off ``goals``
+   * - F7
+     - The 14 ps hold margin lies below the 15.9 ps error measured on
+       release 1.1, and the earlier SRAM clock takes about 25 ps of setup
+       from the paths into the SRAMs.
+     - medium
+     - Measured on the release 1.2 base with ``make diagnose``: the largest
+       error is 15.0 ps at a D pin and 14.3 ps at an SRAM input, and on the
+       endpoints under 40 ps of sign-off slack a margin of 11 ps (SRAM inputs
+       4 ps more) would keep every one positive. The margin stays 14 ps.
+       Every SRAM input is timed at SS by sign-off, and the worst setup path
+       of the block (+26.3 ps) lies in the butterflies.
+     - ``make diagnose``, sign-off ``slack`` (hold +11.6 ps at FF)
+   * - F8
+     - The port budgets charge 34 ps of OCV derate for 234 ps of clock path,
+       where 2 × 5% of 234 ps is 23.4 ps.
+     - low
+     - The derivation now uses the SS insertion of the release 1.2 tree
+       (about 295 ps at the latest register, about 30 ps of derate). The
+       budgets are estimates, and the port slacks are measured by sign-off
+       with the derates.
+     - sign-off ``slack`` (port budgets), ``make report-paths``
+   * - F9
+     - The halos of the weight banks reach 0.37 µm below the die and W3's
+       1.98 µm past the core's east edge.
+     - low
+     - No change. A halo is a placement keep-out, and no rows lie outside
+       the core, so nothing can be placed there. The floorplan check holds
+       the halo recorded with each macro to at least 2 µm, as in releases
+       1.0 and 1.1.
+     - floorplan check (``macro halos``, ``macro keep-out``), sign-off
+       ``placement`` and ``macros``
+   * - F10
+     - Figures left from the old outline: the core in the description, the
+       360 µm clock reach, the ``fab_clk`` flops in the southwest and the
+       power density.
+     - low
+     - Updated from the release 1.2 layout.
+     - documents only

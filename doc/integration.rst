@@ -6,7 +6,11 @@ Aludra-FPE Integration Notes
    :depth: 2
 
 Aludra-FPE is delivered as one hardened ASAP7 block with an outline of
-220.32 × 146.88 µm, in two revisions. The base revision has the weight stream
+217.89 × 145.26 µm, in two revisions. From release 1.2 on, the footprint
+differs from releases 1.0 and 1.1, whose outline was 220.32 × 146.88 µm: the
+die is 2.43 µm narrower and 1.62 µm lower, and the pins, the supply straps and
+the bump map have moved with it. A top level placed for release 1.1 must be
+planned again for this outline. The base revision has the weight stream
 on the north edge and 330 ps stream budgets. The ECO revision moves the
 weight stream to the east edge and gives the top level 417 ps on the streams.
 Each revision has its own set of views. The ports and their budgets are those
@@ -39,20 +43,19 @@ midpoint between early and late arrival. The earliest, mean and latest
 figures are the same in both revisions, because the ECO leaves the clock tree
 as it is. The last two columns give the early and late arrival at the
 reference register of the port budgets, which differs between the revisions.
-All figures are in ps and come from the views of release 1.1. The clock
-gates of release 1.1 sit inside the tree, so these figures already hold the
-gated branches.
+All figures are in ps and come from the views of release 1.2. The clock
+gates sit inside the tree, so these figures already hold the gated branches.
 
 ==========  ======  ========  =====  ======  ==============  ==============
 Clock       Corner  Earliest  Mean   Latest  Reference,      Reference,
                                              base            ECO
 ==========  ======  ========  =====  ======  ==============  ==============
-core_clk    SS      211.4     246.3  292.1   225.8 / 266.8   225.7 / 266.9
-core_clk    TT      166.5     191.8  224.4   176.8 / 206.7   176.0 / 207.6
-core_clk    FF      141.5     163.6  190.2   150.7 / 176.4   150.7 / 176.4
-fab_clk     SS      47.4      52.5   57.8    48.2 / 56.8     48.2 / 56.8
-fab_clk     TT      37.1      41.1   45.3    37.9 / 44.4     37.9 / 44.4
-fab_clk     FF      31.5      35.1   38.5    32.4 / 37.7     32.4 / 37.7
+core_clk    SS      200.1     239.5  281.6   219.2 / 259.9   221.5 / 257.5
+core_clk    TT      157.2     186.0  217.8   171.8 / 200.1   170.9 / 201.0
+core_clk    FF      134.6     158.1  183.8   145.4 / 170.9   145.3 / 171.0
+fab_clk     SS      42.6      49.8   56.9    45.3 / 54.4     45.3 / 54.4
+fab_clk     TT      34.0      39.4   44.6    36.0 / 42.7     36.0 / 42.7
+fab_clk     FF      29.7      34.0   38.8    31.3 / 36.8     31.3 / 36.8
 ==========  ======  ========  =====  ======  ==============  ==============
 
 ``make handoff`` writes these figures into ``clock_insertion.txt`` of each
@@ -120,21 +123,20 @@ the base revision are listed below with the span of their pin centres.
 ================  ====  =====  =====  ===================
 Group             Pins  Edge   Layer  Span (µm)
 ================  ====  =====  =====  ===================
-``s_fwd_``        37    west   M4     y 65.484 to 78.060
-``s_fb_``         37    west   M4     y 70.572 to 120.684
-``m_wt_``         69    north  M5     x 145.260 to 188.172
-``ahb_``          86    south  M5     x 5.004 to 108.492
-``scan_``         34    south  M5     x 17.100 to 109.932
+``s_fwd_``        37    west   M4     y 60.780 to 74.124
+``s_fb_``         37    west   M4     y 93.324 to 118.764
+``m_wt_``         69    north  M5     x 140.076 to 159.468
+``ahb_``          86    south  M5     x 5.100 to 106.764
+``scan_``         34    south  M5     x 25.548 to 107.916
 ``core_clk``      1     south  M5     x 1.212
 ``core_rst_n``    1     south  M5     x 2.412
-``fab_clk``       1     south  M5     x 75.852
-``fab_rst_n``     1     south  M5     x 84.396
+``fab_clk``       1     south  M5     x 100.332
+``fab_rst_n``     1     south  M5     x 106.956
 ================  ====  =====  =====  ===================
 
 The floorplan sets the edge of each group and the two corner pins. Within an
 edge the pin placer sets the order, so groups of one edge interleave. The
-``s_fb_tready`` and ``s_fb_tvalid`` pins lie among the ``s_fwd_`` pins, and
-the scan pins, ``fab_clk`` and ``fab_rst_n`` lie among the AHB-Lite pins. The
+scan pins, ``fab_clk`` and ``fab_rst_n`` lie among the AHB-Lite pins. The
 abstract of each revision gives the place of every pin. The ECO revision's
 pins are given in section ECO revision.
 
@@ -153,34 +155,36 @@ Power and bumps
 
 The block is fed only through bumps placed over it. Its supply pins are the
 M9 straps of its mesh, which run north to south over the core (y 1.611 to
-145.269 µm), 2 µm wide at a pitch of 5 µm for each rail. The abstract has
+143.649 µm), 2 µm wide at a pitch of 5 µm for each rail. The abstract has
 42 VDD straps, whose left edges lie at x = 6.93 + 5k µm, and 43 VSS straps,
 whose left edges lie at x = 4.43 + 5k µm. The top level must provide the
 bumps as follows.
 
 * Each rail has its own square lattice of bumps at a 50 µm pitch.
-* The VDD and VSS lattices are offset from each other by 25 µm in both
-  directions.
+* Both lattices share their rows, and the VSS lattice is offset from the VDD
+  lattice by 25 µm east-west, so a VDD and a VSS bump stand 25 µm apart
+  within a row.
 * Each bump stands over a 16 µm pad that lands on the block's M9 straps of its
   rail.
 
-The lattices are defined from the core origin in the datasheet, section Power
-grid. In die coordinates the bump centres are those listed below.
+The lattices are centred on the core, as the datasheet derives in section
+Power grid. In die coordinates the bump centres are those listed below.
 
 ====  ===========================================  =========================  =====
 Rail  x (µm)                                       y (µm)                     Bumps
 ====  ===========================================  =========================  =====
-VDD   14.93, 64.93, 114.93, 164.93 and 214.93      14.12, 64.12 and 114.12    15
-VSS   39.93, 89.93, 139.93 and 189.93              39.12, 89.12 and 139.12    12
+VDD   8.945, 58.945, 108.945, 158.945 and 208.945  22.63, 72.63 and 122.63    15
+VSS   33.945, 83.945, 133.945 and 183.945          22.63, 72.63 and 122.63    12
 ====  ===========================================  =========================  =====
 
-The pads of the eastern VDD column and of the northern VSS row reach past the
-outline. The IR analysis of sign-off feeds each bump over the part of its pad
-inside the core. With these bumps the static drop in the block is 0.908% on
-VDD and 1.114% on VSS in both revisions of release 1.1 (run 019), within 2% of
-the supply, measured from the bumps. The block draws 143.0 mW in the workload
-run, 127.7 mW of it in the SRAMs (run 019). The SRAM power is their Liberty
-power plus the specification's allowance, so these figures are estimates.
+Every pad lies inside the outline. The pads of the western VDD column reach
+1.5 µm past the core's west edge, and the IR analysis of sign-off feeds each
+bump over the part of its pad inside the core. With these bumps the static
+drop in the block is 1.103% on VDD and 1.135% on VSS in both revisions of
+release 1.2 (run 021), within 2% of the supply, measured from the bumps. The
+block draws 142.9 mW in the workload run, 127.7 mW of it in the SRAMs
+(run 021). The SRAM power is their Liberty power plus the specification's
+allowance, so these figures are estimates.
 The drop of the package and of the top-level grid up to the bumps adds to the
 block's drop and must be budgeted at the top level.
 
@@ -246,8 +250,9 @@ pins on the M9 straps, and obstructions on M1 to M9 that cover no pin. The
 model is timed as the one instance of a wrapper netlist with the revision's
 functional constraints, and its worst setup and hold slack in each port group
 must lie within 5 ps of the block's own timing at SS (routed netlist and SS
-parasitics). On the sets of release 1.1 both revisions pass, with the model
-within 2.1 ps of the block in every group. ``make check-views-bad`` runs the check
+parasitics). On the sets of release 1.2 both revisions pass, with the model
+within 1.3 ps of the block in every group of the base and within 2.8 ps in
+the ECO. ``make check-views-bad`` runs the check
 on an abstract whose ``s_fwd_tvalid`` has moved to the east edge and on a
 model without the arcs from ``core_clk`` to ``m_wt_tvalid``, and fails unless
 the check refuses both.
@@ -255,8 +260,8 @@ the check refuses both.
 Abstract
 --------
 
-The abstract is one macro ``aludra_fpe`` of class BLOCK and size 220.32 by
-146.88 µm, with its origin at the lower left corner. It holds 267 signal pins
+The abstract is one macro ``aludra_fpe`` of class BLOCK and size 217.89 by
+145.26 µm, with its origin at the lower left corner. It holds 267 signal pins
 and the VDD and VSS pins on the M9 straps (section Power and bumps). In the
 base revision 74 pins lie on the west edge on M4, 69 on the north edge on M5
 and 124 on the south edge on M5. In the ECO revision the 69 north pins stand
@@ -276,7 +281,7 @@ ideally. The timed inputs have setup and hold arcs. Each output has a late
 and an early clock-to-output arc, and the early one is the group with an
 ``sdf_cond``.
 Both clocks have minimum and maximum clock-tree-path arcs, a minimum pulse
-width and a minimum period (809.9 ps for ``core_clk`` and 587.8 ps for
+width and a minimum period (811.4 ps for ``core_clk`` and 679.3 ps for
 ``fab_clk`` in both revisions). The set holds no model for TT, FF or
 ``shift``, so hold at the fast corner is timed with the netlist and the FF
 parasitics. The SRAMs have typical timing only, which the constraints derate
@@ -351,7 +356,7 @@ final database, and it changes the objects below and nothing else.
 
 * The 69 ``m_wt_`` pins move from the north edge on M5 to the east edge on M4.
 * The ``m_wt_tready`` input buffer ``input702`` changes from
-  ``BUFx3_ASAP7_75t_L`` to ``BUFx6f_ASAP7_75t_SL`` and moves into the row of
+  ``BUFx4_ASAP7_75t_L`` to ``BUFx6f_ASAP7_75t_SL`` and moves into the row of
   its pin at the east edge. The fill on its new sites is removed and the gap
   filled again.
 * The 70 nets of the moved pins and of the buffer's output are routed again.
@@ -360,7 +365,7 @@ The other pins, the macros, the clock tree, the outline and every register
 stay as they are, so the weight stream keeps its latency in cycles. The two
 netlists differ in the buffer's cell alone. The ECO's routed netlist was
 proved equivalent to the base's in strict mode (``make eco-equivalence``).
-All 120 outputs and 6,629 state elements match register by register, with
+All 120 outputs and 6,659 state elements match register by register, with
 the 13 SRAMs as boxes compared at their pins. The proof's log excerpt is kept
 in ``tools/logs/eco_equivalence.log`` and copied into the ECO set. The proof
 does not judge the clock crossings, which the ECO leaves unchanged.
@@ -369,7 +374,7 @@ East-edge pin map
 -----------------
 
 The 69 pins stand on M4, 16 tracks (0.768 µm) apart, each centred at x =
-220.278 µm. Pin k of the order below stands at y = 141.996 − 0.768 k µm, with
+217.848 µm. Pin k of the order below stands at y = 141.996 − 0.768 k µm, with
 the handshake at the north end and the data bus in bit order. The positions
 are listed below.
 

@@ -29,8 +29,8 @@ Weights                        24-bit I/Q, 16-bit smoothed power per bin
 Update length                  about 8,070 cycles at ``LANES = 1``
 Bin lanes (``LANES``)          1 (1 or 2 accepted)
 Memories                       13 macros, 8,216 µm²
-Standard cells                 about 50,000 (estimate)
-Core                           about 218 µm × 145 µm
+Standard cells                 about 43,000 placed (release 1.2)
+Core                           213.03 µm × 142.02 µm (die 217.89 µm × 145.26 µm)
 =============================  ==============================================
 
 Function
@@ -533,26 +533,26 @@ write-enable bits, which all have a reset. A register goes behind a gate only
 where every load it made before had the gate's enable high, or where its value
 is read only under a valid bit that the gated registers carry along. The gates
 are listed below, with the enable of each and the worst slack of its enable at
-SS in ``func`` (base layout, release 1.1).
+SS in ``func`` (base layout, release 1.2).
 
 ==========  ===========================  ==================================================  =========  ==========
 Unit        Gate                         Enable                                              Registers  Slack (ps)
 ==========  ===========================  ==================================================  =========  ==========
-u_fft       ``u_gate``                   transform active                                    1,176      +407.6
-u_xbar      ``u_gate``                   read pending, one cycle after a bank read           216        +529.7
-u_lane0     ``u_pipe_gate``              pass in flight or starting (``busy | start``)       2,044      +391.0
-u_lane0     ``u_load_gate``              pass starting (``start & !busy``)                   61         +413.9
-u_lane0     ``g_ring[0..3].u_gate``      gradient pass loads ring entry *n*                  4 × 96     +357.4
-u_lane0     ``u_energy_gate``            pass start, or a valid error bin                    44         +416.2
-u_lane0     ``u_result_gate``            error pass ends (``ep_value`` load)                 32         +356.0
-u_lane0     ``u_weight_hold_gate``       weight pass, even bin at stage 5                    48         +225.6
-u_wout      ``g_entry[0..8].u_gate``     push to FIFO entry *n*                              9 × 67     +368.8
-u_framer    ``u_fwd_gate``               forward beat taken                                  57         +342.7
-u_framer    ``u_fb_gate``                feedback beat taken                                 40         +357.8
-u_framer    ``u_*_skid.u_entry0_gate``   skid entry 0 loads                                  2 × 35     +289.1
-u_framer    ``u_*_skid.u_entry1_gate``   skid entry 1 loads                                  2 × 35     +259.0
-u_wstore    ``u_read_gate``              read pending                                        128        +469.2
-u_cdc       ``u_status_gate``            core-side status holding register loads             162        +252.4
+u_fft       ``u_gate``                   transform active                                    1,176      +435.7
+u_xbar      ``u_gate``                   read pending, one cycle after a bank read           216        +549.3
+u_lane0     ``u_pipe_gate``              pass in flight or starting (``busy | start``)       2,044      +414.8
+u_lane0     ``u_load_gate``              pass starting (``start & !busy``)                   61         +397.0
+u_lane0     ``g_ring[0..3].u_gate``      gradient pass loads ring entry *n*                  4 × 96     +286.6
+u_lane0     ``u_energy_gate``            pass start, or a valid error bin                    44         +335.9
+u_lane0     ``u_result_gate``            error pass ends (``ep_value`` load)                 32         +361.9
+u_lane0     ``u_weight_hold_gate``       weight pass, even bin at stage 5                    48         +375.3
+u_wout      ``g_entry[0..8].u_gate``     push to FIFO entry *n*                              9 × 67     +384.4
+u_framer    ``u_fwd_gate``               forward beat taken                                  57         +299.7
+u_framer    ``u_fb_gate``                feedback beat taken                                 40         +353.2
+u_framer    ``u_*_skid.u_entry0_gate``   skid entry 0 loads                                  2 × 35     +273.7
+u_framer    ``u_*_skid.u_entry1_gate``   skid entry 1 loads                                  2 × 35     +265.0
+u_wstore    ``u_read_gate``              read pending                                        128        +476.6
+u_cdc       ``u_status_gate``            core-side status holding register loads             162        +306.8
 ==========  ===========================  ==================================================  =========  ==========
 
 The 28 gates hold 5,135 of the 6,627 registers. The layout copies a gate that
@@ -594,9 +594,9 @@ into the chains as before, and no chain ends on a register that takes data from
 the other domain or from ``core_rst_n``. Neighbours on a chain then share a
 leaf, so a shift path sees almost no skew and needs a hold buffer only where
 its margin is short. Release 1.0 stitched by location alone and carried 1,688
-hold buffers that fed only scan inputs. In release 1.1, 6,296 of the 6,627
-hops lie within one leaf, and 337 hold buffers feed only scan inputs, on hops
-between leaves or between gate branches. A same-leaf hop keeps about 15 ps of
+hold buffers that fed only scan inputs. In release 1.2, 6,296 of the 6,627
+hops lie within one leaf, and 378 hold buffers feed only scan inputs (337 in
+release 1.1), on hops between leaves or between gate branches. A same-leaf hop keeps about 15 ps of
 hold at FF without a buffer (clock to QN 30 ps, SI hold time 7 ps, 8 ps of
 uncertainty), just over the margin. The chains stay in one clock domain, so
 hold buffers, not lockup latches, cover the skew between branches.
@@ -631,7 +631,12 @@ The same measurement on the release 1.1 base, repaired with these margins,
 gave at most 15.9 ps at flip-flop D pins, 12.6 ps at SI pins and 14.0 ps at SRAM
 inputs. The 15.9 ps lie on an endpoint that keeps over 40 ps at sign-off; on
 the endpoints under 30 ps the error is at most 13 ps, and the worst sign-off
-hold slack is +11.3 ps. A maximum thus moves from layout to layout by a few
+hold slack is +11.3 ps. On the release 1.2 base, the third layout with a new
+floorplan, it gave at most 15.0 ps at D pins, 8.5 ps at SI pins and 14.3 ps at
+SRAM inputs. On the endpoints under 40 ps of sign-off slack, a margin of
+11 ps, with 4 ps more at the SRAM inputs, would keep every one positive, and
+the worst sign-off hold slack is +11.6 ps. The margin therefore stays 14 ps,
+with 1 ps more on the SRAM clock pins. A maximum thus moves from layout to layout by a few
 ps, and the margin holds because the endpoints with the largest errors are
 not the ones left closest to zero. Sign-off times hold on the extracted
 parasitics of every routed layout in both modes at every corner, and an
@@ -648,8 +653,8 @@ Threshold voltages
 Registers are LVT and clock buffers SLVT, and logic is LVT except where timing
 needs SLVT. The clock gates are the RVT ``ICGx1_ASAP7_75t_R`` and each drives
 only the root buffer of its branch. SLVT cells are at most 28% of all cells:
-10,097 of 48,213 (20.9%) in release 1.0 and 9,007 of 42,728 (21.1%) in
-release 1.1.
+10,097 of 48,213 (20.9%) in release 1.0, 9,007 of 42,728 (21.1%) in
+release 1.1 and 8,279 of 42,875 (19.3%) in release 1.2.
 
 At TT, the sign-off power corner, the standard cells of the release 1.1 base
 leak 0.17 mW, of which the SLVT cells 0.12 mW; the SRAMs' 1.68 mW is most of
@@ -720,7 +725,8 @@ route against the release 1.1 arrangement on the same core (run 020).
 * The weight banks are packed against the east edge with pin channels of 12 µm,
   and F stays above W0. The lane gets one field of about 37 µm between set B
   and W0, which joins the field north of the weight banks, so the lane's
-  reads of set B, F and the weight banks all start from one region. The
+  reads of set B, F and the weight banks all start from one region. Only a
+  strip of the lane's cells stays in the channel beside B0 and B1. The
   crossings and the register file sit in the south of that field, near the
   AHB-Lite pins.
 
@@ -770,13 +776,13 @@ Clock tree
 ==========
 
 ``core_clk`` enters at the southwest corner pin, and the farthest sinks (the
-northeast output flops and W3) lie about 360 µm away in Manhattan distance.
+northeast output flops and W3) lie about 350 µm away in Manhattan distance.
 The tree is a trunk on M6 and M7 with a non-default rule, from the corner to a
 tap near the sink centroid (about x = 100 µm, y = 70 µm), and from there a
 balanced distribution to the west, channel and east regions. Clock buffers are
 SLVT. The SRAM clock pins hang on the register tree, because a separate macro
-tree would arrive far earlier. ``fab_clk`` drives fewer than 1,000 flops in the
-southwest and gets an ordinary tree. The insertion budget is listed below.
+tree would arrive far earlier. ``fab_clk`` drives 277 flops in the south of the
+lane field, near the AHB-Lite pins, and gets an ordinary tree. The insertion budget is listed below.
 
 =================================  =========
 Part of the tree                   Budget
@@ -802,9 +808,16 @@ The clock gates sit on the distribution, and the tree below each gate is built
 first, so that the distribution sees the gate's branch as its insertion and
 balances the branches against each other. The deepest branch then sets the
 whole tree's insertion, which is why a gate with more than 600 registers is
-copied (Clock gating). In the release 1.1 base the deepest branch takes about
-100 ps below its gate, and insertion and skew are 304.0 ps and 45.4 ps at SS,
-against 294.7 ps and 40.3 ps in release 1.0.
+copied (Clock gating). In the release 1.2 base insertion and skew are
+294.8 ps and 48.2 ps at SS, 227.1 ps and 34.9 ps at TT and 191.2 ps and
+27.4 ps at FF, against 304.0 ps and 45.4 ps at SS in release 1.1 and 294.7 ps
+and 40.3 ps in release 1.0. The copies were kept for the new floorplan.
+
+The SRAM clock buffers were judged again on the release 1.2 floorplan (run
+020). Hung one level above the leaf, they left 3,970 hold buffers; three
+levels above, 2,218 hold buffers and 477 fewer cells, but the SRAMs' input
+paths then took setup down to +17.5 ps at SS and skew rose to 61.5 ps. Two
+levels, as in release 1.1, leave 2,814 hold buffers and +26.3 ps.
 
 Power grid
 ==========
@@ -819,8 +832,8 @@ between its straps and spreads the current across the M5 straps itself.
 The IR drop is analyzed at the power of the workload run, with 4 mW added for
 each ``fakeregfile_128x64``, 6 mW for each ``fakeram_256x128`` and 2 mW for the
 ``fakeram7_256x32``. These are added to the macros' own Liberty power, so at
-sign-off the macros draw about 128 mW and the block about 150 mW, or about
-4.8 W/mm² over the core (the plan estimated 90 mW). The specification's limit of 2% of the supply on
+sign-off the macros draw about 128 mW and the block about 143 mW, or about
+4.7 W/mm² over the release 1.2 core (the plan estimated 90 mW). The specification's limit of 2% of the supply on
 each rail is split as listed below.
 
 ==================================  ========
@@ -854,7 +867,7 @@ Timing budgets
 The paths below set the clock and must be met at the slow corner with OCV and
 uncertainty. A port path has the period less its external delay, the 25 ps
 setup uncertainty and the 42 ps spread of port-register clock arrival. An
-input path also loses about 34 ps to the 5% OCV derate on both of its clock
+input path also loses about 30 ps to the 5% OCV derate on both of its clock
 arrivals, as the ECO revision derives.
 
 =================================================  ===================  ==========
@@ -864,9 +877,9 @@ SRAM clock to output (218 ps + 10%), wire,         about 450 ps of      same
 8:1 select and setup                               808 ps
 18 × 18 twiddle multiply                           two stages           same
 24 × 24 lane complex multiply                      three stages         same
-Input pin to first flop                            402 ps               315 ps
+Input pin to first flop                            about 406 ps         319 ps
 Output flop to pin                                 436 ps               349 ps
-``m_wt_tready`` to output register load enable     402 ps               315 ps
+``m_wt_tready`` to output register load enable     about 406 ps         319 ps
 and FIFO pop
 AHB-Lite address phase to response flops           1,733 ps             same
 Clock-domain crossing                              833 ps max delay     same
@@ -904,26 +917,28 @@ coordinates here are die coordinates. The table below gives the result.
 =================  ===========================  =========  =======  ==============
 Region             x, y (µm)                    Sites      Logic    Fill and decap
 =================  ===========================  =========  =======  ==============
-East strip         207.9–217.9, 85.6–145.3      39,405     0        98.9%
-Output stage       139.6–217.9, 94.0–145.3      275,500    85,592   68.6%
-Whole core         2.4–217.9, 1.6–145.3         1,391,451  470,100  65.5%
+East strip         205.5–215.5, 85.6–143.6      38,295     0        98.4%
+Output stage       133.2–215.5, 108.8–143.6     196,467    26,996   85.9%
+Whole core         2.4–215.5, 1.6–143.6         1,328,285  438,699  66.1%
 =================  ===========================  =========  =======  ==============
 
 The east strip lies within 10 µm of the core's east edge and above W3. The
 output stage region reaches from the cells of the weight output unit and the
-loads of ``m_wt_tready`` to the east edge. The strip along the east edge above W3 holds no logic
-cell, only fill and decap (98.9% of its sites) and taps (426 sites), so the
-ECO has room there although no script keeps it free.
+loads of ``m_wt_tready`` to the east edge. The strip along the east edge above
+W3 holds no logic cell, only fill and decap (98.4% of its sites) and taps (624
+sites), so the ECO has room there although no script keeps it free. These
+figures come from the release 1.2 base (run 021).
 
 Pin map
 -------
 
-The die is 220.32 × 146.88 µm, and pins are given in die coordinates. The
+The die is 217.89 × 145.26 µm, and pins are given in die coordinates. The
 69 ``m_wt_`` pins stand on M4 at the east edge, on the M4 track grid, 16
 tracks (0.768 µm) apart. Each pin shape is 0.084 × 0.024 µm, centred at x =
-220.278 µm, so that it ends on the die edge. From north to south the order
-is ``m_wt_tready``, ``m_wt_tvalid``, ``m_wt_tlast``, ``m_wt_tuser[1]``,
-``m_wt_tuser[0]`` and ``m_wt_tdata[63]`` down to ``m_wt_tdata[0]``. The
+217.848 µm, so that it ends on the die edge. The script takes the edge from
+the block's die, so the same script served the outlines of both releases.
+From north to south the order is ``m_wt_tready``, ``m_wt_tvalid``,
+``m_wt_tlast``, ``m_wt_tuser[1]``, ``m_wt_tuser[0]`` and ``m_wt_tdata[63]`` down to ``m_wt_tdata[0]``. The
 handshake stands at the north end, nearest the output stage, and the data
 bus keeps its bit order for the top level. The pin centres follow from the
 table below, pin ``k`` of that order standing at y = 141.996 − 0.768 k µm.
@@ -952,17 +967,17 @@ The script changes the objects below and nothing else.
 Object                 Change                                                     Reason
 =====================  =========================================================  ===========================================
 69 ``m_wt_`` pins      north edge (M5) to east edge (M4)                          the revision's pin map
-``input702``           BUFx3_ASAP7_75t_L to BUFx6f_ASAP7_75t_SL, moved from       the outside driver would otherwise drive
-                       (146.0, 145.0) µm into its pin's row at the east edge      about 75 µm of wire to the old place
+``input702``           BUFx4_ASAP7_75t_L to BUFx6f_ASAP7_75t_SL, moved from       the outside driver would otherwise drive
+                       (140.0, 143.4) µm into its pin's row at the east edge      about 80 µm of wire to the old place
 Fill and decap         removed on the buffer's new sites, gap filled again        room for the buffer
 70 nets                wires removed and routed again                             the 69 port nets and the buffer's output
 =====================  =========================================================  ===========================================
 
-``input702`` is the input buffer of ``m_wt_tready``. The 68 output buffers stay where they are. Their routed wires to the east
-edge are 38.6 to 116.3 µm long (25 of them over 75 µm). The longest is
-``m_wt_tdata[4]``, whose buffer stands at (157.8, 144.7) µm. It keeps 179.3
-ps at 417 ps at SS, with a slew of 122 ps at the pin (26 ps in the base).
-The moved buffer's output net grows from 38.3 to 105.1 µm. No register is
+``input702`` is the input buffer of ``m_wt_tready``. The 68 output buffers
+stay where they are. In release 1.2 their routed wires to the east edge are
+67.7 to 119.8 µm long (57 of them over 75 µm), because the output FIFO now
+lies west of the northeast corner, and the outputs keep over 203 ps at 417 ps
+at SS. The moved buffer's output net grows from 11.3 to 85.2 µm. No register is
 added, so no clock leaf or scan chain changes and the weight stream keeps its
 latency. Global routing is redone for the 70 nets alone. The detailed router
 may still touch a neighbouring wire, so the frozen check's count of rerouted
@@ -975,30 +990,31 @@ Timing at 417 ps
 A port path has 833 − 417 − 25 − 42 = 349 ps inside the block, as in the
 timing budgets above. An input path also pays the 5% OCV derate on both
 clock arrivals, because the budget counts from the reference register's late
-arrival and the capture register is checked at its early one. On about 234 ps
-of clock path at SS that costs about 34 ps, so an input has about 315 ps in
-the ECO and 402 ps in the base. An output path launches at the late arrival,
+arrival and the capture register is checked at its early one. On about 295 ps
+of clock path at SS (the latest register of the release 1.2 tree) that costs
+2 × 5% × 295 ≈ 30 ps, so an input has about 319 ps in the ECO and 406 ps in
+the base. An output path launches at the late arrival,
 as the reference does, and keeps the 349 ps. The figures below are slacks
 measured with the sign-off constraints, so they include these derates.
 
 The ``m_wt_tready`` path runs from the pin through the input buffer, the
 ready gate of the output stage (an OA21) and a chain of three inverters with
 fanouts of 22, 44 and 22, to the AO32 in front of each output register and
-to the FIFO pop. At SS the base layout leaves it 55.8 ps at 417 ps with the
-pin beside the buffer. With the pin on the east edge and the buffer left in
-place, the outside driver would see about 11 fF and the path would miss by
-about 4 ps at global route. With the buffer moved and sized up, it keeps
-49.0 ps with sign-off's parasitics (run 013). The sample stream inputs keep
-212 ps and the outputs over 179 ps, because their registers stand at the
-pins. Hold only gains, because every change lengthens a wire. Scan shift is
+to the FIFO pop. At SS the release 1.2 base leaves it 53.1 ps at 417 ps with
+the pin beside the buffer on the north edge. On release 1.0, with the pin on
+the east edge and the buffer left in place, the outside driver would have
+seen about 11 fF and the path missed by about 4 ps at global route (run 013).
+With the buffer moved and sized up, the release 1.2 ECO keeps 48.2 ps with
+sign-off's parasitics (run 021). The sample stream inputs keep 176.3 ps and
+the outputs over 203 ps. Hold only gains, because every change lengthens a wire. Scan shift is
 timed for both revisions in the same mode, whose constraints do not change.
 
 Cell budget and frozen objects
 ------------------------------
 
-4% of the base's 48,213 standard cells (fill, decap and taps aside) is 1,928
-cells. The ECO resizes and moves one cell, which the sign-off figures count
-once as resized and once as moved, so its share is 0.004%. The sign-off
+4% of the release 1.2 base's 42,875 standard cells (fill, decap and taps
+aside) is 1,715 cells. The ECO resizes and moves one cell, which the sign-off
+figures count once as resized and once as moved, so its share is 0.0047%. The sign-off
 variant ``eco`` holds the base's final DEF as its start and keeps the
 ports, the clock tree, the logic, the placement, the pins, the pin order and
 the outline. Its exceptions are the ``m_wt_`` pins (pins and pin order) and
