@@ -5,6 +5,91 @@ Aludra-FPE Release Notes
 .. sectnum::
    :depth: 2
 
+Release 1.2
+===========
+
+Release 1.2 of Aludra-FPE is a derivative of release 1.1 with a new outline:
+the core is derived again from the release 1.1 netlist at 47% starting
+utilization, and both revisions are laid out, signed off and handed off on
+it. The RTL is that of release 1.1. The block's footprint differs from
+releases 1.0 and 1.1, so a top level planned for them must be planned again
+(integration notes, section Power and bumps and section Pins). Release 1.1
+stays buildable from its commit, 0ab9d44.
+
+Changes
+-------
+
+The changes of release 1.2 are listed below. The specification gives the
+plan (sections Floorplan and Power grid), the design review its findings F1
+to F10, and runs 020 and 021 the trials and the release runs.
+
+=====================  ==========================================================
+Area                   Change
+=====================  ==========================================================
+Outline                core of 3945 sites by 526 rows (213.03 × 142.02 µm), die
+                       217.89 × 145.26 µm (31,651 µm²), 47.1% at the floorplan
+Floorplan              set A 12 µm from the west edge; a 46 µm channel to set B;
+                       weight banks packed against the east edge with 12 µm pin
+                       channels, so the lane has one field between set B and W0
+                       and north of the banks; working-set columns centred with
+                       0.78 µm to each core edge
+Power grid             bump lattices on shared rows centred on the core, VSS
+                       offset 25 µm east-west from VDD; grid unchanged
+Layout                 the ``m_wt_tready`` net is kept from repair until global
+                       routing ends, so that the ECO's buffer stays the port's
+                       one load
+Checks                 the floorplan check holds the starting utilization to
+                       46.5% to 47.5% again; ``make check-utilization-bad``
+                       shows it failing on release 1.1's core (46.0%) and on a
+                       core 3% smaller (48.5%)
+Sign-off               the locked limits of release 1.2 (die 31,330 to
+                       32,000 µm², at most 44,000 cells and 16.0 mW); the ECO's
+                       changed-cell share counts against the new base
+ECO                    none: the ECO script ran unchanged on the new base
+=====================  ==========================================================
+
+Results
+-------
+
+The figures below come from the record runs of run 021, whose layouts the
+clean-checkout ``make signoff`` of the release commit rebuilt, and from the
+path report on those layouts. Release 1.1's figures are those of run 019.
+
+=============================================  =======================  =======================  =======================
+Figure                                         Release 1.1, base        Release 1.2, base        Release 1.2, ECO
+=============================================  =======================  =======================  =======================
+Sign-off verdict, ``--release``                SIGNOFF PASS, both       SIGNOFF PASS             SIGNOFF PASS
+Die (31,330 to 32,000 µm²)                     32,361 µm²               31,651 µm²               31,651 µm²
+Starting utilization (46.5% to 47.5%)          46.0%                    47.1%                    47.1%
+Placed standard cells (at most 44,000)         42,728                   42,875                   42,875
+Standard-cell power (at most 16.0 mW)          15.23 mW                 15.16 mW                 15.16 mW
+Hold buffers (scan inputs alone)               2,673 (337)              2,814 (378)              2,814 (378)
+Setup slack, func, SS / TT / FF (ps)           +23.7 / +240.1 / +321.1  +26.3 / +236.9 / +286.3  +26.3 / +145.3 / +195.6
+Hold slack, func, SS / TT / FF (ps)            +26.5 / +17.9 / +11.3    +28.2 / +17.9 / +11.6    +27.7 / +17.9 / +11.6
+Setup slack, shift, SS (ps)                    +491.1                   +497.9                   +497.3
+TNS, every corner and mode                     0                        0                        0
+Worst stream port slack at the budget, SS      +197.4 ps (330)          +140.1 ps (330)          +48.2 ps (417)
+Worst clock gate enable slack, SS (ps)         +225.6                   +265.0                   +265.0
+``core_clk`` insertion, SS / TT / FF (ps)      304.0 / 234.5 / 198.4    294.8 / 227.1 / 191.2    same
+``core_clk`` skew, SS (ps)                     45.4                     48.2                     48.2
+Clock-pin slew at TT (ps)                      33.3                     34.3                     34.3
+Static IR drop, VDD / VSS                      0.908% / 1.114%          1.103% / 1.135%          same
+SLVT share                                     21.1%                    19.3%                    19.3%
+Placed utilization                             47.7%                    47.9%                    47.9%
+ECO cells added, resized, moved                0, 1, 1 (0.004%)         not applicable           0, 1, 1 (0.0047%)
+Equivalence with the base                      equal, strict mode       not applicable           equal, strict mode
+=============================================  =======================  =======================  =======================
+
+Known limits
+------------
+
+The SRAMs have typical timing only and no layout, the SS and FF parasitics
+come from one set of extraction rules, the DRC deck judges a sample of the
+die's windows at each run, and mutants 5, 8 and 22 survive, as in release 1.1.
+The ``m_wt_tready`` port keeps less slack than in release 1.1 (+48.2 ps at
+417 ps in the ECO against +100.4 ps), because the hold repair now buffers the
+ready net behind ``input702``.
+
 Release 1.1
 ===========
 

@@ -18,3 +18,5 @@ run,date,stage,wns_ps,tns_ps,worst_hold_ps,overflow_tracks,drc_markers,area_um2
 017_diagnosis,2026-12-25,diagnosis of release 1.0 (reads only),,,,,,
 018_recovery_layouts,2026-12-25,five layouts to GDS + signoff (layout 4 all but record; ECO setup fail),26.0,0,12.8,,0,14821
 019_release_1_1,2026-12-25,record + clean make signoff --release base + eco (SIGNOFF PASS both),23.7,0,11.3,,0,14763
+020_floorplan_1_2,2026-12-25,floorplan trials to grt/route + IR and clock trials (v4 chosen),26.3,0,11.6,0,0,14776
+021_release_1_2,2026-12-25,record + clean make signoff --release base + eco (SIGNOFF PASS both),26.3,0,11.6,0,0,14776

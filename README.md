@@ -4,8 +4,8 @@ Aludra-FPE is the frequency-domain block-LMS feedback path estimator of a
 four-band cable-node transmit linearizer. For each band it adapts a 512-bin
 overlap-save filter from one forward window and one feedback block at a
 time, so that the DPD coefficient engine can align and equalize its
-captures. It is one flat ASAP7 block clocked at 1.2 GHz, with 42,728
-placed cells and 13 SRAM macros, written in SystemVerilog and laid out with
+captures. It is one flat ASAP7 block clocked at 1.2 GHz, with 42,875
+placed cells and 13 SRAM macros on a die of 217.89 x 145.26 um, written in SystemVerilog and laid out with
 OpenROAD-flow-scripts and hook scripts of its own. It is delivered in two
 revisions: the base, with the weight stream on the north edge and 330 ps
 stream budgets, and an ECO revision made by a script on the base's signed-off
@@ -19,70 +19,66 @@ tap. The routed layout with its wires is in [doc/layout.png](doc/layout.png).
 
 ## Status
 
-Release 1.1 recovers area and power in both revisions, and both are signed
-off. A clean checkout of commit 3974126 built with `make signoff NUM_CORES=8`
-(run 019) gave **SIGNOFF PASS** with `--release` for the base and for the ECO
-revision, with both new goals met, and the project's own checks (scan shift,
-four-state, clock insertion and skew at every corner and mode, SLVT share,
-floorplan and pin sides), the path reports and the ECO's equivalence proof all
-passed. The layouts of that run are byte for byte those of the record runs
-(`build/runs/rec-base` and `rec-eco`) whose figures runs/signoff.csv holds.
-The path figures below come from `make report-paths` at commit 02bcf52 on the
-same layouts, which reads the parasitics before the constraints, as sign-off
-does. Nothing is pending.
+Release 1.2 lays both revisions out on a new outline, derived from the
+release 1.1 netlist at 47% starting utilization, and both are signed off. The
+record runs of run 021 gave **SIGNOFF PASS** for the base and for the ECO
+revision, with every locked goal met, and the project's own checks (scan
+shift, four-state, clock insertion and skew at every corner and mode, SLVT
+share, floorplan and pin sides, now with the two-sided starting utilization),
+the path reports, the ECO's equivalence proof, the hand-off views and their
+checks all passed. The table below gives the figures of those runs and of
+`make report-paths` on the same layouts. Nothing is pending.
 
 | Target | Limit | Base | ECO | Source |
 |---|---|---|---|---|
-| Placed standard cells (fill, decap, taps aside) | 46,300 | 42,728 (48,213 in 1.0) | 42,728 | sign-off goals |
-| Standard-cell power, workload run at TT | 19.5 mW | 15.23 mW (21.74 in 1.0) | 15.24 mW | sign-off goals |
-| Core clock setup, SS 0.63 V 100 C, 5% OCV, 25 ps uncertainty | 833 ps | +23.7 ps (func, SS) | +23.7 ps | sign-off slack |
-| Hold, 8 ps uncertainty, every corner and mode | 0 ps | +11.3 ps (FF) | +11.3 ps (FF) | sign-off slack |
-| Shift mode setup (10 ns) | 0 ps | +491.1 ps (SS) | +491.2 ps (SS) | sign-off slack |
-| Sample stream inputs, west | 330 ps / 417 ps | +269.8 ps | +183.0 ps | `make report-paths` |
-| `m_wt_tready` to output enable and FIFO pop | 330 ps / 417 ps | +197.4 ps | +100.4 ps | `make report-paths` |
-| Weight stream outputs | 330 ps / 417 ps | +269.0 ps (north) | +157.9 ps (east) | `make report-paths` |
-| `s_*_tready` outputs | 330 ps / 417 ps | +343.5 ps | +256.4 ps | `make report-paths` |
+| Die area, 3:2 at 46.5% to 47.5% start | 31,330 to 32,000 um2 | 31,651 um2 (217.89 x 145.26 um), 47.1% start | same | sign-off goals, `check-floorplan` |
+| Placed standard cells (fill, decap, taps aside) | 44,000 | 42,875 (42,728 in 1.1) | 42,875 | sign-off goals |
+| Standard-cell power, workload run at TT | 16.0 mW | 15.16 mW (15.23 in 1.1) | 15.16 mW | sign-off goals |
+| Core clock setup, SS 0.63 V 100 C, 5% OCV, 25 ps uncertainty | 833 ps | +26.3 ps (func, SS) | +26.3 ps | sign-off slack |
+| Hold, 8 ps uncertainty, every corner and mode | 0 ps | +11.6 ps (FF) | +11.6 ps (FF) | sign-off slack |
+| Shift mode setup (10 ns) | 0 ps | +497.9 ps (SS) | +497.3 ps (SS) | sign-off slack |
+| Sample stream inputs, west | 330 ps / 417 ps | +263.9 ps | +176.3 ps | `make report-paths` |
+| `m_wt_tready` to output enable and FIFO pop | 330 ps / 417 ps | +140.1 ps | +48.2 ps | `make report-paths` |
+| Weight stream outputs | 330 ps / 417 ps | +343.0 ps (north) | +203.4 ps (east) | `make report-paths` |
+| `s_*_tready` outputs | 330 ps / 417 ps | +315.0 ps | +228.5 ps | `make report-paths` |
 | AHB-Lite, south | 1.5 ns each way | met | met | sign-off slack |
-| `core_clk` insertion delay | 350 ps (plan 330 ps derated) | 304.0 ps SS, 234.5 TT, 198.4 FF | same | `make checks` |
-| `core_clk` skew, SRAM clock pins included | 80 ps | 45.4 ps SS | same | `make checks` |
-| Clock-pin slew at TT | 60 ps | 33.3 ps | 33.3 ps | sign-off clocks |
-| SLVT share | 28% of cells | 21.1% | 21.1% | `make checks` |
-| Outline | 3:2, 47% start | 220.32 x 146.88 um (frozen), 46.0% start | same | sign-off goals, `check-floorplan` |
-| Static IR drop per rail | 2% | VDD 0.908%, VSS 1.114% | same | sign-off ir |
+| `core_clk` insertion delay | 350 ps (plan 330 ps derated) | 294.8 ps SS, 227.1 TT, 191.2 FF | same | `make checks` |
+| `core_clk` skew, SRAM clock pins included | 80 ps | 48.2 ps SS | same | `make checks` |
+| Clock-pin slew at TT | 60 ps | 34.3 ps | 34.3 ps | sign-off clocks |
+| SLVT share | 28% of cells | 19.3% | 19.3% | `make checks` |
+| Static IR drop per rail | 2% | VDD 1.103%, VSS 1.135% | same | sign-off ir |
 | Update length | 8,300 cycles | 7,928 (`LANES = 1`) | same | testbench workload run |
-| Size | about 50,000 cells | 36,825 synthesized, 42,728 placed | same | sign-off size |
+| Size | about 50,000 cells | 36,825 synthesized, 42,875 placed | same | sign-off size |
 | DRC, LVS | clean | 0 markers, clean | 0 markers, clean | sign-off drc, lvs |
 | Coverage, mutants | 90%, 85% / 70% | 100% lines, 99.76% branches; 27/30, 20/20 | same | sign-off coverage, mutants |
-| ECO cells added, resized or moved | 4% | | 0.004% (1 cell) | sign-off frozen, goals |
+| ECO cells added, resized or moved | 4% | | 0.0047% (1 cell) | sign-off frozen, goals |
 
 The port rows give the worst slack of each group at SS against the
 revision's budget; timed at 417 ps, the base's `m_wt_tready` keeps
-+110.4 ps. TNS is zero at every corner in both modes. The IR figure includes
++53.1 ps. TNS is zero at every corner in both modes. The IR figure includes
 the specification's macro powers: the sign-off run adds 4 mW for each 128x64,
 6 mW for each 256x128 and 2 mW for the 256x32 to the SRAMs' own Liberty
-power, so the drop is taken at 143.0 mW in all.
+power, so the drop is taken at 142.9 mW in all.
 
-The recovery came from clock gating in the RTL (28 gates, which hold 5,135 of
-the 6,627 registers, against 1,392 in release 1.0), from stitching the scan
-chains again leaf by leaf once the clock tree is built, from a hold margin
-derived from the measured error of the flow's estimate, and from clocking the
-SRAMs about 25 ps before their neighbours. Hold buffers fell from 3,799 to
-2,673, of which 337 (1,688 in release 1.0) feed scan inputs alone. The
-specification gives the plan, runs 017 to 019 the diagnosis, the layouts and
-the release runs, and the design review the findings on the plan.
+The block's footprint differs from releases 1.0 and 1.1 (220.32 x 146.88 um):
+the core is 3945 sites by 526 rows, set A stands 12 um from the west edge
+with a 46 um channel to set B, and the weight banks are packed against the
+east edge, so the lane has one field between set B and the weight banks. The
+bump lattices share rows centred on the core. The specification gives the
+plan, run 020 the floorplan, bump and SRAM clock trials, run 021 the release
+runs, and the design review the findings F1 to F10 on the plan.
 
 Open points that no check fails:
 
-- The outline is frozen with release 1.0's RTL, so the smaller netlist fills
-  it to 46.0% at the floorplan against the requirement's 47% starting
-  utilization (46.9% in release 1.0). The floorplan check now fails only
-  above 48%.
 - The hold margin (14 ps, SRAM inputs 1 ps more) rests on the error of the
-  flow's estimate measured on two layouts. On the release layout the largest
-  error at a D pin is 15.9 ps, on an endpoint that keeps over 40 ps at
-  sign-off; at most 13 ps on the endpoints under 30 ps.
-- The DRC deck judges a sample of 69 of the die's 345 windows at each run;
-  the draws run so far found no marker, but some windows were never checked.
+  flow's estimate measured on three layouts. On the release 1.2 layout the
+  largest error at a D pin is 15.0 ps, on an endpoint that keeps over 40 ps
+  at sign-off; 11 ps would have covered every endpoint under 40 ps.
+- `m_wt_tready` keeps +48.2 ps at 417 ps in the ECO (+100.4 ps in release
+  1.1), since the hold repair now buffers the ready net behind its input
+  buffer.
+- The DRC deck judges a sample of the die's windows at each run; the draws
+  run so far found no marker, but some windows were never checked.
 - The SRAM timing views exist at the typical corner only, so every path
   through an SRAM is an estimate with a 10% derate. The SRAMs have no layout:
   the GDS holds references to empty cells that the integrator must fill, and
@@ -98,12 +94,11 @@ Open points that no check fails:
 
 ## Releases
 
-Release 1.1 is commit 0ab9d44, which adds its [release notes](doc/release_notes.rst).
-Its sign-off runs were made at commit 3974126 (run 019), and the commits after
-it change documents, the tool notes and the path report only. Release 1.0 is commit 42a342b. It stays buildable from that
-commit, and its notes follow those of release 1.1 in the same file; its
-README gave "about 6,000 hold buffers", the figure of run 001, where its
-layout held 3,799.
+Release 1.2 adds its [release notes](doc/release_notes.rst) on a new outline.
+Release 1.1 is commit 0ab9d44 and release 1.0 commit 42a342b. Each stays
+buildable from its commit, and their notes follow those of release 1.2 in the
+same file. Release 1.0's README gave "about 6,000 hold buffers", the figure
+of run 001, where its layout held 3,799.
 
 ## Building and testing
 
