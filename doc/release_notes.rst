@@ -52,8 +52,8 @@ Results
 -------
 
 The figures below come from the record runs of run 021, whose layouts the
-clean-checkout ``make signoff`` of the release commit rebuilt, and from the
-path report on those layouts. Release 1.1's figures are those of run 019.
+clean-checkout ``make signoff`` of commit 14bd75e rebuilt byte for byte with
+SIGNOFF PASS in both revisions, and from the path report on those layouts. Release 1.1's figures are those of run 019.
 
 =============================================  =======================  =======================  =======================
 Figure                                         Release 1.1, base        Release 1.2, base        Release 1.2, ECO

@@ -9,6 +9,20 @@ each, 15 minutes), which wrote runs/signoff.csv::
     SIGNOFF PASS aludra_fpe-base: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
     SIGNOFF PASS aludra_fpe-eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
 
+A clean clone of commit 14bd75e, with an empty build folder, then ran
+``make signoff NUM_CORES=8`` (36 minutes, layouts included). It rebuilt both
+revisions to GDS, byte for byte the DEFs of the record runs, and gave::
+
+    SIGNOFF PASS aludra_fpe-base: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS aludra_fpe-eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    PASS  start utilization      47.08 % of the core at the floorplan (cells after scan, taps, macros), 46.5 % to 47.5 %
+    EQUIVALENT (mode strict)
+
+The lock and record checks passed in both, and so did the own checks, the
+path reports and the ECO's equivalence proof in the same run. CI (``.ci/run``
+on a clean clone of commit 1078cd7 with an empty HOME) passed in 6 minutes,
+``make check-utilization-bad`` included.
+
 Before the ECO, ``make eco-room`` read the base: the strip within 10 µm of the
 east edge above W3 holds no logic cell and is 98.4% fill and decap. The ECO
 script then ran unchanged (1 cell resized and moved, 70 nets routed again), and

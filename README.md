@@ -20,14 +20,17 @@ tap. The routed layout with its wires is in [doc/layout.png](doc/layout.png).
 ## Status
 
 Release 1.2 lays both revisions out on a new outline, derived from the
-release 1.1 netlist at 47% starting utilization, and both are signed off. The
-record runs of run 021 gave **SIGNOFF PASS** for the base and for the ECO
-revision, with every locked goal met, and the project's own checks (scan
-shift, four-state, clock insertion and skew at every corner and mode, SLVT
-share, floorplan and pin sides, now with the two-sided starting utilization),
-the path reports, the ECO's equivalence proof, the hand-off views and their
-checks all passed. The table below gives the figures of those runs and of
-`make report-paths` on the same layouts. Nothing is pending.
+release 1.1 netlist at 47% starting utilization, and both are signed off. A clean
+checkout of commit 14bd75e built with `make signoff NUM_CORES=8` (run 021)
+gave **SIGNOFF PASS** with `--release` for the base and for the ECO revision,
+with every locked goal met, and the project's own checks (scan shift,
+four-state, clock insertion and skew at every corner and mode, SLVT share,
+floorplan and pin sides, now with the two-sided starting utilization), the
+path reports and the ECO's equivalence proof all passed. Its layouts are byte
+for byte those of the record runs (`build/runs/r12-base-2` and `r12-eco-2`)
+whose figures runs/signoff.csv holds, and the hand-off views of both
+revisions passed their checks. The table below gives the figures of those
+runs and of `make report-paths` on the same layouts. Nothing is pending.
 
 | Target | Limit | Base | ECO | Source |
 |---|---|---|---|---|
