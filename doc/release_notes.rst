@@ -8,7 +8,9 @@ Aludra-FPE Release Notes
 Release 1.2
 ===========
 
-Release 1.2 of Aludra-FPE is a derivative of release 1.1 with a new outline:
+Release 1.2 of Aludra-FPE is commit ce48d38. Its sign-off runs were made at
+commit 14bd75e (run 021), and the commits after it change documents only. It
+is a derivative of release 1.1 with a new outline:
 the core is derived again from the release 1.1 netlist at 47% starting
 utilization, and both revisions are laid out, signed off and handed off on
 it. The RTL is that of release 1.1. The block's footprint differs from

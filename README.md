@@ -97,7 +97,9 @@ Open points that no check fails:
 
 ## Releases
 
-Release 1.2 adds its [release notes](doc/release_notes.rst) on a new outline.
+Release 1.2 is commit ce48d38, with its [release notes](doc/release_notes.rst)
+on a new outline. Its sign-off runs were made at commit 14bd75e (run 021), and
+the commits after it change documents only.
 Release 1.1 is commit 0ab9d44 and release 1.0 commit 42a342b. Each stays
 buildable from its commit, and their notes follow those of release 1.2 in the
 same file. Release 1.0's README gave "about 6,000 hold buffers", the figure
