@@ -157,7 +157,7 @@ and ignore writes.
 =======  ================  ======  ============  ================================================
 Address  Name              Access  Reset         Fields
 =======  ================  ======  ============  ================================================
-0x000    ID                RO      0x4650_4501   [31:0] constant
+0x000    ID                RO      see below     [31:0] constant
 0x004    CTRL              RW      0x0000_000F   [3:0] band_enable, [8] clear_error
 0x008    STEP              RW      0x0000_0020   [7:0] step (``mu = step / 256``)
 0x00C    SMOOTH            RW      0x0000_0003   [2:0] smoothing shift ``a``
@@ -185,11 +185,25 @@ The fields behave as follows.
   core has acknowledged the transfer, and it is also 0 while the core asks
   for a copy after its reset.
 * STATUS[0], STATUS[2], UPDATES, DROPS and ERRPWR0 to ERRPWR3 are copies of the
-  core's status from its last status transfer. The counters wrap. ERRPWR of a
+  core's status from its last status transfer. ERRPWR of a
   band is the error power ``EP`` of its last update, defined in the datasheet,
   section Numerics. It can change before UPDATES counts that update, because
   the core updates it at the end of pass 2.
 * STATUS[2] is 1 once the weight store is cleared after a core reset.
+
+The revisions differ in ID and in the counters, as listed below. Revision 01
+is the design of releases 1.0 to 1.2 and of the ``base`` and ``eco`` layouts.
+Revision 02 is made by a metal-only change (``metal`` and ``eco-metal``).
+
+========  ===========  =================================================================
+Revision  ID           UPDATES and DROPS after 0xFFFF counts
+========  ===========  =================================================================
+01        0x4650_4501  wrap to 0x0000 and count on
+02        0x4650_4502  saturate, stay at 0xFFFF until the next core reset
+========  ===========  =================================================================
+
+Below 0xFFFF both revisions count alike, one for each completed update or
+dropped pair, and a core reset clears both counters in both revisions.
 
 Configuration takes effect as follows. STEP, SMOOTH and FLOOR apply from the
 first update that starts after the core has captured them. CTRL[3:0] applies

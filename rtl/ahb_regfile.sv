@@ -37,7 +37,11 @@ module ahb_regfile (
   // Address phase decode
   // ----------------------------------------------------------------
 
+`ifdef FPE_REV_02
+  localparam logic [31:0] ID_VALUE = 32'h4650_4502;
+`else
   localparam logic [31:0] ID_VALUE = 32'h4650_4501;
+`endif
 
   logic       access;
   logic [3:0] index;

@@ -186,10 +186,22 @@ module cfg_status_cdc (
       end
       core_ready <= init_done;
       if (update_done) begin
+`ifdef FPE_REV_02
+        if (core_updates != 16'hFFFF) begin
+          core_updates <= core_updates + 16'd1;
+        end
+`else
         core_updates <= core_updates + 16'd1;
+`endif
       end
       if (drop_err) begin
+`ifdef FPE_REV_02
+        if (core_drops != 16'hFFFF) begin
+          core_drops <= core_drops + 16'd1;
+        end
+`else
         core_drops <= core_drops + 16'd1;
+`endif
       end
       // Constant part selects per band. One RTL reader lowers a variable
       // part-select write with a 32-bit mask and so loses bands 1 to 3.
