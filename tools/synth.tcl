@@ -23,7 +23,13 @@ set_design_rules -same_polarity
 set_keep_hierarchy -all -across
 
 # Sources and constraints
-read_rtl -top $::env(DESIGN_NAME) -parameter LANES=$::env(LANES) $::env(SYNTH_RTL)
+set defines {}
+if {[info exists ::env(SYNTH_DEFINES)]} {
+    foreach define $::env(SYNTH_DEFINES) {
+        lappend defines -define $define
+    }
+}
+read_rtl -top $::env(DESIGN_NAME) -parameter LANES=$::env(LANES) {*}$defines $::env(SYNTH_RTL)
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
 synthesize -stages $::env(SYNTH_OUT)/stages
