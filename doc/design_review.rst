@@ -452,3 +452,148 @@ with what was measured on the release 1.2 layouts (runs 020 and 021).
      - low
      - Updated from the release 1.2 layout.
      - documents only
+
+Late changes of release 1.3
+===========================
+
+The plan for spare cells and the metal-only revision 02 (the section Late
+changes of the specification) was reviewed by a reader who had only the
+requirements and the specification, before the release 1.3 layouts were
+built. The findings L1 to L13 are listed below with the fix that followed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 8 30 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - L1
+     - The 9 × 6 grid leaves no cluster in the west strip, the weight banks'
+       pin channels or east of F, so a register at (5, 5) µm was 31 µm and
+       one in the W0–W1 channel 36 µm from a cluster, against the 20 µm
+       target, and the distance's metric was not stated.
+     - high
+     - The distance is a straight line between centres. After the grid and
+       control clusters the script adds gap clusters at the farthest
+       register until every register is within 23 µm at global placement
+       (nine were needed), and the layout check requires 25 µm after
+       detailed placement. Grid clusters shrank from 16 to 13 cells to keep
+       the total at 622 (1.45%).
+     - ``flow/spares.tcl`` log, floorplan check ``spare reach`` and
+       ``spare clusters``, ``make check-spares-bad``
+   * - L2
+     - Routing every changed net again on M2 and M3 deletes its old wires,
+       so a net that ran on M4 or M5 changes masks that the plan keeps, and
+       freeing a spare's input from an M1 tie wire cuts M1.
+     - high
+     - Existing wires stay. A net that gains a load gets a branch from its
+       nearest pin, a net that loses a pin loses only the branch to that
+       pin, and the script lists the layer of every shape it removes or adds
+       and stops outside the planned layers.
+     - ``make metal`` and ``make eco-metal`` layer report, sign-off
+       ``frozen`` with its ``layers`` list
+   * - L3
+     - The requirements ask for an ECO's RTL change as a patch in ``eco/``
+       applied to a copy, while the plan puts revision 02 into ``rtl/``; and
+       a base laid out again with spares makes every figure measured on the
+       release 1.2 layouts stale.
+     - high
+     - The change request asks for the RTL change under a project define in
+       ``rtl/``, off by default, so the default build is release 1.2's
+       design and its synthesis gives the same 36,825 cells. The base and the
+       ECO revision are signed off again, and the figures of the
+       specification (ECO room, pin wires, clock, hold buffers, SLVT) are
+       measured again on the release 1.3 layouts.
+     - ``git diff`` of ``rtl/`` against release 1.2, ``make synth``, the
+       release 1.3 sign-off of all four revisions
+   * - L4
+     - UPDATES reaches 0xFFFF only after 65,535 updates of about 8,070
+       cycles, so the top-level bench never sees the saturation, and a
+       mutant that removes it would survive.
+     - high
+     - A unit testbench of the status crossing counts 65,520 events and goes
+       past the top of both counters, with a core reset clearing a
+       saturated count, for both revisions. The changed netlists are proved
+       against revision 02's RTL and synthesis by sign-off's ``equiv`` and
+       ``rtl``. The top-level bench is locked and is not changed.
+     - ``make check-counters``, ``make check-counters-bad``, sign-off
+       ``equiv`` and ``rtl`` of ``metal`` and ``eco-metal``
+   * - L5
+     - The pre-check tested the nets the patch reads, not the patched next
+       states, so a bit mapped apart from the hold term or an inverted
+       stored value would only show after routing.
+     - medium
+     - The script simulates the patched next state of each of the 34
+       registers over every input of its cone against revision 02, checks
+       that each hold AND2 feeds only its counter, and stops otherwise. The
+       specification gives the patch for inverted stored bits.
+     - ``make metal`` pre-check log
+   * - L6
+     - One TIELO drives 34 inputs in a grid cluster and 50 in a control
+       cluster, on ``dont_touch`` nets that no repair can split.
+     - medium
+     - The control cluster's flops get a TIELO of their own, and the grid
+       cluster shrank, so a tie drives 26, 38 or 8 inputs, about 25 fF at
+       most. Liberty sets no capacitance limit on the tie and the
+       constraints no fanout limit.
+     - sign-off ``electrical``
+   * - L7
+     - The counters' new paths were compared only with the increment path,
+       with no slack of the base given, and no cell can be resized
+       afterwards.
+     - medium
+     - The run record gives the SS slack of the counter bits and the event
+       nets on the base, and the script times the patched paths before
+       routing and stops if one misses.
+     - ``make metal`` timing log, sign-off ``slack`` of ``metal`` and
+       ``eco-metal``
+   * - L8
+     - Using a spare flop could join a chain of the other clock domain or a
+       hop across leaves, and the chain scripts left out spares by name, so
+       a used spare would be skipped.
+     - medium
+     - A used spare joins only a chain of its own domain between two
+       registers on its leaf, with the cluster's BUFx2 kept for hold. The
+       chain scripts and the scan flush now leave out a flop by its clock
+       pin on a spare tie, not by its name.
+     - ``make check-scan`` on every revision
+   * - L9
+     - The table of changed nets added to 28, not 29.
+     - medium
+     - Corrected to 28. Every other net is held during routing, so the
+       bound has no margin for touched neighbours.
+     - sign-off goal ``nets_rerouted`` of ``metal`` and ``eco-metal``
+   * - L10
+     - 42,875 cells and 600 spares leave about 525 cells below the 44,000
+       limit, while hold buffers have moved by hundreds between layouts.
+     - medium-low
+     - The headroom is stated, with the order in which spares are given up
+       if the base grows.
+     - sign-off goal ``placed_cells`` of all four revisions
+   * - L11
+     - The plan did not list the spare inventory after the change, the hand-off
+       views of four layouts or the masks of each layout.
+     - low
+     - The spare-use report lists each reconnected spare and the spares
+       left by kind and cluster. ``make handoff`` and ``make check-views``
+       cover all four revisions, and the integration notes give each
+       changed revision's masks.
+     - spare-use report, ``make handoff``, ``make check-views``
+   * - L12
+     - Spare flops stand only at the five control clusters, and a grid
+       cluster makes one 2:1 mux, so a change in the transform engine or the
+       lane that needs a register or several muxes draws on far clusters.
+     - low
+     - Not changed. The capacity of each cluster is given in the
+       specification. More flops or muxes in the grid clusters would take
+       the spares past 1.5% of the placed cells.
+     - none (listed as a limit)
+   * - L13
+     - Random vectors rarely reach the all-ones input of a 14-input NAND.
+     - low
+     - The pre-check covers every input of each cone, at most 18 inputs for
+       a counter bit.
+     - ``make metal`` pre-check log

@@ -1025,3 +1025,202 @@ next-state logic are unchanged, so the weight stream keeps its latency in
 cycles. The equivalence proof compares the ECO's routed netlist with the
 base's, register by register from the first cycle, with the equivalence tool
 (``make eco-equivalence``).
+
+Late changes
+============
+
+The block carries spare cells, so that a late change of its function can be
+made on metal only. The base flow places them with the logic, and a change
+script later reconnects some of them from their ties to the logic, routes only
+the nets that it changes and leaves the base layers, the clock tree, the pins
+and the outline as they are. Release 1.3 lays the base out again with the
+spares, signs off the base and the ECO revision again, and makes the first
+such change, revision 02, on both.
+
+Spare cells
+-----------
+
+The spares are LVT cells of the kinds that a small change needs. A 2:1
+multiplexer is built from an AOI22 and two inverters, because the kit has no
+multiplexer cell. Threshold and drive can't be changed later without a new
+base layer, so each kind is given in the drive that suits a local net, with
+two drives of inverter and buffer for a longer one. The cells come in
+clusters of two kinds, listed below.
+
+=================================  ====  =======  =============================================
+Cell                               Grid  Control  Use
+=================================  ====  =======  =============================================
+``NAND2x1_ASAP7_75t_L``            1     2        AND, OR with inverted inputs
+``NAND3x1_ASAP7_75t_L``            1     1        three-input AND and OR
+``NOR2x1_ASAP7_75t_L``             1     2        OR, AND with inverted inputs
+``NOR3x1_ASAP7_75t_L``             1     1        three-input OR, all-ones detect on QN
+``AOI21x1_ASAP7_75t_L``            1     1        masking, AND-OR
+``OAI21x1_ASAP7_75t_L``            1     1        forcing, OR-AND
+``AOI22x1_ASAP7_75t_L``            1     1        2:1 mux, AND-OR of two pairs
+``OAI22x1_ASAP7_75t_L``            0     1        OR-AND of two pairs
+``XOR2x1_ASAP7_75t_L``             0     1        parity, compare
+``XNOR2x1_ASAP7_75t_L``            1     1        compare, counter bit
+``INVx1_ASAP7_75t_L``              1     3        polarity, mux select
+``INVx3_ASAP7_75t_L``              1     1        polarity on a longer net
+``BUFx2_ASAP7_75t_L``              1     1        repeater, hold delay
+``BUFx4_ASAP7_75t_L``              1     1        repeater on a longer net
+``SDFHx1_ASAP7_75t_L``             0     2        added state, one scan flop
+``TIEHIx1_ASAP7_75t_L``            0     1        spare constant 1
+``TIELOx1_ASAP7_75t_L``            1     2        holds the cluster's inputs low
+Cells in a cluster                 13    23
+=================================  ====  =======  =============================================
+
+Grid clusters stand on a grid of 9 columns by 6 rows over the core, 23.67 µm
+apart both ways, with the first point half a pitch inside the core's lower
+left corner. A point that lies within 4 µm (east-west) or 3 µm (north-south)
+of a macro gets no cluster, which leaves 30 grid clusters, in the channel
+between the working sets, in the field east of set B and north of the
+weight banks. Five control clusters stand at the centroids of the registers
+of the sequencer (``u_seq``), the register file (``u_regs``), the status
+crossing (``u_cdc``), the framer (``u_framer``) and the weight output
+(``u_wout``), where most late changes of a control function would land. A
+centroid that falls beside a macro moves to the macro's nearer free side.
+
+Distance is taken from a register's centre to a cluster's centre, in a
+straight line. After the grid and the control clusters, the script finds
+the register farthest from every cluster and puts a gap cluster, of the grid
+kind, at it (or beside the macro it sits against), until every register is
+within 23 µm at global placement. The layout check then requires 25 µm
+after detailed placement. On the release 1.3 placement this took nine gap
+clusters, in the west strip, the weight banks' pin channels and north of W0,
+so the base holds 30 + 9 = 39 grid clusters and 5 control clusters, 39 × 13 +
+5 × 23 = 622 spare cells with 67.9 µm² of cell area (0.2% of the core). Each
+cluster is a block of two or three rows about 3.6 µm wide.
+
+A cluster's TIELO drives every input of its gates (26 in a grid cluster, 38
+in a control cluster), and the control cluster's second TIELO drives the
+clock, data, scan input and scan enable of its two flops. The outputs stay
+open. The tie cell has no capacitance limit in its Liberty view, and the
+sign-off constraints set no fanout limit, so these loads of up to about
+25 fF are judged by slew only. The spare gates, the tie cells and the tie nets
+are ``dont_touch``, so that no repair removes, sizes or buffers them. The
+spare flops are not, because the clock tree builder stops on a
+``dont_touch`` flop, but with the clock pin on a tie net and no load they
+are neither a clock sink nor a repair target. The spares are named
+``spare_CLUSTER_KIND_N``, where CLUSTER is ``gCC_R`` for a grid point in
+column CC and row R, ``gapN`` for a gap cluster or the unit's name for a
+control cluster. The ties are ``spare_CLUSTER_tielo`` and
+``spare_CLUSTER_flop_tielo`` on the nets ``spare_CLUSTER_tie`` and
+``spare_CLUSTER_flop_tie``.
+
+The spares are created by ``flow/spares.tcl`` after global placement and
+before the placement repair (``POST_GLOBAL_PLACE_TCL``), at their cluster
+places, so that detailed placement legalizes them with the logic, and the
+clock tree, the repairs and the router see them as ordinary cells. Release
+1.2's 42,875 placed cells and 622 spares make about 43,500, so about 500
+cells of the 44,000 limit remain for repairs. If the base grows beyond that,
+the gap clusters are given up first and then the XNOR2 and the second
+buffer of each grid cluster.
+
+A spare flop that a change needs joins the clock and a scan chain by
+reconnection only. Its clock pin moves from the tie to the leaf net of the
+clock tree buffer of its domain that its neighbours use, or to a clock
+gate's leaf where the new state has an enable that a gate already carries.
+That adds one clock pin of 0.46 to 0.54 fF and a few µm of leaf wire (about
+0.2 fF/µm), and the change's sign-off lists the flop under the frozen clock
+tree's exceptions and reads the skew again. Its scan enable moves to the
+nearest leaf of the scan enable tree. It joins only a chain of its own
+clock domain, between two registers on its leaf, by taking its scan input
+from the first one's QN and giving its QN to the second one's scan input.
+The cluster's BUFx2 is kept for a hold delay on that hop, and hold is read
+again at FF in both modes. The chain grows by one inverting stage, which the
+scan flush takes from the netlist. The chain scripts and the scan flush leave
+out a flop whose clock pin is on a spare tie, so a spare joins the chains
+once its clock is connected. A flop that joins no chain is a loss of scan
+coverage and is listed as such.
+
+Sign-off reads the spares as ordinary cells. They count in the placed cells
+and the power, and their tie nets in the structure and slew checks. The
+equivalence checks don't compare them, because they drive nothing. The
+floorplan check (``scripts/check_floorplan``) counts the kinds in each
+cluster and the distance from every register to its nearest cluster.
+
+Revision 02
+-----------
+
+Revision 02 saturates the status counters UPDATES and DROPS at 0xFFFF until
+the next core reset, and reads ID as 0x4650_4502. The change request keeps
+the RTL of both revisions in ``rtl/``, with revision 02's lines under the
+project define ``FPE_REV_02``, which the default build leaves off, so that
+the default build is release 1.2's design and its netlist is unchanged.
+``designs/rev02.json`` sets the define for the RTL and the bench. Revisions
+``metal`` and ``eco-metal`` are made from the signed-off ``base`` and
+``eco`` layouts by one script, ``eco/metal.tcl``, which changes only
+connections and wires.
+
+Each counter register (``u_cdc.core_updates``, ``u_cdc.core_drops``) sits on
+the free-running core clock, because it has a synchronous reset, so the
+change touches no clock gate. In the netlist each bit's next state is an
+AO32 of the increment term, gated by the count event and the reset, and of
+the bit's own value gated by a hold term. The hold term is an AND2 of the
+inverted count event (``update_done``, ``drop_err``) and the inverted reset,
+and it feeds every bit of its counter and nothing else. The change replaces
+that AND2's event input by the inverted event OR ``full``, where ``full`` is
+the AND of the counter's 16 bits. A full counter then holds, and a reset
+still clears it, because the reset term is untouched. ``full`` is built from
+the carry chain that the increment already has: the net that is the NAND of
+the lower bits, and the QN outputs of the bits above it, go into a NOR2 or
+NOR3. UPDATES's chain ends at bit 13, so its NOR takes two QN outputs, and
+DROPS's at bit 14, so its NOR takes one. Each counter takes three spares
+(the NOR, a NOR2 and an inverter).
+
+ID bits 0 and 1 come from the register file's read data register
+(``u_regs.hrdata[0]`` and ``[1]``), loaded in the address phase with the
+read value of ``haddr[5:2]``. With ``z`` the decode of index 0 from the four
+address nets (two NOR2), the new next states are ``d0 & !z`` (an inverter
+and an AOI21) and ``d1 | (d0 & z)`` (an inverter, a NAND3 and a NAND2). This
+takes seven spares. In every other cycle ``d0`` is 0 or ``z`` is 0, so
+nothing else changes. If synthesis had stored either bit inverted, the
+patch would be ``INV(AOI21(n1, n2, e0))`` and ``INV(NAND2(e1, NAND3(INV(e0),
+n1, n2)))`` on the stored values, with one spare more.
+
+===========================  ======  =================================================
+Part                         Spares  Nets whose wires change
+===========================  ======  =================================================
+UPDATES saturation           3       carry net, 2 QN nets, event net, 3 new nets
+DROPS saturation             3       carry net, 1 QN net, event net, 3 new nets
+ID bits 0 and 1              7       4 address nets, 2 old next-state nets, 7 new nets
+Tie nets of used clusters    0       one for each cluster used (2 expected)
+Total                        13      28
+===========================  ======  =================================================
+
+The script takes its spares from the nearest clusters that still hold the
+kind, the counters' from the status crossing's control cluster and the ID's
+from the register file's. Before it changes anything, it simulates the
+patched next-state function of each of the 34 changed registers (32 counter
+bits and ``hrdata[1:0]``) over every input of its cone, and stops unless
+each equals revision 02's. It also checks that each hold AND2 feeds only its
+counter, and it times the patched paths with estimated wires and stops if
+one misses.
+
+Existing wires stay where they are. A net that gains a load keeps its route
+and gets a branch from the pin of the net nearest to the new load. A net
+that loses a pin loses only the wires and vias that lead to that pin alone,
+back to the first junction with the rest of the net. New nets are routed
+whole. Every other net is held as it is, so that the router can't move it.
+The branches are routed on M2 and M3, so the change needs the masks of V1,
+M2, V2 and M3, and M1, M4 to M9 and their vias stay. The script lists the
+layer of every shape that it removes or adds, and stops if one lies outside
+those four. If M2 and M3 can't carry a branch, M4 and V3 are opened, and the
+run record says why.
+
+The counters' new paths run at the core clock. The carry path gains about
+90 to 120 ps at SS (a NOR3, a NOR2 and an inverter of 25 to 40 ps each, and
+wire to the cluster) and the event path 60 to 80 ps, against the slack that
+the run record gives for the 32 counter bits and the two event nets. The
+ID's path runs at the register clock, with over 1.5 ns to spare. Hold only
+gains, because every new path is longer than the old one.
+
+The sign-off of ``metal`` and ``eco-metal`` keeps the base layers, the clock
+tree, the ports, the pins, the pin order and the outline, compares the
+unchanged layers with the start's, and bounds the added, removed, moved and
+resized cells at 0 and the rerouted nets at 28. Its ``equiv`` and ``rtl``
+checks prove the changed netlist against revision 02's synthesis and RTL.
+After the change the status crossing's cluster has no NOR3 and one NOR2
+left, and the register file's no AOI21, NAND3 or NOR2, so a second change
+in those units draws on the grid clusters nearby.
