@@ -45,7 +45,19 @@ if {[env_var_equals CHECK_PLACED 1]} {
     set setup_report $::env(CHECK_REPORT_DIR)/check_setup.txt
     check_setup -verbose -unconstrained_endpoints -no_input_delay -no_output_delay -no_clock \
         -generated_clocks -loops > $setup_report
-    if {[file size $setup_report] > 0} {
+
+    # The spare flops are unclocked until a change connects them.
+    set stream [open $setup_report]
+    set findings {}
+    foreach line [split [read $stream] "\n"] {
+        if {[regexp {^Warning: There are \d+ unclocked register/latch pins\.$} $line]
+                || [regexp {^\s+spare_\S+/CLK$} $line] || [string trim $line] eq ""} {
+            continue
+        }
+        lappend findings $line
+    }
+    close $stream
+    if {[llength $findings]} {
         lappend faults "check_setup reports findings in $setup_report"
     }
 }

@@ -181,10 +181,12 @@ for {set index 0} {$index < $chain_count} {incr index} {
     set old_chain($index) $traced
 }
 
+# A spare flop stays out of the chains while its clock pin is on its tie.
 set stitched [dict size $members]
 set registers 0
 foreach inst [$block getInsts] {
-    if {[string match SDFH* [[$inst getMaster] getName]]} {
+    if {[string match SDFH* [[$inst getMaster] getName]]
+            && ![string match spare_* [[[$inst findITerm CLK] getNet] getName]]} {
         incr registers
     }
 }

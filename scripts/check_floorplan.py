@@ -7,16 +7,19 @@
     check_floorplan.py --config CONFIG --floorplan DEF --placed DEF --lef LEF... [--revision eco]
     check_floorplan.py --move-pin PORT SIDE IN_DEF OUT_DEF
     check_floorplan.py --resize-core X0 Y0 X1 Y1 IN_CONFIG OUT_CONFIG
+    check_floorplan.py --drop-spares CLUSTER IN_DEF OUT_DEF
 
-The pin sides are those of the base revision unless --revision eco is given, in
-which the weight stream leaves on the east edge, north of weight bank W3. The
-second and third forms write bad input that the check must refuse: a copy of a
-DEF with one pin moved to another edge, and a copy of the flow settings with
-another core outline.
+The pin sides are those of the base revision unless --revision eco or eco-metal
+is given, in which the weight stream leaves on the east edge, north of weight
+bank W3. In the metal-only revisions, spares may be reconnected from their ties. The
+other forms write bad input that the check must refuse: a copy of a DEF with
+one pin moved to another edge, a copy of the flow settings with another core
+outline, and a copy of a DEF without one spare cluster.
 """
 
 import argparse
 import collections
+import math
 import re
 import sys
 
@@ -467,7 +470,9 @@ class Netlist:
 
 def check_scan(report, placed, masters):
     netlist = Netlist(placed, masters)
-    registers = [name for name, item in placed.components.items() if item["master"].startswith("SDFH")]
+    # A spare flop stays out of the chains while its clock pin is on its tie.
+    registers = [name for name, item in placed.components.items()
+                 if item["master"].startswith("SDFH") and not (netlist.net_of.get((name, "CLK")) or "").startswith("spare_")]
     plain = [name for name, item in placed.components.items() if re.match(r"(DFF|DHL|DLL)", item["master"])]
     domain = {}
     for name in registers:
@@ -520,6 +525,79 @@ def check_scan(report, placed, masters):
 
 
 # ------------------------------------------------------------------
+# Spare cells
+# ------------------------------------------------------------------
+
+GRID_SPARES = collections.Counter({"NAND2x1": 1, "NAND3x1": 1, "NOR2x1": 1, "NOR3x1": 1, "AOI21x1": 1, "OAI21x1": 1,
+                                   "AOI22x1": 1, "XNOR2x1": 1, "INVx1": 1, "INVx3": 1, "BUFx2": 1, "BUFx4": 1,
+                                   "TIELOx1": 1})
+CONTROL_SPARES = GRID_SPARES + collections.Counter({"NAND2x1": 1, "NOR2x1": 1, "OAI22x1": 1, "XOR2x1": 1, "INVx1": 2,
+                                                    "TIEHIx1": 1, "SDFHx1": 2, "TIELOx1": 1})
+CONTROL_CLUSTERS = ("seq", "regs", "cdc", "framer", "wout")
+SPARE_REACH = 25.0
+
+
+def check_spares(report, placed, masters, changed):
+    clusters = collections.defaultdict(list)
+    for name, item in placed.components.items():
+        match = re.match(r"spare_(g\d\d_\d|gap\d+|[a-z]+)_", name)
+        if match:
+            clusters[match.group(1)].append(name)
+
+    faults = []
+    for cluster in CONTROL_CLUSTERS:
+        if cluster not in clusters:
+            faults.append(f"control cluster {cluster} missing")
+    for cluster, names in sorted(clusters.items()):
+        kinds = collections.Counter(re.sub(r"_ASAP7_75t_L$", "", placed.components[name]["master"]) for name in names)
+        planned = CONTROL_SPARES if cluster in CONTROL_CLUSTERS else GRID_SPARES
+        if kinds != planned:
+            faults.append(f"cluster {cluster} holds {dict(kinds - planned)} more and {dict(planned - kinds)} less")
+        tie = f"spare_{cluster}_tie"
+        tied = {inst for net in (tie, f"spare_{cluster}_flop_tie") for inst, _ in placed.nets.get(net, []) if inst != "PIN"}
+        loose = [name for name in names if not name.endswith("_tielo") and not name.startswith(f"spare_{cluster}_tiehi")
+                 and name not in tied]
+        if loose and not changed:
+            faults.append(f"cluster {cluster}: {len(loose)} spares not on {tie}")
+    used = [net for net, pins in placed.nets.items() if not net.startswith("spare_")
+            and any(inst.startswith("spare_") for inst, _ in pins)]
+    if used and not changed:
+        faults.append(f"{len(used)} nets outside the ties reach spares, such as {used[0]}")
+    count = sum(len(names) for names in clusters.values())
+    in_use = f", {len(used)} nets of a change reach them" if changed else ""
+    report.check("spare clusters", clusters and not faults,
+                 "; ".join(faults[:3]) or f"{count} spares in {len(clusters)} clusters, "
+                 f"{len(CONTROL_CLUSTERS)} of them control clusters{in_use}")
+
+    centres = []
+    for names in clusters.values():
+        boxes = [bounding_box(placed.components[name], masters) for name in names]
+        centres.append((sum(box[0] + box[2] for box in boxes) / (2 * len(boxes)),
+                        sum(box[1] + box[3] for box in boxes) / (2 * len(boxes))))
+    registers = [(name, item) for name, item in placed.components.items()
+                 if item["master"].startswith("SDFH") and not name.startswith("spare_")]
+    worst, worst_name = 0.0, None
+    for name, item in registers:
+        distance = min((math.hypot(item["x"] - x, item["y"] - y) for x, y in centres), default=float("inf"))
+        if distance > worst:
+            worst, worst_name = distance, name
+    report.check("spare reach", centres and worst <= SPARE_REACH,
+                 f"largest distance from a register to its nearest cluster {worst:.1f} um ({worst_name}), limit {SPARE_REACH} um")
+
+
+def drop_spares(cluster, source, target):
+    """Writes a copy of a placed DEF without the spare cluster named."""
+    text = open(source).read()
+    prefix = re.escape(f"spare_{cluster}_")
+    text, removed = re.subn(rf"^\s*- {prefix}\S+ \S+.*?;\s*\n", "", text, flags=re.S | re.M)
+    if not removed:
+        sys.exit(f"no spare cells of cluster {cluster} in {source}")
+    text = re.sub(rf"^\s*- {prefix}tie\b.*?;\s*\n", "", text, flags=re.S | re.M)
+    text = re.sub(rf" \( {prefix}\S+ \S+ \)", "", text)
+    open(target, "w").write(text)
+
+
+# ------------------------------------------------------------------
 # Bad input
 # ------------------------------------------------------------------
 
@@ -548,10 +626,14 @@ def main():
     parser.add_argument("--floorplan")
     parser.add_argument("--placed")
     parser.add_argument("--lef", nargs="+", default=[])
-    parser.add_argument("--revision", choices=["base", "eco"], default="base")
+    parser.add_argument("--revision", choices=["base", "eco", "metal", "eco-metal"], default="base")
     parser.add_argument("--move-pin", nargs=4, metavar=("PORT", "SIDE", "IN", "OUT"))
     parser.add_argument("--resize-core", nargs=6, metavar=("X0", "Y0", "X1", "Y1", "IN", "OUT"))
+    parser.add_argument("--drop-spares", nargs=3, metavar=("CLUSTER", "IN", "OUT"))
     args = parser.parse_args()
+    if args.drop_spares:
+        drop_spares(*args.drop_spares)
+        return 0
     if args.move_pin:
         move_pin(*args.move_pin)
         return 0
@@ -574,9 +656,10 @@ def main():
     check_utilization(report, floorplan, placed, masters, core)
     check_macros(report, placed, masters, core)
     check_blockages(report, placed, core)
-    check_pins(report, placed, masters, args.revision)
+    check_pins(report, placed, masters, "eco" if args.revision.startswith("eco") else "base")
     check_layers(report, placed, settings)
     check_scan(report, placed, masters)
+    check_spares(report, placed, masters, args.revision.endswith("metal"))
     print(f"revision {args.revision}, {args.placed}")
     print(f"{report.failures} of the checks failed" if report.failures else "All floorplan and scan checks passed.")
     return 1 if report.failures else 0

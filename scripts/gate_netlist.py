@@ -173,8 +173,10 @@ class Netlist:
     def masters(self):
         return collections.Counter(master for master, _ in self.instances.values())
 
+    # A spare flop stays out of the chains while its clock pin is on its tie.
     def scan_registers(self):
-        return [name for name, (master, _) in self.instances.items() if self.models.is_scan_register(master)]
+        return [name for name, (master, _) in self.instances.items()
+                if self.models.is_scan_register(master) and not (self.net(name, "CLK") or "").startswith("spare_")]
 
     def net(self, instance, pin):
         bits = self.instances[instance][1].get(pin, [])
