@@ -19,12 +19,12 @@ empty :=
 space := $(empty) $(empty)
 comma := ,
 
-.PHONY: all synth floorplan place cts grt route final signoff eq image layout-image early check-floorplan check-floorplan-bad \
-        check-utilization-bad flow-ci clean FORCE
+.PHONY: all synth synth-rev02 floorplan place cts grt route final signoff eq image layout-image early check-floorplan check-floorplan-bad \
+        check-spares-bad check-utilization-bad flow-ci clean FORCE
 all: place
 
 # The layout part of the landing checks
-flow-ci: check-floorplan check-floorplan-bad check-utilization-bad eq early
+flow-ci: check-floorplan check-floorplan-bad check-spares-bad check-utilization-bad eq early
 
 # ------------------------------------------------------------------
 # Content fingerprints
@@ -69,15 +69,33 @@ synth: $(NETLIST)
 $(HASH_DIR)/synth.sha: FORCE
 	$(call fingerprint,$(RTL) $(PROJECT_DIR)/tools/synth.tcl $(PROJECT_DIR)/tools/tools.mk $(SDC_SOURCES),LANES=$(LANES) $(SLOW_CELLS) $(DONT_USE))
 
+# $(call synthesize,OUTPUT_DIR,DEFINES)
+define synthesize
+rm -rf $(1) && mkdir -p $(1)
+@echo "synthesis of $(DESIGN) $(2), log in $(1)/synth.log"
+@NUM_CORES=$(NUM_CORES) DESIGN_NAME=$(DESIGN) LANES=$(LANES) SYNTH_OUT=$(1) SYNTH_DEFINES="$(2)" \
+SYNTH_RTL="$(RTL)" SYNTH_SDC=$(FLOW_SDC) SYNTH_CELL_LIBS="$(SLOW_CELLS)" SYNTH_MACRO_LIBS="$(SRAM_LIBS)" \
+SYNTH_LEFS="$(LAYOUT_LEFS)" SYNTH_DONT_USE="$(DONT_USE)" \
+$(SYNTHESIZE) > $(1)/synth.log 2>&1 || { tail -30 $(1)/synth.log; exit 1; }
+@$(PYTHON) $(PROJECT_DIR)/scripts/unit_counts.py $(1)/$(DESIGN).v $(SLOW_CELLS) $(SRAM_LIBS) > $(1)/units.txt
+@cat $(1)/units.txt
+endef
+
 $(NETLIST): $(HASH_DIR)/synth.sha
-	rm -rf $(SYNTH_DIR) && mkdir -p $(SYNTH_DIR)
-	@echo "synthesis of $(DESIGN), log in $(SYNTH_DIR)/synth.log"
-	@NUM_CORES=$(NUM_CORES) DESIGN_NAME=$(DESIGN) LANES=$(LANES) SYNTH_OUT=$(SYNTH_DIR) \
-	SYNTH_RTL="$(RTL)" SYNTH_SDC=$(FLOW_SDC) SYNTH_CELL_LIBS="$(SLOW_CELLS)" SYNTH_MACRO_LIBS="$(SRAM_LIBS)" \
-	SYNTH_LEFS="$(LAYOUT_LEFS)" SYNTH_DONT_USE="$(DONT_USE)" \
-	$(SYNTHESIZE) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -30 $(SYNTH_DIR)/synth.log; exit 1; }
-	@$(PYTHON) $(PROJECT_DIR)/scripts/unit_counts.py $(NETLIST) $(SLOW_CELLS) $(SRAM_LIBS) > $(SYNTH_DIR)/units.txt
-	@cat $(SYNTH_DIR)/units.txt
+	$(call synthesize,$(SYNTH_DIR),)
+
+# Revision 02, the reference of the metal-only change
+REV02_DEFINES    := FPE_REV_02
+SYNTH_REV02_DIR  := $(BUILD)/synth_rev02
+NETLIST_REV02    := $(SYNTH_REV02_DIR)/$(DESIGN).v
+
+synth-rev02: $(NETLIST_REV02)
+
+$(HASH_DIR)/synth_rev02.sha: FORCE
+	$(call fingerprint,$(RTL) $(PROJECT_DIR)/tools/synth.tcl $(PROJECT_DIR)/tools/tools.mk $(SDC_SOURCES),LANES=$(LANES) $(SLOW_CELLS) $(DONT_USE) $(REV02_DEFINES))
+
+$(NETLIST_REV02): $(HASH_DIR)/synth_rev02.sha
+	$(call synthesize,$(SYNTH_REV02_DIR),$(REV02_DEFINES))
 
 # ------------------------------------------------------------------
 # Layout
@@ -90,7 +108,7 @@ CONFIG     := $(PROJECT_DIR)/flow/config.mk
 FLOW       = $(LAYOUT_FLOW) DESIGN_CONFIG=$(CONFIG) WORK_HOME=$(LAYOUT_DIR) SYNTH_NETLIST=$(NETLIST)
 
 FLOORPLAN_INPUTS := $(CONFIG) $(addprefix $(PROJECT_DIR)/flow/,macros.tcl pins.tcl scan_swap.tcl pdn.tcl check_layout.tcl)
-PLACE_INPUTS     := $(CONFIG) $(addprefix $(PROJECT_DIR)/flow/,scan_stitch.tcl place_repair.tcl fastroute.tcl export.tcl report_timing.tcl)
+PLACE_INPUTS     := $(CONFIG) $(addprefix $(PROJECT_DIR)/flow/,scan_stitch.tcl spares.tcl place_repair.tcl fastroute.tcl export.tcl report_timing.tcl)
 
 floorplan: $(RESULTS)/2_floorplan.odb
 place: $(LAYOUT_DIR)/placed.def
@@ -186,6 +204,13 @@ check-floorplan-bad: $(LAYOUT_DIR)/placed.def
 	@if $(FLOORPLAN_CHECK) --placed $(LAYOUT_DIR)/bad_pin.def; then echo "the bad placement passed"; exit 1; fi
 	@echo "The check refused the bad placement, as it must."
 
+# The check must refuse a placement that lacks the framer's spare cluster.
+check-spares-bad: $(LAYOUT_DIR)/placed.def
+	@$(PYTHON) $(PROJECT_DIR)/scripts/check_floorplan.py --drop-spares framer $< $(LAYOUT_DIR)/no_spares.def
+	@if $(FLOORPLAN_CHECK) --placed $(LAYOUT_DIR)/no_spares.def > $(LAYOUT_DIR)/no_spares.log; then \
+	    echo "the placement without spares passed"; exit 1; fi
+	@grep '^FAIL  spare clusters .*framer missing' $(LAYOUT_DIR)/no_spares.log
+
 # The same cells in the core of release 1.1 (46.0 %) and in a core 1.5 % smaller
 # each way, 3 % in area (about 48.5 %), must fail the starting utilization.
 SPARSE_CORE := 2.430 1.620 217.890 145.260
@@ -257,15 +282,20 @@ ci: ci-model ci-function flow-ci
 ci-model:
 	cd $(PROJECT_DIR) && $(PYTHON) -m pytest -q model
 
-# Lock, design, bench, coverage and mutants need only the sources. The ECO's
-# configuration is read too, for its lock and design. Where no locked copy lies
+# Lock, design, bench, coverage and mutants need only the sources, and run for
+# both designs, the default and revision 02. The configurations of the ECO and
+# its metal-only change are read too, for their lock and design. Where no locked copy lies
 # beside the checkout, lock has nothing to judge, and design keeps the run from
 # judging nothing.
-ci-function:
+ci-function: check-counters check-counters-bad
 	cd $(PROJECT_DIR) && signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants \
 	    -j $(NUM_CORES) --out build/signoff/ci-function
 	cd $(PROJECT_DIR) && signoff run $(SIGNOFF_CONFIG) -D variant=eco --only lock,design \
 	    -j $(NUM_CORES) --out build/signoff/ci-eco-lock
+	cd $(PROJECT_DIR) && signoff run $(SIGNOFF_CONFIG) -D variant=metal --only lock,design,bench,coverage,mutants \
+	    -j $(NUM_CORES) --out build/signoff/ci-rev02
+	cd $(PROJECT_DIR) && signoff run $(SIGNOFF_CONFIG) -D variant=eco-metal --only lock,design \
+	    -j $(NUM_CORES) --out build/signoff/ci-eco-metal-lock
 
 # ------------------------------------------------------------------
 # Sign-off
@@ -312,12 +342,12 @@ signoff: $(LAYOUT_DIR)/final.gds $(ECO_DIR)/final.gds
 # gate enables.
 VARIANT       ?= base
 PATHS_DIR      = $(BUILD)/paths/$(VARIANT)
-PATHS_LAYOUT   = $(if $(filter eco,$(VARIANT)),$(ECO_DIR),$(LAYOUT_DIR))/final.def
+PATHS_LAYOUT   = $(CHECK_LAYOUT_$(VARIANT))/final.def
 PATHS_SDC_330  = $(PROJECT_DIR)/constraints/$(DESIGN)_func.sdc
 PATHS_SDC_417  = $(PROJECT_DIR)/eco/$(DESIGN)_eco_func.sdc
 PATHS_RUN     ?= $(PROJECT_DIR)/$(call signoff-dir,$(VARIANT))
 PATHS_SDC_SHIFT = $(PROJECT_DIR)/constraints/$(DESIGN)_shift.sdc
-PATHS_JOBS     = SS:setup:330 SS:setup:417 SS:setup:shift FF:hold:$(if $(filter eco,$(VARIANT)),417,330)
+PATHS_JOBS     = SS:setup:330 SS:setup:417 SS:setup:shift FF:hold:$(if $(filter eco%,$(VARIANT)),417,330)
 
 .PHONY: report-paths
 report-paths:
@@ -351,3 +381,9 @@ include $(PROJECT_DIR)/mk/checks.mk
 # ------------------------------------------------------------------
 
 include $(PROJECT_DIR)/mk/diagnosis.mk
+
+# ------------------------------------------------------------------
+# Status counter testbench
+# ------------------------------------------------------------------
+
+include $(PROJECT_DIR)/mk/counters.mk

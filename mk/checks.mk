@@ -14,18 +14,23 @@ checks-bad: check-scan-bad check-four-state-bad check-clock-bad check-slvt-bad c
 # Revision
 # ------------------------------------------------------------------
 
-# VARIANT names the routed layout that the checks judge. Both revisions share the
-# shift constraints; the ECO has functional constraints of its own.
+# VARIANT names the routed layout that the checks judge. Every revision shares the
+# shift constraints; the ECO and its metal-only change have functional
+# constraints of their own.
 VARIANT  ?= base
-VARIANTS := base eco
+VARIANTS := base eco metal eco-metal
 ifeq ($(filter $(VARIANT),$(VARIANTS)),)
 $(error VARIANT is '$(VARIANT)', not one of $(VARIANTS))
 endif
 
-CHECK_LAYOUT_base := $(LAYOUT_DIR)
-CHECK_LAYOUT_eco  := $(BUILD)/eco
-FUNC_SDC_base     := $(PROJECT_DIR)/constraints/$(DESIGN)_func.sdc
-FUNC_SDC_eco      := $(PROJECT_DIR)/eco/$(DESIGN)_eco_func.sdc
+CHECK_LAYOUT_base      := $(LAYOUT_DIR)
+CHECK_LAYOUT_eco       := $(BUILD)/eco
+CHECK_LAYOUT_metal     := $(BUILD)/metal
+CHECK_LAYOUT_eco-metal := $(BUILD)/eco-metal
+FUNC_SDC_base          := $(PROJECT_DIR)/constraints/$(DESIGN)_func.sdc
+FUNC_SDC_eco           := $(PROJECT_DIR)/eco/$(DESIGN)_eco_func.sdc
+FUNC_SDC_metal         := $(FUNC_SDC_base)
+FUNC_SDC_eco-metal     := $(FUNC_SDC_eco)
 
 CHECK_NETLIST   := $(CHECK_LAYOUT_$(VARIANT))/final.v
 CHECK_DEF       := $(CHECK_LAYOUT_$(VARIANT))/final.def
@@ -243,8 +248,10 @@ check-slvt-bad: check-layout-files
 # W3; the floorplan stage is shared, so both revisions take the base floorplan.
 FINAL_FLOORPLAN_CHECK = $(PYTHON) $(PROJECT_DIR)/scripts/check_floorplan.py --config $(CONFIG) \
     --floorplan $(LAYOUT_DIR)/floorplan.def --lef $(LAYOUT_LEFS) --revision $(VARIANT)
-FLOORPLAN_BAD_PIN_base := m_wt_tvalid right
-FLOORPLAN_BAD_PIN_eco  := m_wt_tvalid top
+FLOORPLAN_BAD_PIN_base      := m_wt_tvalid right
+FLOORPLAN_BAD_PIN_eco       := m_wt_tvalid top
+FLOORPLAN_BAD_PIN_metal     := m_wt_tvalid right
+FLOORPLAN_BAD_PIN_eco-metal := m_wt_tvalid top
 
 check-floorplan-final: check-layout-files
 	$(FINAL_FLOORPLAN_CHECK) --placed $(CHECK_DEF) > $(CHECK_DIR)/floorplan.txt; \

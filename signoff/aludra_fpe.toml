@@ -4,7 +4,6 @@
 
 include = ["signoff/$variant.toml", "signoff/aludra_fpe.limits.toml"]
 name    = "aludra_fpe-$variant"
-design  = "design.json"
 
 [vars]
 variant = "base"

@@ -2,6 +2,8 @@
 # base.toml  Base revision of the estimator block
 # ------------------------------------------------------------------
 
+design = "design.json"
+
 [files]
 synth = "build/synth/aludra_fpe.v"
 def   = "build/layout/final.def"

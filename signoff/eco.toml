@@ -2,6 +2,8 @@
 # eco.toml  ECO revision, weight stream on the east edge
 # ------------------------------------------------------------------
 
+design = "design.json"
+
 [files]
 synth = "build/synth/aludra_fpe.v"
 def   = "build/eco/final.def"

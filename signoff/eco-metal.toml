@@ -1,0 +1,73 @@
+# ------------------------------------------------------------------
+# eco-metal.toml  Revision 02 on the ECO, by metal only
+# ------------------------------------------------------------------
+
+design = "designs/rev02.json"
+
+[files]
+synth = "build/synth_rev02/aludra_fpe.v"
+def   = "build/eco-metal/final.def"
+gds   = "build/eco-metal/final.gds"
+
+[[mode]]
+name = "func"
+sdc  = ["eco/aludra_fpe_eco_func.sdc"]
+
+[[goal]]
+figure = "bench_update_cycles"
+
+# ------------------------------------------------------------------
+# Stream budgets
+# ------------------------------------------------------------------
+
+[[timing.port]]
+name      = "s_fwd_*"
+modes     = ["func"]
+input_ns  = [0.0, 0.417]
+output_ns = [0.0, 0.417]
+
+[[timing.port]]
+name      = "s_fb_*"
+modes     = ["func"]
+input_ns  = [0.0, 0.417]
+output_ns = [0.0, 0.417]
+
+[[timing.port]]
+name      = "m_wt_*"
+modes     = ["func"]
+input_ns  = [0.0, 0.417]
+output_ns = [0.0, 0.417]
+
+# ------------------------------------------------------------------
+# Frozen ECO revision
+# ------------------------------------------------------------------
+
+# The signed-off ECO revision is the start. Spares are reconnected from their ties and
+# the changed nets are routed on M2 and M3 alone.
+[frozen]
+start  = "build/eco/final.def"
+keep   = ["base_layers", "clock_tree", "ports", "pins", "pin_order", "outline"]
+layers = ["M1", "V3", "M4", "V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
+reason = "revision 02 is a metal-only change: spare cells are reconnected and only the changed nets are routed, on M2 and M3"
+
+[[goal]]
+figure = "cells_added"
+max    = 0
+
+[[goal]]
+figure = "cells_removed"
+max    = 0
+
+[[goal]]
+figure = "cells_moved"
+max    = 0
+
+[[goal]]
+figure = "cells_resized"
+max    = 0
+
+# The changed nets of the plan: the counters' carry, QN and event nets, the
+# address and read data nets of ID, the new spare outputs and the used tie nets
+[[goal]]
+figure = "nets_rerouted"
+max    = 29
