@@ -70,4 +70,4 @@ max    = 0
 # address and read data nets of ID, the new spare outputs and the used tie nets
 [[goal]]
 figure = "nets_rerouted"
-max    = 29
+max    = 28
