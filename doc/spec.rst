@@ -1109,9 +1109,13 @@ control cluster. The ties are ``spare_CLUSTER_tielo`` and
 ``spare_CLUSTER_flop_tie``.
 
 The spares are created by ``flow/spares.tcl`` after global placement and
-before the placement repair (``POST_GLOBAL_PLACE_TCL``), at their cluster
-places, so that detailed placement legalizes them with the logic, and the
-clock tree, the repairs and the router see them as ordinary cells. Release
+the placement repair, just before detailed placement
+(``PRE_DETAIL_PLACE_TCL``), at their cluster places. Detailed placement
+legalizes them with the logic, and the clock tree, the later repairs and the
+router see them as ordinary cells, while the placement repair works on
+release 1.2's netlist and placement exactly. Created before that repair, they
+shifted its choices enough that it rebuilt about 1,500 more cells of logic
+and the base ended at 44,037 placed cells, over the limit (run 022). Release
 1.2's 42,875 placed cells and 622 spares make about 43,500, so about 500
 cells of the 44,000 limit remain for repairs. If the base grows beyond that,
 the gap clusters are given up first and then the XNOR2 and the second

@@ -68,7 +68,7 @@ export PDN_TCL             = $(FLOW_DIR)/pdn.tcl
 # ------------------------------------------------------------------
 
 export PLACE_DENSITY                 = 0.55
-export POST_GLOBAL_PLACE_TCL         = $(FLOW_DIR)/spares.tcl
+export PRE_DETAIL_PLACE_TCL          = $(FLOW_DIR)/spares.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export POST_RESIZE_TCL               = $(FLOW_DIR)/place_repair.tcl
 export IO_PLACER_H                   = M4
