@@ -1,14 +1,21 @@
 # ------------------------------------------------------------------
-# picture.mk  Unit map pictures of the routed layouts
+# picture.mk  Unit map and net pictures of the routed layouts
 # ------------------------------------------------------------------
 
-PICTURE_SCRIPT   := $(PROJECT_DIR)/scripts/layout_picture.py
-PICTURE_BASE_DEF := $(BUILD)/layout/final.def
-PICTURE_ECO_DEF  := $(BUILD)/eco/final.def
-PICTURE_BASE     := $(PROJECT_DIR)/doc/$(DESIGN)_units.png
-PICTURE_ECO      := $(BUILD)/$(DESIGN)_eco_units.png
+PICTURE_SCRIPT     := $(PROJECT_DIR)/scripts/layout_picture.py
+PICTURE_BASE_DEF   := $(BUILD)/layout/final.def
+PICTURE_ECO_DEF    := $(BUILD)/eco/final.def
+PICTURE_BASE       := $(PROJECT_DIR)/doc/$(DESIGN)_units.png
+PICTURE_ECO        := $(BUILD)/$(DESIGN)_eco_units.png
+PICTURE_METAL_DEF  := $(BUILD)/metal/final.def
+PICTURE_METAL_NETS := $(BUILD)/metal/changed_nets.txt
+PICTURE_METAL      := $(PROJECT_DIR)/doc/$(DESIGN)_metal_nets.png
 
-.PHONY: readme-image
+.PHONY: readme-image metal-image
+
+# ------------------------------------------------------------------
+# Unit maps
+# ------------------------------------------------------------------
 
 # The ECO picture is made only when its layout has been built.
 readme-image: $(PICTURE_BASE) $(if $(wildcard $(PICTURE_ECO_DEF)),$(PICTURE_ECO))
@@ -18,3 +25,18 @@ $(PICTURE_BASE): $(PICTURE_BASE_DEF) $(PICTURE_SCRIPT)
 
 $(PICTURE_ECO): $(PICTURE_ECO_DEF) $(PICTURE_SCRIPT)
 	$(PYTHON) $(PICTURE_SCRIPT) --title "$(DESIGN)  ECO revision" --lef $(LAYOUT_LEFS) --out $@ $<
+
+# ------------------------------------------------------------------
+# Changed nets of revision metal
+# ------------------------------------------------------------------
+
+metal-image: $(PICTURE_METAL)
+
+$(PICTURE_METAL): $(PICTURE_METAL_DEF) $(PICTURE_METAL_NETS) $(PICTURE_SCRIPT)
+	$(PYTHON) $(PICTURE_SCRIPT) --title "$(DESIGN)  metal revision, changed nets" --lef $(LAYOUT_LEFS) \
+	    --nets $(PICTURE_METAL_NETS) --out $@ $(PICTURE_METAL_DEF)
+
+# The picture never starts the metal stage, so a missing input stops make
+# here.
+$(PICTURE_METAL_DEF) $(PICTURE_METAL_NETS):
+	$(error $@ is missing, make metal writes it)

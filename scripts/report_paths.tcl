@@ -156,6 +156,39 @@ puts $out "m_wt_tready reaches [llength $ready_paths] register endpoints"
 puts $out ""
 
 # ------------------------------------------------------------------
+# Registers of revision 02
+# ------------------------------------------------------------------
+
+# The status counters and the two read data bits that revision 02 changes, so
+# that every revision shows the paths before and after the metal-only change.
+proc data_pins {pattern bits} {
+    set pins {}
+    foreach cell [get_cells $pattern] {
+        if {$bits ne "" && ![regexp $bits [get_full_name $cell]]} {
+            continue
+        }
+        foreach pin [get_pins -of_objects $cell] {
+            if {[get_property $pin lib_pin_name] eq "D"} {
+                lappend pins $pin
+            }
+        }
+    }
+    if {![llength $pins]} {
+        error "no register matches $pattern"
+    }
+    return $pins
+}
+
+foreach {title pattern bits} {
+    "UPDATES counter"       u_cdc.core_updates* ""
+    "DROPS counter"         u_cdc.core_drops*   ""
+    "read data bits 0 and 1" u_regs.hrdata*     {hrdata\[[01]\]}
+} {
+    write_paths $out "$title, $corner" \
+        [find_timing_paths -path_delay $delay -to [data_pins $pattern $bits] -group_path_count 1]
+}
+
+# ------------------------------------------------------------------
 # Clock gate enables
 # ------------------------------------------------------------------
 
