@@ -650,6 +650,35 @@ def wiring_change(before, after, tech):
     return dict(change)
 
 
+def split_at_joins(statements, joins, tech):
+    """The old wires of a net, each straight piece cut where a new branch ends on
+    it, so that every join is a point of both paths. The shapes stay the same."""
+    points = set()
+    for statement in joins:
+        points.update(statement.terminals(tech))
+    result = []
+    for statement in statements:
+        if len(statement.points) != 2 or statement.taper or statement.rect is not None:
+            result.append(statement)
+            continue
+        (x1, y1, e1), (x2, y2, e2) = statement.points
+        inside = sorted({point for layer, point in points if layer == statement.layer
+                         and (x1 == x2 == point[0] and min(y1, y2) < point[1] < max(y1, y2)
+                              or y1 == y2 == point[1] and min(x1, x2) < point[0] < max(x1, x2))},
+                        key=lambda point: abs(point[0] - x1) + abs(point[1] - y1))
+        if not inside:
+            result.append(statement)
+            continue
+        ends = [(x1, y1, e1)] + [(x, y, None) for x, y in inside] + [(x2, y2, e2)]
+        for index, (start, end) in enumerate(zip(ends, ends[1:])):
+            text = f"{statement.layer} " + " ".join(
+                f"( {x} {y}" + (f" {ext} )" if ext is not None else " )") for x, y, ext in (start, end))
+            if statement.via is not None and index == len(ends) - 2:
+                text += f" {statement.via}"
+            result.append(Statement(text))
+    return result
+
+
 def splice(layout, routed, scratch, tech, patch, allowed, out):
     """Writes the start DEF with the connections and wiring of the changed and new
     nets, every other line as it was."""
@@ -671,7 +700,8 @@ def splice(layout, routed, scratch, tech, patch, allowed, out):
             if "join" in record:
                 if record["join"] not in routed.nets:
                     raise DefError(f"net {record['join']} is not in {routed.path}")
-                after = after + routed.nets[record["join"]].statements
+                joins = routed.nets[record["join"]].statements
+                after = split_at_joins(after, joins, tech) + joins
             pins = [raw_pin(layout, pin) for pin in net.pins if pin not in lost[name]]
             pins += [raw_pin(layout, pin) for pin in gained[name]]
             replaced[name] = header(net.raw_name, pins, net.use, closed=not after) + wiring_lines(after)

@@ -351,6 +351,31 @@ def is_and2(cell):
     return (a, b, pin) if table == [0, 0, 0, 1] else None
 
 
+def registers_reached(netlist, cells, instance, pin):
+    """Registers, or "a port", that a load pin leads to through logic."""
+    if instance is None:
+        return {"a port"}
+    cell = cells.get(instance.master.name)
+    if cell is None or cell.sequential:
+        return {instance.name}
+    start = [instance.pins[out] for out in netlist.outputs(instance)]
+    seen, queue, reached = set(start), list(start), set()
+    while queue:
+        for load, _ in netlist.loads.get(queue.pop(), []):
+            if load is None:
+                reached.add("a port")
+                continue
+            cell = cells.get(load.master.name)
+            if cell is None or cell.sequential:
+                reached.add(load.name)
+                continue
+            for out in netlist.outputs(load):
+                if load.pins[out] not in seen:
+                    seen.add(load.pins[out])
+                    queue.append(load.pins[out])
+    return reached
+
+
 # ------------------------------------------------------------------
 # Saturating counters
 # ------------------------------------------------------------------
@@ -391,6 +416,19 @@ def analyse_counter(netlist, cells, part, register):
         raise PatchError(f"{register}: {len(found)} AND2 gates hold the counter as 'enable & (idle ? Q : Q + 1)', "
                          f"not one: {[item[0] for item in found]}")
     hold, hold_master, event_pin, event_net, enable_pin, enable_net = found[0]
+
+    # Loads of the hold term that reach other registers keep its old function,
+    # from a copy of the AND2 made of spares.
+    bit_names = {bit.name for bit in bits}
+    hold_net = netlist.instances[hold].pins[is_and2(cells.get(hold_master))[2]]
+    others, other_registers = [], set()
+    for instance, pin in netlist.loads.get(hold_net, []):
+        reached = registers_reached(netlist, cells, instance, pin)
+        if reached - bit_names:
+            others.append((instance.name, pin))
+            other_registers |= reached - bit_names
+    if "a port" in other_registers:
+        raise PatchError(f"{register}: the hold gate {hold} reaches a port")
 
     # From here the event and enable nets are free, so that every state meets
     # every event; the relation must hold as well with them cut.
@@ -433,6 +471,13 @@ def analyse_counter(netlist, cells, part, register):
             {"role": "keep", "cell": "INVx1", "inputs": [names["keep_n"]], "output": names["keep"]},
         ]
     moves = [(hold, event_pin, event_net, names["keep"])]
+    if others:
+        names.update({"hold_copy_n": f"rev02_{part}_hold_copy_n", "hold_copy": f"rev02_{part}_hold_copy"})
+        gates += [
+            {"role": "hold_copy_n", "cell": "NAND2x1", "inputs": [event_net, enable_net], "output": names["hold_copy_n"]},
+            {"role": "hold_copy", "cell": "INVx1", "inputs": [names["hold_copy_n"]], "output": names["hold_copy"]},
+        ]
+        moves += [(instance, pin, hold_net, names["hold_copy"]) for instance, pin in others]
 
     def expected(values):
         idle = values[event_net] | full_ref
@@ -442,9 +487,12 @@ def analyse_counter(netlist, cells, part, register):
     description = {
         "register": register, "hold_gate": hold, "hold_cell": hold_master, "event_pin": event_pin,
         "event_net": event_net, "enable_net": enable_net, "carry_net": carry_net, "carry_of_bits": f"0-{carry_bits - 1}",
-        "full_gate": full_cell,
+        "full_gate": full_cell, "hold_loads_kept": [f"{instance}/{pin}" for instance, pin in others],
+        "registers_kept": sorted(other_registers),
     }
-    checks = {"bits": d, "qn": qn, "given": given, "expected": expected, "reads": (event_net, enable_net)}
+    kept = [netlist.instances[name].pins["D"] for name in sorted(other_registers)]
+    checks = {"bits": d, "qn": qn, "given": given, "expected": expected, "reads": (event_net, enable_net),
+              "kept": kept}
     return {"name": part, "description": description, "gates": gates, "moves": moves, "anchors": anchors,
             "checks": checks}
 
@@ -472,6 +520,13 @@ def check_counter(netlist, cells, part, edits, added):
     for bit, net in enumerate(checks["bits"]):
         if patched.value(net) != enable & ((idle & q[bit]) | (~idle & plus[bit])) & mask:
             raise PatchError(f"patched {part['description']['register']}[{bit}] does not saturate as planned")
+
+    # Other registers on the hold term keep their next state; their other inputs
+    # take the same seeded values in both netlists.
+    original = Simulator(netlist, cells, count, given)
+    for net in checks["kept"]:
+        if patched.value(net) != original.value(net):
+            raise PatchError(f"{part['name']}: the register on {net} changes its next state")
     part["description"]["vectors_checked"] = count
 
 
