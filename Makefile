@@ -307,17 +307,20 @@ ci-function: check-counters check-counters-bad
 # Sign-off
 # ------------------------------------------------------------------
 
-# Both revisions are built to GDS first. Each gets the whole sign-off with the
+# All four revisions are built to GDS first, with revision 02's netlist, the
+# reference of the metal-only revisions. Each gets the whole sign-off with the
 # release bars (SIGNOFF_FLAGS), the project's own checks (which extract their own
-# parasitics), the path report and, for the ECO, the equivalence proof against the
-# base. Every step runs to the end, the verdicts are kept in one excerpt, and the
-# target fails unless every one passed.
-REVISIONS       := base eco
+# parasitics) and the path report; the ECO also gets the equivalence proof
+# against the base, and each metal-only revision the comparison of its layout
+# with its start. Every step runs to the end, the verdicts are kept in one
+# excerpt, and the target fails unless every one passed.
+REVISIONS       := base eco metal eco-metal
+METAL_REVISIONS := metal eco-metal
 SIGNOFF_FLAGS   ?= --release
 SIGNOFF_EXCERPT := $(BUILD)/signoff_excerpt.txt
 signoff-dir      = build/signoff/$(DESIGN)-$(1)
 
-signoff: $(LAYOUT_DIR)/final.gds $(ECO_DIR)/final.gds
+signoff: $(LAYOUT_DIR)/final.gds $(ECO_DIR)/final.gds $(METAL_GDS) $(NETLIST_REV02)
 	rm -f $(SIGNOFF_EXCERPT)
 	for revision in $(REVISIONS); do \
 	    cd $(PROJECT_DIR) && signoff run $(SIGNOFF_CONFIG) -D variant=$$revision $(SIGNOFF_FLAGS) -j $(NUM_CORES) \
@@ -334,10 +337,17 @@ signoff: $(LAYOUT_DIR)/final.gds $(ECO_DIR)/final.gds
 	$(MAKE) --no-print-directory eco-equivalence > $(BUILD)/eco_equivalence.log 2>&1; \
 	    echo "equivalence exit $$?" >> $(BUILD)/eco_equivalence.log
 	{ echo "== eco equivalence"; grep -E '^(EQUIVALENT|NOT|NO ANSWER)|^equivalence exit' $(BUILD)/eco_equivalence.log; } >> $(SIGNOFF_EXCERPT)
+	for revision in $(METAL_REVISIONS); do \
+	    $(MAKE) --no-print-directory check-$$revision > $(BUILD)/check_$$revision.log 2>&1; \
+	    echo "metal check exit $$?" >> $(BUILD)/check_$$revision.log; \
+	    { echo "== $$revision against its start"; grep -E '^(PASS|FAIL|RESULT)|^metal check exit' $(BUILD)/check_$$revision.log; } \
+	        >> $(SIGNOFF_EXCERPT); \
+	done
 	cat $(SIGNOFF_EXCERPT)
 	test $$(grep -c '^SIGNOFF PASS' $(SIGNOFF_EXCERPT)) -eq $(words $(REVISIONS))
 	test $$(grep -cE '^(checks|paths) exit 0$$' $(SIGNOFF_EXCERPT)) -eq $$((2 * $(words $(REVISIONS))))
 	grep -q '^equivalence exit 0$$' $(SIGNOFF_EXCERPT)
+	test $$(grep -c '^metal check exit 0$$' $(SIGNOFF_EXCERPT)) -eq $(words $(METAL_REVISIONS))
 
 # ------------------------------------------------------------------
 # Worst paths and stream port paths

@@ -1163,15 +1163,20 @@ change touches no clock gate. In the netlist each bit's next state is an
 AO32 of the increment term, gated by the count event and the reset, and of
 the bit's own value gated by a hold term. The hold term is an AND2 of the
 inverted count event (``update_done``, ``drop_err``) and the inverted reset,
-and it feeds every bit of its counter and nothing else. The change replaces
+and it feeds every bit of its counter. The change replaces
 that AND2's event input by the inverted event OR ``full``, where ``full`` is
 the AND of the counter's 16 bits. A full counter then holds, and a reset
 still clears it, because the reset term is untouched. ``full`` is built from
-the carry chain that the increment already has: the net that is the NAND of
-the lower bits, and the QN outputs of the bits above it, go into a NOR2 or
-NOR3. UPDATES's chain ends at bit 13, so its NOR takes two QN outputs, and
-DROPS's at bit 14, so its NOR takes one. Each counter takes three spares
-(the NOR, a NOR2 and an inverter).
+the carry chain that the increment already has, the net that is the NAND of
+the lower bits, and the QN outputs of the bits above it. UPDATES's chain
+ends at bit 13, so a NOR3 of the chain and two QN outputs gives ``full``, and
+a NOR2 with the inverted event and an inverter give the new input (three
+spares). DROPS's chain ends at bit 14, so an OAI21 of the chain, the QN of
+bit 15 and the event, which an inverter takes from the inverted event,
+gives the new input directly. DROPS's hold AND2 also feeds the OA21 in front
+of the sticky error bit and the status sender's dirty bit, whose next
+states must not change, so that one load moves to a copy of the old hold
+term, a NAND2 of the AND2's inputs and an inverter (four spares in all).
 
 ID bits 0 and 1 come from the register file's read data register
 (``u_regs.hrdata[0]`` and ``[1]``), loaded in the address phase with the
@@ -1183,48 +1188,65 @@ nothing else changes. If synthesis had stored either bit inverted, the
 patch would be ``INV(AOI21(n1, n2, e0))`` and ``INV(NAND2(e1, NAND3(INV(e0),
 n1, n2)))`` on the stored values, with one spare more.
 
-===========================  ======  =================================================
+===========================  ======  ==========================================================
 Part                         Spares  Nets whose wires change
-===========================  ======  =================================================
-UPDATES saturation           3       carry net, 2 QN nets, event net, 3 new nets
-DROPS saturation             3       carry net, 1 QN net, event net, 3 new nets
-ID bits 0 and 1              7       4 address nets, 2 old next-state nets, 7 new nets
-Tie nets of used clusters    0       one for each cluster used (2 expected)
-Total                        13      28
-===========================  ======  =================================================
+===========================  ======  ==========================================================
+UPDATES saturation           3       carry net, 2 QN nets, event net, 3 new nets (7)
+DROPS saturation             4       carry net, 1 QN net, event, enable and hold nets,
+                                     4 new nets (9)
+ID bits 0 and 1              7       4 address nets, 2 old next-state nets, 7 new nets (13)
+Tie nets of used clusters    0       one for each cluster used, at most 3
+Total                        14      32
+===========================  ======  ==========================================================
 
-The script takes its spares from the nearest clusters that still hold the
-kind, the counters' from the status crossing's control cluster and the ID's
-from the register file's. Before it changes anything, it simulates the
-patched next-state function of each of the 34 changed registers (32 counter
-bits and ``hrdata[1:0]``) over every input of its cone, and stops unless
-each equals revision 02's. It also checks that each hold AND2 feeds only its
-counter, and it times the patched paths with estimated wires and stops if
-one misses.
+Each part takes all its spares from the nearest cluster that holds them all,
+measured from its registers and gates, so that few clusters are tied up and
+few tie nets change. On the release 1.3 layouts UPDATES takes grid cluster
+``g04_1`` (4.5 µm away), DROPS the sequencer's control cluster (14.2 µm) and
+ID the register file's (3.2 µm), so three tie nets change. The script finds
+the hold AND2, the carry nets and the read data nets by simulating the cones
+of the registers from their Liberty functions, and stops unless exactly one
+gate of each kind fits. It follows every load of each hold term to the
+registers behind it, and gives the loads that reach another register the
+copy of the old term. Before it changes anything, it simulates the patched
+next state of the 32 counter bits over all 2^18 combinations of the
+counter's state, the event and the enable, the next state of every other
+register on a hold term over the same vectors, and that of the two read
+data bits over 8,192 vectors of the register file's inputs, and stops
+unless the counters saturate as revision 02 asks and nothing else
+changes.
 
-Existing wires stay where they are. A net that gains a load keeps its route
-and gets a branch from the pin of the net nearest to the new load. A net
-that loses a pin loses only the wires and vias that lead to that pin alone,
-back to the first junction with the rest of the net. New nets are routed
-whole. Every other net is held as it is, so that the router can't move it.
-The branches are routed on M2 and M3, so the change needs the masks of V1,
-M2, V2 and M3, and M1, M4 to M9 and their vias stay. The script lists the
-layer of every shape that it removes or adds, and stops if one lies outside
-those four. If M2 and M3 can't carry a branch, M4 and V3 are opened, and the
-run record says why.
+Existing wires stay where they are. Every existing net is held as special
+wiring in a scratch copy of the layout, so that the router can't move it. A
+net that loses a pin loses only the wires and vias that lead to that pin
+alone. A net that gains a load gets a branch from the nearest piece of its
+old wire, routed as a net of its own, and new nets are routed whole. Only
+the wires of the branches and new nets are put into a copy of the signed-off
+DEF, so every other net stays byte for byte as it was. The branches are
+routed on M2 and M3 and reach the cells' pins on M1 through V1 vias, whose
+landing pads lie on M1. The change therefore needs the masks of M1, V1, M2,
+V2 and M3, and V3, M4 to M9 and their vias stay. The script lists the layers
+of the shapes that it removes or adds, and stops if one lies outside V1 to
+M3. If M2 and
+M3 couldn't carry a branch, M4 and V3 would be opened, and the run record
+would say why. The UPDATES event net keeps an open end on M3, at (104.4, 33.7) µm,
+because the rest of its old wire to the moved AND2 pin runs through V3 and
+M4, which stay.
 
-The counters' new paths run at the core clock. The carry path gains about
-90 to 120 ps at SS (a NOR3, a NOR2 and an inverter of 25 to 40 ps each, and
-wire to the cluster) and the event path 60 to 80 ps, against the slack that
-the run record gives for the 32 counter bits and the two event nets. The
-ID's path runs at the register clock, with over 1.5 ns to spare. Hold only
-gains, because every new path is longer than the old one.
+The counters' new paths run at the core clock, with 242.9 ps (UPDATES) and
+245.6 ps (DROPS) of slack at SS in the release 1.3 base. The carry path gains
+about 90 to 120 ps at SS (a NOR3, a NOR2 and an inverter of 25 to 40 ps
+each, and wire to the cluster) and the event path 60 to 80 ps. The ID's path
+runs at the register clock, with 1,238.9 ps to spare. Hold only gains,
+because every new path is longer than the old one.
 
 The sign-off of ``metal`` and ``eco-metal`` keeps the base layers, the clock
 tree, the ports, the pins, the pin order and the outline, compares the
 unchanged layers with the start's, and bounds the added, removed, moved and
-resized cells at 0 and the rerouted nets at 28. Its ``equiv`` and ``rtl``
+resized cells at 0 and the rerouted nets at 32. Its ``equiv`` and ``rtl``
 checks prove the changed netlist against revision 02's synthesis and RTL.
-After the change the status crossing's cluster has no NOR3 and one NOR2
-left, and the register file's no AOI21, NAND3 or NOR2, so a second change
-in those units draws on the grid clusters nearby.
+After the change the register file's cluster has no AOI21, NAND3 or NOR2
+left, ``g04_1`` no NOR3, NOR2 or INVx1 and the sequencer's no OAI21, while
+the status crossing's cluster is untouched, so a second change in those
+units draws on it and on the grid clusters nearby. Of the 573 spare gates
+and flops, 559 remain.

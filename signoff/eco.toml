@@ -50,11 +50,11 @@ keep   = ["ports", "clock_tree", "logic", "placement", "pins", "pin_order", "out
 except = ["m_wt_*", "input702"]
 reason = "m_wt_ pins move to the east edge; input702 is the m_wt_tready input buffer that the ECO resizes and moves"
 
-# Share of the base's 42,875 standard cells (fill, decap and taps aside) that the
+# Share of the base's 42,752 standard cells (fill, decap and taps aside) that the
 # ECO adds, resizes or moves
 [[goal]]
 figure = "eco_changed_cells_percent"
-value  = "(cells_added + cells_resized + cells_moved) * 100.0 / 42875"
+value  = "(cells_added + cells_resized + cells_moved) * 100.0 / 42752"
 max    = 4
 
 # Nets whose wires the ECO changes: the 69 port nets and the moved buffer's output

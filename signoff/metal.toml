@@ -21,12 +21,13 @@ figure = "bench_update_cycles"
 # ------------------------------------------------------------------
 
 # The signed-off base is the start. Spares are reconnected from their ties and
-# the changed nets are routed on M2 and M3 alone.
+# the changed nets are routed on M2 and M3 alone. The vias onto the cells' M1
+# pins put their landing pads on M1, so M1 is not held.
 [frozen]
 start  = "build/layout/final.def"
 keep   = ["base_layers", "clock_tree", "ports", "pins", "pin_order", "outline"]
-layers = ["M1", "V3", "M4", "V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
-reason = "revision 02 is a metal-only change: spare cells are reconnected and only the changed nets are routed, on M2 and M3"
+layers = ["V3", "M4", "V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
+reason = "revision 02 is a metal-only change: spare cells are reconnected and only the changed nets are routed, on M2 and M3, with vias onto M1 pins"
 
 [[goal]]
 figure = "cells_added"
@@ -44,8 +45,9 @@ max    = 0
 figure = "cells_resized"
 max    = 0
 
-# The changed nets of the plan: the counters' carry, QN and event nets, the
-# address and read data nets of ID, the new spare outputs and the used tie nets
+# The changed nets of the plan: the counters' carry, QN, event, enable and
+# hold nets, the address and read data nets of ID, the new spare outputs and
+# the used tie nets
 [[goal]]
 figure = "nets_rerouted"
-max    = 28
+max    = 32
