@@ -6,7 +6,7 @@ Aludra-FPE Integration Notes
    :depth: 2
 
 Aludra-FPE is delivered as one hardened ASAP7 block with an outline of
-217.89 × 145.26 µm, in two revisions. From release 1.2 on, the footprint
+217.89 × 145.26 µm, in four revisions (section Revisions). From release 1.2 on, the footprint
 differs from releases 1.0 and 1.1, whose outline was 220.32 × 146.88 µm: the
 die is 2.43 µm narrower and 1.62 µm lower, and the pins, the supply straps and
 the bump map have moved with it. A top level placed for release 1.1 must be
@@ -16,6 +16,34 @@ weight stream to the east edge and gives the top level 417 ps on the streams.
 Each revision has its own set of views. The ports and their budgets are those
 of the interface specification, section Ports, and all coordinates below are
 die coordinates with the origin at the lower left corner of the outline.
+
+Revisions
+=========
+
+Release 1.3 has the four revisions listed below. The metal-only revisions
+carry revision 02 of the function, which differs from revision 01 in two
+registers (interface specification, section Registers). ID reads
+0x4650_4502, and UPDATES and DROPS saturate at 0xFFFF until the next core
+reset instead of wrapping. Everything else, the register map, the reset
+values, the streams, the weights and their cycle counts, is the same.
+
+==========  ===========  ==========  ==================  ==========================================
+Revision    Function     ID          Start               Masks that differ from the start
+==========  ===========  ==========  ==================  ==========================================
+base        revision 01  0x46504501  the RTL             all (first layout)
+eco         revision 01  0x46504501  signed-off base     every layer, since the pins and wires move
+metal       revision 02  0x46504502  signed-off base     M1, V1, M2, V2 and M3
+eco-metal   revision 02  0x46504502  signed-off eco      M1, V1, M2, V2 and M3
+==========  ===========  ==========  ==================  ==========================================
+
+A metal-only revision keeps the front-end layers, the cells and their places,
+the pins, the clock tree and the outline of its start, and its V3 and M4 to
+M9 with their vias are the same shapes. It reconnects 14 spare cells and
+changes the wires of 32 nets, on M2 and M3, with V1 vias whose landing pads
+lie on M1 (specification, section Late changes). Its abstract, pins, clock
+insertion and port budgets are those of its start, so a top level built for
+``base`` or ``eco`` takes ``metal`` or ``eco-metal`` with new masks of these
+five layers and no other change.
 
 Clocks
 ======
@@ -211,7 +239,7 @@ Hand-off views
 ==============
 
 Each revision is handed over as one set of files, which ``make handoff``
-builds into ``build/handoff/base`` and ``build/handoff/eco``
+builds into ``build/handoff/base``, ``eco``, ``metal`` and ``eco-metal``
 (``make handoff HANDOFF_REVISIONS=base`` builds one set). None of the views is
 kept in the repository. The files of a set are listed below.
 
@@ -229,6 +257,9 @@ File                           Content
 ``clock_insertion.txt``        clock insertion table (section Clock insertion)
 ``eco.tcl``                    ECO script (ECO set only)
 ``eco_equivalence.log``        excerpt of the equivalence proof (ECO set only)
+``spare_use.txt``              spares reconnected and left (metal-only sets)
+``splice_check.txt``           comparison with the start (metal-only sets)
+``changed_nets.txt``           the 32 nets whose wires changed (metal-only sets)
 =============================  =================================================
 
 Building and checking

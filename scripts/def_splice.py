@@ -679,6 +679,26 @@ def split_at_joins(statements, joins, tech):
     return result
 
 
+def covered(statement, old):
+    """True where a new path repeats old wire: the same via at the same point, or
+    a straight piece inside an old one on its line. Extraction takes such a
+    repeat for a second, loose piece and cuts the branch behind it off."""
+    if any(statement.text == other.text for other in old):
+        return True
+    if len(statement.points) != 2 or statement.via is not None or statement.rect is not None or statement.taper:
+        return False
+    (x1, y1, _), (x2, y2, _) = statement.points
+    for other in old:
+        if other.layer != statement.layer or len(other.points) != 2 or other.taper:
+            continue
+        (a1, b1, _), (a2, b2, _) = other.points
+        if y1 == y2 == b1 == b2 and min(a1, a2) <= min(x1, x2) and max(x1, x2) <= max(a1, a2):
+            return True
+        if x1 == x2 == a1 == a2 and min(b1, b2) <= min(y1, y2) and max(y1, y2) <= max(b1, b2):
+            return True
+    return False
+
+
 def splice(layout, routed, scratch, tech, patch, allowed, out):
     """Writes the start DEF with the connections and wiring of the changed and new
     nets, every other line as it was."""
@@ -701,7 +721,8 @@ def splice(layout, routed, scratch, tech, patch, allowed, out):
                 if record["join"] not in routed.nets:
                     raise DefError(f"net {record['join']} is not in {routed.path}")
                 joins = routed.nets[record["join"]].statements
-                after = split_at_joins(after, joins, tech) + joins
+                after = split_at_joins(after, joins, tech)
+                after += [statement for statement in joins if not covered(statement, after)]
             pins = [raw_pin(layout, pin) for pin in net.pins if pin not in lost[name]]
             pins += [raw_pin(layout, pin) for pin in gained[name]]
             replaced[name] = header(net.raw_name, pins, net.use, closed=not after) + wiring_lines(after)
