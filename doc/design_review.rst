@@ -489,10 +489,12 @@ built. The findings L1 to L13 are listed below with the fix that followed.
        so a net that ran on M4 or M5 changes masks that the plan keeps, and
        freeing a spare's input from an M1 tie wire cuts M1.
      - high
-     - Existing wires stay. A net that gains a load gets a branch from its
-       nearest pin, a net that loses a pin loses only the branch to that
-       pin, and the script lists the layer of every shape it removes or adds
-       and stops outside the planned layers.
+     - Existing wires stay, every net held as special wiring while the
+       change routes. A net that gains a load gets a branch from the nearest
+       piece of its old wire, a net that loses a pin loses only the branch to
+       that pin, and the script lists the layer of every shape it removes or
+       adds and stops outside V1 to M3. The V1 vias put landing pads on M1,
+       which sign-off counts as an M1 change, so five masks change.
      - ``make metal`` and ``make eco-metal`` layer report, sign-off
        ``frozen`` with its ``layers`` list
    * - L3
@@ -526,10 +528,14 @@ built. The findings L1 to L13 are listed below with the fix that followed.
        states, so a bit mapped apart from the hold term or an inverted
        stored value would only show after routing.
      - medium
-     - The script simulates the patched next state of each of the 34
-       registers over every input of its cone against revision 02, checks
-       that each hold AND2 feeds only its counter, and stops otherwise. The
-       specification gives the patch for inverted stored bits.
+     - The script simulates the patched next state of the 32 counter bits
+       over all 2^18 states of counter, event and enable, and of the read
+       data bits over 8,192 vectors, against revision 02. It follows every
+       load of each hold AND2 to its registers: DROPS's also feeds the
+       sticky error bit and the status sender's dirty bit, so that load gets
+       a copy of the old hold term (two spares more), and those registers'
+       next states are checked unchanged. The specification gives the patch
+       for inverted stored bits.
      - ``make metal`` pre-check log
    * - L6
      - One TIELO drives 34 inputs in a grid cluster and 50 in a control
@@ -545,11 +551,11 @@ built. The findings L1 to L13 are listed below with the fix that followed.
        with no slack of the base given, and no cell can be resized
        afterwards.
      - medium
-     - The run record gives the SS slack of the counter bits and the event
-       nets on the base, and the script times the patched paths before
-       routing and stops if one misses.
-     - ``make metal`` timing log, sign-off ``slack`` of ``metal`` and
-       ``eco-metal``
+     - The path report gives the SS slack of the counter bits on the base
+       (+242.9 and +245.6 ps) and on each changed layout. The script does
+       not time the patch before routing; sign-off times it after.
+     - ``make report-paths`` of every revision, sign-off ``slack`` of
+       ``metal`` and ``eco-metal``
    * - L8
      - Using a spare flop could join a chain of the other clock domain or a
        hop across leaves, and the chain scripts left out spares by name, so
@@ -563,8 +569,9 @@ built. The findings L1 to L13 are listed below with the fix that followed.
    * - L9
      - The table of changed nets added to 28, not 29.
      - medium
-     - Corrected to 28. Every other net is held during routing, so the
-       bound has no margin for touched neighbours.
+     - Corrected to 28, and to 32 once the DROPS hold term needed its copy
+       (finding L5). Every other net is held during routing, so the bound
+       has no margin for touched neighbours.
      - sign-off goal ``nets_rerouted`` of ``metal`` and ``eco-metal``
    * - L10
      - 42,875 cells and 600 spares leave about 525 cells below the 44,000
