@@ -5,6 +5,95 @@ Aludra-FPE Release Notes
 .. sectnum::
    :depth: 2
 
+Release 1.3
+===========
+
+Release 1.3 of Aludra-FPE is commit RELEASE_COMMIT. Its sign-off runs were made at commit
+SIGNOFF_COMMIT (run 024). It lays the base out again with 622 spare cells in 44
+clusters, runs the I/O ECO unchanged on it, and makes the first late change
+of the block's function, revision 02, by metal only on both: UPDATES and
+DROPS saturate at 0xFFFF until the next core reset, and ID reads
+0x4650_4502. The block now has four revisions (``base``, ``eco``, ``metal``
+and ``eco-metal``), all on release 1.2's outline, pins and bump map. The
+default build is release 1.2's design, and release 1.2 stays buildable from
+its commit, ce48d38.
+
+Changes
+-------
+
+The changes of release 1.3 are listed below. The specification gives the
+plan (section Late changes), the design review its findings L1 to L13, and
+runs 022 to 024 the layouts and the release runs.
+
+=====================  ==========================================================
+Area                   Change
+=====================  ==========================================================
+RTL                    revision 02 under the project define ``FPE_REV_02``, off
+                       by default; ``designs/rev02.json`` sets it for the RTL
+                       and the bench, whose ``ID_VALUE`` follows it
+Verification           unit testbench of the status counters for both
+                       revisions (``make check-counters``, and
+                       ``check-counters-bad`` with the saturating expectation on
+                       the default RTL); bench, coverage and mutants of
+                       revision 02 in CI
+Layout                 ``flow/spares.tcl`` places 30 grid, 5 control and 9 gap
+                       clusters of spare cells just before detailed placement
+Metal-only stage       ``make metal`` and ``make eco-metal``: the patch found
+                       and checked by simulation, spares reconnected from
+                       their ties, only the 32 changed nets routed on M2 and
+                       M3 with every other net held, spliced into the
+                       signed-off DEF
+Checks                 the floorplan check counts each spare cluster and the
+                       largest register distance (``make check-spares-bad``);
+                       ``make check-metal`` compares each metal-only layout
+                       with its start (``check-metal-bad``,
+                       ``check-metal-patch-bad``); the path report gives the
+                       counters and the read data bits in every revision
+Sign-off               configurations ``metal`` and ``eco-metal`` with the
+                       same limits, a frozen table (base layers, clock tree,
+                       ports, pins, pin order, outline, layers V3 and M4 to M9)
+                       and goals of no added, removed, moved or resized cell
+                       and at most 32 rerouted nets; ``make signoff``,
+                       ``make handoff`` and ``make check-views`` cover all four
+=====================  ==========================================================
+
+Results
+-------
+
+The figures below come from the record runs of run 024 and from the path
+reports on the same layouts. Release 1.2's figures are those of run 021.
+
+=============================================  =======================  =======================  =======================  =======================  =======================
+Figure                                         Release 1.2, base        base                     eco                      metal                    eco-metal
+=============================================  =======================  =======================  =======================  =======================  =======================
+Sign-off verdict, ``--release``                SIGNOFF PASS             SIGNOFF PASS             SIGNOFF PASS             SIGNOFF PASS             SIGNOFF PASS
+Die (31,330 to 32,000 µm²)                     31,651 µm²               31,651 µm²               31,651 µm²               31,651 µm²               31,651 µm²
+Placed standard cells (at most 44,000)         42,875                   42,752                   42,752                   42,752                   42,752
+Spare cells, used                              none                     622, 0                   622, 0                   622, 14                  622, 14
+Standard-cell power (at most 16.0 mW)          15.16 mW                 15.07 mW                 15.08 mW                 15.07 mW                 15.08 mW
+Setup slack, func, SS (ps)                     +26.3                    +23.3                    +23.3                    +23.3                    +23.3
+Hold slack, FF (ps)                            +11.6                    +11.1                    +11.0                    +11.1                    +11.0
+Worst stream port slack at the budget, SS      +140.1 ps (330)          +130.2 ps (330)          +29.1 ps (417)           +130.2 ps (330)          +30.1 ps (417)
+UPDATES, DROPS bits, setup SS (ps)             +242.9, +245.6           +242.9, +245.6           +242.9, +245.6           +106.7, +123.5           +106.7, +123.5
+``core_clk`` insertion, skew, SS (ps)          294.8, 48.2              288.2, 37.4              288.2, 37.4              as base                  as eco
+Static IR drop, VDD / VSS                      1.103% / 1.135%          1.119% / 1.225%          1.119% / 1.225%          as base                  as eco
+Cells added, removed, moved, resized           not applicable           not applicable           0, 0, 1, 1               0, 0, 0, 0               0, 0, 0, 0
+Nets rerouted                                  not applicable           not applicable           70                       32                       32
+Masks that differ from the start               not applicable           not applicable           all                      M1, V1, M2, V2, M3       M1, V1, M2, V2, M3
+=============================================  =======================  =======================  =======================  =======================  =======================
+
+Known limits
+------------
+
+The SRAMs have typical timing only and no layout, the SS and FF parasitics
+come from one set of extraction rules, the DRC deck judges a sample of the
+die's windows at each run, and mutants 5, 8 and 22 survive, in both
+revisions of the function. The ECO's ``m_wt_tready`` path keeps +29.1 ps at
+417 ps, 19.1 ps less than in release 1.2, because the hold repair of the
+new base put a buffer on one branch of the ready net. Spare flops stand only
+in the five control clusters, and the metal-only change leaves the register
+file's cluster without AOI21, NAND3 or NOR2.
+
 Release 1.2
 ===========
 

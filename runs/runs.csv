@@ -20,3 +20,5 @@ run,date,stage,wns_ps,tns_ps,worst_hold_ps,overflow_tracks,drc_markers,area_um2
 019_release_1_1,2026-12-25,record + clean make signoff --release base + eco (SIGNOFF PASS both),23.7,0,11.3,,0,14763
 020_floorplan_1_2,2026-12-25,floorplan trials to grt/route + IR and clock trials (v4 chosen),26.3,0,11.6,0,0,14776
 021_release_1_2,2026-12-25,record + clean make signoff --release base + eco (SIGNOFF PASS both),26.3,0,11.6,0,0,14776
+022_spares_1_3,2026-12-25,base + eco with 622 spares to GDS + signoff --release (first placement 44037 cells FAIL; second SIGNOFF PASS both),23.3,0,11.0,2,0,14786
+023_metal_rev02,2026-12-25,metal + eco-metal on the signed-off base and eco (four signoff runs; the fourth all but record),23.3,0,11.0,,0,14786

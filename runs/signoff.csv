@@ -1,32 +1,62 @@
 name,figure,value
 aludra_fpe-base,bench_update_cycles,7928
-aludra_fpe-base,cell_area_um2,6396.23
-aludra_fpe-base,cell_power_mw,15.1591
+aludra_fpe-base,cell_area_um2,6405.87
+aludra_fpe-base,cell_power_mw,15.0733
 aludra_fpe-base,core_area_um2,30254.5
 aludra_fpe-base,die_area_um2,31650.7
 aludra_fpe-base,excepted_endpoints,808
 aludra_fpe-base,exceptions,10
-aludra_fpe-base,hold_slack_ns,0.011591
+aludra_fpe-base,hold_slack_ns,0.011105
 aludra_fpe-base,max_delays_ns,0.833
 aludra_fpe-base,period_ns,0.833
-aludra_fpe-base,power_mw,142.886
-aludra_fpe-base,setup_slack_ns,0.026294
+aludra_fpe-base,power_mw,142.794
+aludra_fpe-base,setup_slack_ns,0.023278
 aludra_fpe-base,synth_cells,36825
 aludra_fpe-base,timed_endpoints,29008
-aludra_fpe-base,wire_length_um,325175
+aludra_fpe-base,wire_length_um,320656
 aludra_fpe-eco,bench_update_cycles,7928
-aludra_fpe-eco,cell_area_um2,6396.28
-aludra_fpe-eco,cell_power_mw,15.1628
+aludra_fpe-eco,cell_area_um2,6405.93
+aludra_fpe-eco,cell_power_mw,15.077
 aludra_fpe-eco,core_area_um2,30254.5
 aludra_fpe-eco,die_area_um2,31650.7
-aludra_fpe-eco,eco_changed_cells_percent,0.00466472
+aludra_fpe-eco,eco_changed_cells_percent,0.00467814
 aludra_fpe-eco,excepted_endpoints,808
 aludra_fpe-eco,exceptions,10
-aludra_fpe-eco,hold_slack_ns,0.011591
+aludra_fpe-eco,hold_slack_ns,0.010962
 aludra_fpe-eco,max_delays_ns,0.833
 aludra_fpe-eco,period_ns,0.833
-aludra_fpe-eco,power_mw,142.889
-aludra_fpe-eco,setup_slack_ns,0.026294
+aludra_fpe-eco,power_mw,142.798
+aludra_fpe-eco,setup_slack_ns,0.023273
 aludra_fpe-eco,synth_cells,36825
 aludra_fpe-eco,timed_endpoints,29008
-aludra_fpe-eco,wire_length_um,330679
+aludra_fpe-eco,wire_length_um,326165
+aludra_fpe-eco-metal,bench_update_cycles,7928
+aludra_fpe-eco-metal,cell_area_um2,6405.93
+aludra_fpe-eco-metal,cell_power_mw,15.0778
+aludra_fpe-eco-metal,core_area_um2,30254.5
+aludra_fpe-eco-metal,die_area_um2,31650.7
+aludra_fpe-eco-metal,excepted_endpoints,808
+aludra_fpe-eco-metal,exceptions,10
+aludra_fpe-eco-metal,hold_slack_ns,0.010962
+aludra_fpe-eco-metal,max_delays_ns,0.833
+aludra_fpe-eco-metal,period_ns,0.833
+aludra_fpe-eco-metal,power_mw,142.799
+aludra_fpe-eco-metal,setup_slack_ns,0.023273
+aludra_fpe-eco-metal,synth_cells,36437
+aludra_fpe-eco-metal,timed_endpoints,29008
+aludra_fpe-eco-metal,wire_length_um,326356
+aludra_fpe-metal,bench_update_cycles,7928
+aludra_fpe-metal,cell_area_um2,6405.87
+aludra_fpe-metal,cell_power_mw,15.074
+aludra_fpe-metal,core_area_um2,30254.5
+aludra_fpe-metal,die_area_um2,31650.7
+aludra_fpe-metal,excepted_endpoints,808
+aludra_fpe-metal,exceptions,10
+aludra_fpe-metal,hold_slack_ns,0.011114
+aludra_fpe-metal,max_delays_ns,0.833
+aludra_fpe-metal,period_ns,0.833
+aludra_fpe-metal,power_mw,142.795
+aludra_fpe-metal,setup_slack_ns,0.023279
+aludra_fpe-metal,synth_cells,36437
+aludra_fpe-metal,timed_endpoints,29008
+aludra_fpe-metal,wire_length_um,320847

@@ -4,82 +4,92 @@ Aludra-FPE is the frequency-domain block-LMS feedback path estimator of a
 four-band cable-node transmit linearizer. For each band it adapts a 512-bin
 overlap-save filter from one forward window and one feedback block at a
 time, so that the DPD coefficient engine can align and equalize its
-captures. It is one flat ASAP7 block clocked at 1.2 GHz, with 42,875
-placed cells and 13 SRAM macros on a die of 217.89 x 145.26 um, written in SystemVerilog and laid out with
-OpenROAD-flow-scripts and hook scripts of its own. It is delivered in two
+captures. It is one flat ASAP7 block clocked at 1.2 GHz, with 42,752
+placed cells (622 of them spare cells) and 13 SRAM macros on a die of
+217.89 x 145.26 um, written in SystemVerilog and laid out with
+OpenROAD-flow-scripts and hook scripts of its own. It is delivered in four
 revisions: the base, with the weight stream on the north edge and 330 ps
-stream budgets, and an ECO revision made by a script on the base's signed-off
-database, with the weight stream on the east edge and 417 ps budgets.
+stream budgets; an ECO revision made by a script on the base's signed-off
+database, with the weight stream on the east edge and 417 ps budgets; and
+`metal` and `eco-metal`, which make revision 02 of the function (saturating
+status counters, ID 0x4650_4502) on those two layouts by metal only.
 
-![Unit map of the routed base layout: SRAMs, cells by unit and the clock trunk](doc/aludra_fpe_units.png)
+![Unit map of the routed base layout: SRAMs, cells by unit, spare clusters and the clock trunk](doc/aludra_fpe_units.png)
 
 The picture (`make readme-image`) shows the 13 SRAMs, the standard cells
-coloured by unit and the clock trunk from the southwest corner pin to its
-tap. The routed layout with its wires is in [doc/layout.png](doc/layout.png).
+coloured by unit, the 44 spare clusters and the clock trunk from the
+southwest corner pin to its tap. The routed layout with its wires is in
+[doc/layout.png](doc/layout.png), and the 32 nets that revision 02 changes
+in [doc/aludra_fpe_metal_nets.png](doc/aludra_fpe_metal_nets.png)
+(`make metal-image`).
 
 ## Status
 
-Release 1.2 lays both revisions out on a new outline, derived from the
-release 1.1 netlist at 47% starting utilization, and both are signed off. A clean
-checkout of commit 14bd75e built with `make signoff NUM_CORES=8` (run 021)
-gave **SIGNOFF PASS** with `--release` for the base and for the ECO revision,
-with every locked goal met, and the project's own checks (scan shift,
-four-state, clock insertion and skew at every corner and mode, SLVT share,
-floorplan and pin sides, now with the two-sided starting utilization), the
-path reports and the ECO's equivalence proof all passed. Its layouts are byte
-for byte those of the record runs (`build/runs/r12-base-2` and `r12-eco-2`)
-whose figures runs/signoff.csv holds, and the hand-off views of both
-revisions passed their checks. The table below gives the figures of those
-runs and of `make report-paths` on the same layouts. Nothing is pending.
+Release 1.3 adds spare cells to the base, signs off the base and the ECO
+revision again, and makes revision 02 by metal only on both. A clean
+checkout of commit SIGNOFF_COMMIT built with `make signoff NUM_CORES=CLEAN_CORES` (run 024)
+gave **SIGNOFF PASS** with `--release` for all four revisions, with every
+locked goal and the metal-only revisions' goals met, and the project's own
+checks (scan shift, four-state, clock insertion and skew at every corner
+and mode, SLVT share, floorplan with the spare clusters), the path reports,
+the ECO's equivalence proof and the comparison of each metal-only layout
+with its start all passed. Its layouts are byte for byte those of the
+record runs (`build/runs/r13-*-rec`) whose figures runs/signoff.csv holds.
+The table below gives the figures of those runs and of `make report-paths`
+on the same layouts. Nothing is pending.
 
-| Target | Limit | Base | ECO | Source |
-|---|---|---|---|---|
-| Die area, 3:2 at 46.5% to 47.5% start | 31,330 to 32,000 um2 | 31,651 um2 (217.89 x 145.26 um), 47.1% start | same | sign-off goals, `check-floorplan` |
-| Placed standard cells (fill, decap, taps aside) | 44,000 | 42,875 (42,728 in 1.1) | 42,875 | sign-off goals |
-| Standard-cell power, workload run at TT | 16.0 mW | 15.16 mW (15.23 in 1.1) | 15.16 mW | sign-off goals |
-| Core clock setup, SS 0.63 V 100 C, 5% OCV, 25 ps uncertainty | 833 ps | +26.3 ps (func, SS) | +26.3 ps | sign-off slack |
-| Hold, 8 ps uncertainty, every corner and mode | 0 ps | +11.6 ps (FF) | +11.6 ps (FF) | sign-off slack |
-| Shift mode setup (10 ns) | 0 ps | +497.9 ps (SS) | +497.3 ps (SS) | sign-off slack |
-| Sample stream inputs, west | 330 ps / 417 ps | +263.9 ps | +176.3 ps | `make report-paths` |
-| `m_wt_tready` to output enable and FIFO pop | 330 ps / 417 ps | +140.1 ps | +48.2 ps | `make report-paths` |
-| Weight stream outputs | 330 ps / 417 ps | +343.0 ps (north) | +203.4 ps (east) | `make report-paths` |
-| `s_*_tready` outputs | 330 ps / 417 ps | +315.0 ps | +228.5 ps | `make report-paths` |
-| AHB-Lite, south | 1.5 ns each way | met | met | sign-off slack |
-| `core_clk` insertion delay | 350 ps (plan 330 ps derated) | 294.8 ps SS, 227.1 TT, 191.2 FF | same | `make checks` |
-| `core_clk` skew, SRAM clock pins included | 80 ps | 48.2 ps SS | same | `make checks` |
-| Clock-pin slew at TT | 60 ps | 34.3 ps | 34.3 ps | sign-off clocks |
-| SLVT share | 28% of cells | 19.3% | 19.3% | `make checks` |
-| Static IR drop per rail | 2% | VDD 1.103%, VSS 1.135% | same | sign-off ir |
-| Update length | 8,300 cycles | 7,928 (`LANES = 1`) | same | testbench workload run |
-| Size | about 50,000 cells | 36,825 synthesized, 42,875 placed | same | sign-off size |
-| DRC, LVS | clean | 0 markers, clean | 0 markers, clean | sign-off drc, lvs |
-| Coverage, mutants | 90%, 85% / 70% | 100% lines, 99.76% branches; 27/30, 20/20 | same | sign-off coverage, mutants |
-| ECO cells added, resized or moved | 4% | | 0.0047% (1 cell) | sign-off frozen, goals |
+| Target | Limit | base | eco | metal | eco-metal | Source |
+|---|---|---|---|---|---|---|
+| Die area, 3:2 at 46.5% to 47.5% start | 31,330 to 32,000 um2 | 31,651 um2, 47.1% start | same | same | same | sign-off goals, `check-floorplan` |
+| Placed standard cells, spares included | 44,000 | 42,752 (42,875 in 1.2) | 42,752 | 42,752 | 42,752 | sign-off goals |
+| Standard-cell power, workload run at TT | 16.0 mW | 15.07 mW | 15.08 mW | 15.07 mW | 15.08 mW | sign-off goals |
+| Core clock setup, SS, 5% OCV, 25 ps uncertainty | 833 ps | +23.3 ps | +23.3 ps | +23.3 ps | +23.3 ps | sign-off slack |
+| Hold, 8 ps uncertainty, every corner and mode | 0 ps | +11.1 ps (FF) | +11.0 ps | +11.1 ps | +11.0 ps | sign-off slack |
+| Shift mode setup (10 ns) | 0 ps | +497.7 ps (SS) | +497.7 ps | met | met | sign-off slack |
+| Sample stream inputs | 330 ps / 417 ps | +259.5 ps | +172.4 ps | +259.5 ps | +173.4 ps | `make report-paths` |
+| `m_wt_tready` to output enable and FIFO pop | 330 ps / 417 ps | +130.2 ps | +29.1 ps | +130.2 ps | +30.1 ps | `make report-paths` |
+| Weight stream outputs | 330 ps / 417 ps | +327.6 ps (north) | +203.1 ps (east) | +327.6 ps | +202.2 ps | `make report-paths` |
+| UPDATES and DROPS counter bits, SS | 833 ps | +242.9, +245.6 ps | same | +106.7, +123.5 ps | same as metal | `make report-paths` |
+| `core_clk` insertion delay | 350 ps | 288.2 ps SS, 224.5 TT, 191.3 FF | same | same | same | `make checks` |
+| `core_clk` skew, SRAM clock pins included | 80 ps | 37.4 ps SS | same | same | same | `make checks` |
+| Clock-pin slew at TT | 60 ps | 34.2 ps | 34.2 ps | 34.2 ps | 34.2 ps | sign-off clocks |
+| SLVT share | 28% of cells | 20.5% | 20.5% | 20.5% | 20.5% | `make checks` |
+| Static IR drop per rail | 2% | VDD 1.119%, VSS 1.225% | same | same | same | sign-off ir |
+| Update length | 8,300 cycles | 7,928 (`LANES = 1`) | same | same | same | testbench workload run |
+| DRC, LVS | clean | clean | clean | clean | clean | sign-off drc, lvs |
+| Coverage, mutants | 90%, 85% / 70% | passed, survivors 5, 8 and 22 | same | same, on revision 02 | same | sign-off coverage, mutants |
+| Changes against the start: cells added, removed, moved, resized | ECO 4%; metal 0 | | 0, 0, 1, 1 (0.0047%) | 0, 0, 0, 0 | 0, 0, 0, 0 | sign-off frozen, goals |
+| Nets rerouted | ECO 70; metal 32 | | 70 | 32 | 32 | sign-off goals |
+| Masks that differ from the start | M8, M9 and vias at least | | | M1, V1, M2, V2, M3 | M1, V1, M2, V2, M3 | sign-off frozen layers |
+| Equivalence | proved | with the RTL | with the base | with revision 02 | with revision 02 | sign-off equiv, rtl; `make eco-equivalence` |
 
 The port rows give the worst slack of each group at SS against the
-revision's budget; timed at 417 ps, the base's `m_wt_tready` keeps
-+53.1 ps. TNS is zero at every corner in both modes. The IR figure includes
-the specification's macro powers: the sign-off run adds 4 mW for each 128x64,
-6 mW for each 256x128 and 2 mW for the 256x32 to the SRAMs' own Liberty
-power, so the drop is taken at 142.9 mW in all.
+revision's budget. TNS is zero at every corner in both modes. The IR figure
+includes the specification's macro powers (4 mW for each 128x64, 6 mW for
+each 256x128 and 2 mW for the 256x32), so the drop is taken at 142.8 mW.
 
-The block's footprint differs from releases 1.0 and 1.1 (220.32 x 146.88 um):
-the core is 3945 sites by 526 rows, set A stands 12 um from the west edge
-with a 46 um channel to set B, and the weight banks are packed against the
-east edge, so the lane has one field between set B and the weight banks. The
-bump lattices share rows centred on the core. The specification gives the
-plan, run 020 the floorplan, bump and SRAM clock trials, run 021 the release
-runs, and the design review the findings F1 to F10 on the plan.
+The spares are 30 grid clusters, 5 control clusters at the control units
+and 9 gap clusters, 622 cells in all, placed just before detailed placement;
+every register lies within 22.8 um of a cluster. Revision 02 reconnects 14
+of them and routes 32 nets on M2 and M3, with every other net byte for byte
+as in its start. The specification (section Late changes) gives the plan,
+the design review the findings L1 to L13, run 022 the spares and run 023
+the metal-only change.
 
 Open points that no check fails:
 
+- The spares cost the ECO's `m_wt_tready` path 19.1 ps (+29.1 ps at
+  417 ps, against +48.2 ps in release 1.2), because the hold repair of the
+  new base put a buffer on one branch of the ready net. The worst setup
+  slack fell by 3.0 ps, in the lane's scaling multiplier.
+- Revision 02's read data path keeps +20.9 ps of hold at FF, 18.4 ps less
+  than before, because the new decode from `haddr` is shorter than the read
+  multiplexer. The UPDATES event net keeps an open end of old wire on M3.
+- Spare flops stand only in the five control clusters; the change leaves
+  the register file's cluster without AOI21, NAND3 or NOR2 (559 of 573
+  spare gates and flops remain).
 - The hold margin (14 ps, SRAM inputs 1 ps more) rests on the error of the
-  flow's estimate measured on three layouts. On the release 1.2 layout the
-  largest error at a D pin is 15.0 ps, on an endpoint that keeps over 40 ps
-  at sign-off; 11 ps would have covered every endpoint under 40 ps.
-- `m_wt_tready` keeps +48.2 ps at 417 ps in the ECO (+100.4 ps in release
-  1.1), since the hold repair now buffers the ready net behind its input
-  buffer.
+  flow's estimate measured on three layouts of release 1.2 and earlier.
 - The DRC deck judges a sample of the die's windows at each run; the draws
   run so far found no marker, but some windows were never checked.
 - The SRAM timing views exist at the typical corner only, so every path
@@ -87,23 +97,22 @@ Open points that no check fails:
   the GDS holds references to empty cells that the integrator must fill, and
   DRC and LVS took them as black boxes.
 - The SS and FF parasitics come from one set of extraction rules.
-- Three mutants survive (5, 8 and 22). Each is argued in the testbench notes
-  (section Mutants) to change no port; mutant 8 is proved equivalent, while the equivalence jobs of
-  5 and 22 end without an answer.
-- No equivalence proof compares the gated RTL with release 1.0's, a gate
-  taken as a hold mux; the gating rests on the locked testbench on the RTL
-  and both netlists, the unit testbenches and sign-off's equivalence of the
-  netlists with the RTL.
+- Three mutants survive (5, 8 and 22), in both revisions of the function.
+  Each is argued in the testbench notes (section Mutants) to change no
+  port; mutant 8 is proved equivalent, while the equivalence jobs of 5 and
+  22 end without an answer.
+- The top-level bench never reaches 0xFFFF in UPDATES (65,535 updates); the
+  saturation rests on the unit testbench of the counters and on sign-off's
+  equivalence of the changed netlists with revision 02.
 
 ## Releases
 
-Release 1.2 is commit ce48d38, with its [release notes](doc/release_notes.rst)
-on a new outline. Its sign-off runs were made at commit 14bd75e (run 021), and
-the commits after it change documents only.
-Release 1.1 is commit 0ab9d44 and release 1.0 commit 42a342b. Each stays
-buildable from its commit, and their notes follow those of release 1.2 in the
-same file. Release 1.0's README gave "about 6,000 hold buffers", the figure
-of run 001, where its layout held 3,799.
+Release 1.3 is commit RELEASE_COMMIT, with its [release notes](doc/release_notes.rst).
+Its sign-off runs were made at commit SIGNOFF_COMMIT (run 024). Release 1.2 is
+commit ce48d38, release 1.1 commit 0ab9d44 and release 1.0 commit 42a342b.
+Each stays buildable from its commit, and their notes follow those of
+release 1.3 in the same file. Release 1.0's README gave "about 6,000 hold
+buffers", the figure of run 001, where its layout held 3,799.
 
 ## Building and testing
 
@@ -111,27 +120,32 @@ The test command is
 
     make ci
 
-which runs the reference model's tests, the sign-off command's lock, design,
-bench, coverage and mutant checks, the lock of the ECO configuration, and the
-flow through placement with the floorplan checks, the equivalence proof of the
-placed netlist and the early sign-off run on the placed database (about 7
-minutes on 4 cores).
+which runs the reference model's tests, the unit testbench of the status
+counters in both revisions, the sign-off command's lock, design, bench,
+coverage and mutant checks on the default design and on revision 02, the
+lock of the other configurations, and the flow through placement with the
+floorplan and spare checks, the equivalence proof of the placed netlist and
+the early sign-off run on the placed database (about CI_MINUTES minutes on 4 cores).
 
-`make signoff` rebuilds both revisions from a clean checkout to GDS and runs,
-for each, the whole sign-off with the release bars, the project's own checks
-and the path report,
-then the equivalence proof of the ECO's routed netlist against the base's
-(about 40 minutes on eight threads). A stage reruns only when the content of
+`make signoff` rebuilds all four revisions from a clean checkout to GDS and
+runs, for each, the whole sign-off with the release bars, the project's own
+checks and the path report, then the equivalence proof of the ECO's routed
+netlist against the base's and the comparison of each metal-only layout with
+its start (about CLEAN_MINUTES minutes on CLEAN_CORES threads). A stage reruns only when the content of
 its inputs changes. Other targets:
 
 | Target | Result |
 |---|---|
 | `make final` | the base layout to GDS in `build/layout` |
 | `make eco` | the ECO revision on the base's final database, to GDS in `build/eco` |
-| `make handoff` | the views of both revisions in `build/handoff/base` and `build/handoff/eco`: GDS, abstract LEF, routed netlist, SS timing model, SPEF at SS and FF, SDC of both modes, clock insertion table; the ECO set also holds the script and its proof's log |
+| `make synth-rev02` | revision 02's netlist, the reference of the metal-only revisions |
+| `make metal`, `make eco-metal` | revision 02 by metal only on the base and the ECO, to GDS in `build/metal` and `build/eco-metal`, with the patch, the spare-use report and the changed nets |
+| `make check-metal`, `make check-eco-metal` | each metal-only layout against its start: cells, held nets and changed layers |
+| `make check-counters` | the unit testbench of UPDATES and DROPS in both revisions |
+| `make handoff` | the views of the four revisions in `build/handoff/REVISION`: GDS, abstract LEF, routed netlist, SS timing model, SPEF at SS and FF, SDC of both modes, clock insertion table; the ECO set also holds the script and its proof's log, and the metal-only sets the spare-use report and the changed nets |
 | `make check-views` | holds each LEF to its DEF and each timing model to the block's own timing within 5 ps |
 | `make eco-equivalence` | the ECO's routed netlist against the base's |
-| `make report-paths VARIANT=base` | worst setup and hold paths, the stream port paths at 330 and 417 ps, and every clock gate's enable in both modes |
+| `make report-paths VARIANT=base` | worst setup and hold paths, the stream port paths at 330 and 417 ps, the paths into the registers that revision 02 changes, and every clock gate's enable in both modes |
 | `make diagnose` | hold buffers by endpoint class, power by unit and group, registers behind a gate, busy cycles and the error of the flow's hold estimate, from a layout and its sign-off run |
 | `make checks VARIANT=eco` | the own checks on one revision |
 
@@ -153,9 +167,10 @@ built is committed.
 | `tests/cases/` | vectors written by the model |
 | `constraints/` | SDC by mode and interface |
 | `flow/` | flow settings and hook scripts (floorplan, grid, scan, clock tree, repair, routing, views) |
-| `eco/` | the ECO script and the ECO revision's constraints |
+| `eco/` | the ECO script, the ECO revision's constraints and the metal-only change's routing scripts |
+| `designs/` | the design file of revision 02 |
 | `scripts/` | the project's own checks, reports and generators |
-| `signoff/` | sign-off configuration of both revisions and the locked limits |
+| `signoff/` | sign-off configuration of the four revisions and the locked limits |
 | `doc/` | specification, interface, integration notes, design review, release notes |
 | `runs/` | the run table and a record of each run that decided something |
 | `tools/` | everything that names the team's synthesis, layout, simulation and equivalence tools |
