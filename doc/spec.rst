@@ -29,7 +29,7 @@ Weights                        24-bit I/Q, 16-bit smoothed power per bin
 Update length                  about 8,070 cycles at ``LANES = 1``
 Bin lanes (``LANES``)          1 (1 or 2 accepted)
 Memories                       13 macros, 8,216 µm²
-Standard cells                 about 43,000 placed (release 1.2)
+Standard cells                 42,752 placed, 622 of them spares (release 1.3)
 Core                           213.03 µm × 142.02 µm (die 217.89 µm × 145.26 µm)
 =============================  ==============================================
 
@@ -918,8 +918,8 @@ coordinates here are die coordinates. The table below gives the result.
 Region             x, y (µm)                    Sites      Logic    Fill and decap
 =================  ===========================  =========  =======  ==============
 East strip         205.5–215.5, 85.6–143.6      38,295     0        98.4%
-Output stage       133.2–215.5, 108.8–143.6     196,467    26,996   85.9%
-Whole core         2.4–215.5, 1.6–143.6         1,328,285  438,699  66.1%
+Output stage       133.1–215.5, 108.5–143.6     198,380    27,967   85.5%
+Whole core         2.4–215.5, 1.6–143.6         1,328,285  448,922  65.4%
 =================  ===========================  =========  =======  ==============
 
 The east strip lies within 10 µm of the core's east edge and above W3. The
@@ -927,7 +927,8 @@ output stage region reaches from the cells of the weight output unit and the
 loads of ``m_wt_tready`` to the east edge. The strip along the east edge above
 W3 holds no logic cell, only fill and decap (98.4% of its sites) and taps (624
 sites), so the ECO has room there although no script keeps it free. These
-figures come from the release 1.2 base (run 021).
+figures come from the release 1.3 base with its spare cells (run 022). The
+nearest spare clusters, ``g08_4`` and ``g08_5``, end just west of the strip.
 
 Pin map
 -------
@@ -1004,17 +1005,20 @@ to the FIFO pop. At SS the release 1.2 base leaves it 53.1 ps at 417 ps with
 the pin beside the buffer on the north edge. On release 1.0, with the pin on
 the east edge and the buffer left in place, the outside driver would have
 seen about 11 fF and the path missed by about 4 ps at global route (run 013).
-With the buffer moved and sized up, the release 1.2 ECO keeps 48.2 ps with
-sign-off's parasitics (run 021). The sample stream inputs keep 176.3 ps and
-the outputs over 203 ps. Hold only gains, because every change lengthens a wire. Scan shift is
+With the buffer moved and sized up, the release 1.2 ECO kept 48.2 ps with
+sign-off's parasitics (run 021), and the release 1.3 ECO keeps 29.1 ps,
+because the hold repair of the new base put a buffer on one branch of the
+ready net (run 022); the release 1.3 base keeps 43.2 ps at 417 ps. The sample
+stream inputs keep 172.4 ps and the outputs over 203 ps. Hold only gains, because every change lengthens a wire. Scan shift is
 timed for both revisions in the same mode, whose constraints do not change.
 
 Cell budget and frozen objects
 ------------------------------
 
-4% of the release 1.2 base's 42,875 standard cells (fill, decap and taps
-aside) is 1,715 cells. The ECO resizes and moves one cell, which the sign-off
-figures count once as resized and once as moved, so its share is 0.0047%. The sign-off
+4% of the release 1.3 base's 42,752 standard cells (fill, decap and taps
+aside, spares included) is 1,710 cells. The ECO resizes and moves one cell,
+which the sign-off figures count once as resized and once as moved, so its
+share is 0.0047%. The sign-off
 variant ``eco`` holds the base's final DEF as its start and keeps the
 ports, the clock tree, the logic, the placement, the pins, the pin order and
 the outline. Its exceptions are the ``m_wt_`` pins (pins and pin order) and
@@ -1234,11 +1238,15 @@ because the rest of its old wire to the moved AND2 pin runs through V3 and
 M4, which stay.
 
 The counters' new paths run at the core clock, with 242.9 ps (UPDATES) and
-245.6 ps (DROPS) of slack at SS in the release 1.3 base. The carry path gains
-about 90 to 120 ps at SS (a NOR3, a NOR2 and an inverter of 25 to 40 ps
-each, and wire to the cluster) and the event path 60 to 80 ps. The ID's path
-runs at the register clock, with 1,238.9 ps to spare. Hold only gains,
-because every new path is longer than the old one.
+245.6 ps (DROPS) of slack at SS in the release 1.3 base. The carry path was
+planned to gain about 90 to 120 ps at SS (a NOR3, a NOR2 and an inverter of
+25 to 40 ps each, and wire to the cluster). The layouts measure 136.2 ps on
+UPDATES, which keeps 106.7 ps, and 122.1 ps on DROPS, which keeps 123.5 ps
+(run 023). The ID's path runs at the register clock, with 1,189.6 ps to spare
+after the change. Hold on the counters is unchanged, because their new paths are longer.
+The read data bits lose 18.4 ps of hold at FF and keep 20.9 ps, because the
+new decode from ``haddr`` through two spares is shorter than the read
+multiplexer.
 
 The sign-off of ``metal`` and ``eco-metal`` keeps the base layers, the clock
 tree, the ports, the pins, the pin order and the outline, compares the
