@@ -43,7 +43,9 @@ changes the wires of 32 nets, on M2 and M3, with V1 vias whose landing pads
 lie on M1 (specification, section Late changes). Its abstract, pins, clock
 insertion and port budgets are those of its start, so a top level built for
 ``base`` or ``eco`` takes ``metal`` or ``eco-metal`` with new masks of these
-five layers and no other change.
+five layers and no other change. Their reference arrivals differ from their
+start's by at most 0.8 ps, through the extracted wires around the changed
+nets.
 
 Clocks
 ======
@@ -68,22 +70,24 @@ pins of the registers and SRAMs, from an ideal edge at the clock pin and with
 the OCV derates of the constraints. Earliest is the smallest early arrival,
 latest the largest late arrival, and mean the mean over all sinks of the
 midpoint between early and late arrival. The earliest, mean and latest
-figures are the same in both revisions, because the ECO leaves the clock tree
-as it is. The last two columns give the early and late arrival at the
-reference register of the port budgets, which differs between the revisions.
-All figures are in ps and come from the views of release 1.2. The clock
+figures are the same in all four revisions, because the ECO and the
+metal-only change leave the clock tree as it is. The last two columns give
+the early and late arrival at the reference register of the port budgets,
+which differs between the base and the ECO. The metal-only revisions' lie
+within 0.8 ps of their start's. All figures are in ps and come from the
+views of release 1.3. The clock
 gates sit inside the tree, so these figures already hold the gated branches.
 
 ==========  ======  ========  =====  ======  ==============  ==============
 Clock       Corner  Earliest  Mean   Latest  Reference,      Reference,
                                              base            ECO
 ==========  ======  ========  =====  ======  ==============  ==============
-core_clk    SS      200.1     239.5  281.6   219.2 / 259.9   221.5 / 257.5
-core_clk    TT      157.2     186.0  217.8   171.8 / 200.1   170.9 / 201.0
-core_clk    FF      134.6     158.1  183.8   145.4 / 170.9   145.3 / 171.0
-fab_clk     SS      42.6      49.8   56.9    45.3 / 54.4     45.3 / 54.4
-fab_clk     TT      34.0      39.4   44.6    36.0 / 42.7     36.0 / 42.7
-fab_clk     FF      29.7      34.0   38.8    31.3 / 36.8     31.3 / 36.8
+core_clk    SS      207.0     240.7  274.1   220.9 / 260.5   220.3 / 261.1
+core_clk    TT      160.6     186.4  214.6   171.8 / 201.0   171.5 / 201.4
+core_clk    FF      135.8     157.8  183.5   145.6 / 170.0   145.8 / 169.8
+fab_clk     SS      44.1      49.5   55.1    45.0 / 54.1     45.0 / 54.1
+fab_clk     TT      34.8      39.3   43.8    35.8 / 42.7     35.8 / 42.7
+fab_clk     FF      29.9      33.9   37.9    31.1 / 36.7     31.1 / 36.7
 ==========  ======  ========  =====  ======  ==============  ==============
 
 ``make handoff`` writes these figures into ``clock_insertion.txt`` of each
@@ -208,10 +212,10 @@ VSS   33.945, 83.945, 133.945 and 183.945          22.63, 72.63 and 122.63    12
 Every pad lies inside the outline. The pads of the western VDD column reach
 1.5 µm past the core's west edge, and the IR analysis of sign-off feeds each
 bump over the part of its pad inside the core. With these bumps the static
-drop in the block is 1.103% on VDD and 1.135% on VSS in both revisions of
-release 1.2 (run 021), within 2% of the supply, measured from the bumps. The
-block draws 142.9 mW in the workload run, 127.7 mW of it in the SRAMs
-(run 021). The SRAM power is their Liberty power plus the specification's
+drop in the block is 1.119% on VDD and 1.225% on VSS in all four revisions
+of release 1.3 (run 024), within 2% of the supply, measured from the bumps.
+The block draws 142.8 mW in the workload run, about 127.7 mW of it in the
+SRAMs. The SRAM power is their Liberty power plus the specification's
 allowance, so these figures are estimates.
 The drop of the package and of the top-level grid up to the bumps adds to the
 block's drop and must be budgeted at the top level.
@@ -281,9 +285,9 @@ pins on the M9 straps, and obstructions on M1 to M9 that cover no pin. The
 model is timed as the one instance of a wrapper netlist with the revision's
 functional constraints, and its worst setup and hold slack in each port group
 must lie within 5 ps of the block's own timing at SS (routed netlist and SS
-parasitics). On the sets of release 1.2 both revisions pass, with the model
-within 1.3 ps of the block in every group of the base and within 2.8 ps in
-the ECO. ``make check-views-bad`` runs the check
+parasitics). On the sets of release 1.3 all four revisions pass, with the
+model within 2.0 ps of the block in every group of the base, 0.2 ps in the
+ECO, 2.2 ps in ``metal`` and 0.9 ps in ``eco-metal``. ``make check-views-bad`` runs the check
 on an abstract whose ``s_fwd_tvalid`` has moved to the east edge and on a
 model without the arcs from ``core_clk`` to ``m_wt_tvalid``, and fails unless
 the check refuses both.
