@@ -214,8 +214,7 @@ Every pad lies inside the outline. The pads of the western VDD column reach
 bump over the part of its pad inside the core. With these bumps the static
 drop in the block is 1.119% on VDD and 1.225% on VSS in all four revisions
 of release 1.3 (run 024), within 2% of the supply, measured from the bumps.
-The block draws 142.8 mW in the workload run, about 127.7 mW of it in the
-SRAMs. The SRAM power is their Liberty power plus the specification's
+The block draws 142.8 mW in the workload run, most of it in the SRAMs. The SRAM power is their Liberty power plus the specification's
 allowance, so these figures are estimates.
 The drop of the package and of the top-level grid up to the bumps adds to the
 block's drop and must be budgeted at the top level.
