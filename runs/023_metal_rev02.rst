@@ -55,7 +55,8 @@ UPDATES took grid cluster ``g04_1`` (NOR3, NOR2, inverter, 4.5 µm from its
 registers), DROPS the sequencer's control cluster (two inverters, OAI21,
 NAND2, 14.2 µm) and ID the register file's (two NOR2, two inverters, AOI21,
 NAND3, NAND2, 3.2 µm). The spare-use report (``build/metal/spare_use.txt``,
-the same in ``eco-metal``) gives each spare's nets and lengths; the nets of
+the same in ``eco-metal``, kept as ``runs/023_spare_use.txt``) gives each
+spare's nets and lengths and the spares left by kind and cluster; the nets of
 the 14 spares hold 504.0 µm of wire, 226.6 µm of it added by the change. Of
 573 spare gates and flops, 559 are left: 94 in the control clusters, 108 in
 the gap clusters and 357 in the grid clusters.
