@@ -8,8 +8,8 @@ Aludra-FPE Release Notes
 Release 1.3
 ===========
 
-Release 1.3 of Aludra-FPE is commit RELEASE_COMMIT. Its sign-off runs were made at commit
-SIGNOFF_COMMIT (run 024). It lays the base out again with 622 spare cells in 44
+Release 1.3 of Aludra-FPE is the commit that records run 024. Its sign-off runs were made at commit
+dde28fd (run 024). It lays the base out again with 622 spare cells in 44
 clusters, runs the I/O ECO unchanged on it, and makes the first late change
 of the block's function, revision 02, by metal only on both: UPDATES and
 DROPS saturate at 0xFFFF until the next core reset, and ID reads

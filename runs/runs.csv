@@ -22,3 +22,4 @@ run,date,stage,wns_ps,tns_ps,worst_hold_ps,overflow_tracks,drc_markers,area_um2
 021_release_1_2,2026-12-25,record + clean make signoff --release base + eco (SIGNOFF PASS both),26.3,0,11.6,0,0,14776
 022_spares_1_3,2026-12-25,base + eco with 622 spares to GDS + signoff --release (first placement 44037 cells FAIL; second SIGNOFF PASS both),23.3,0,11.0,2,0,14786
 023_metal_rev02,2026-12-25,metal + eco-metal on the signed-off base and eco (four signoff runs; the fourth all but record),23.3,0,11.0,,0,14786
+024_release_1_3,2026-12-25,record (four revisions) + clean make signoff --release (SIGNOFF PASS all four; eco-metal in a second call after the disk filled up),23.3,0,11.0,2,0,14786

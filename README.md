@@ -27,8 +27,10 @@ in [doc/aludra_fpe_metal_nets.png](doc/aludra_fpe_metal_nets.png)
 
 Release 1.3 adds spare cells to the base, signs off the base and the ECO
 revision again, and makes revision 02 by metal only on both. A clean
-checkout of commit SIGNOFF_COMMIT built with `make signoff NUM_CORES=CLEAN_CORES` (run 024)
-gave **SIGNOFF PASS** with `--release` for all four revisions, with every
+checkout of commit dde28fd built with `make signoff NUM_CORES=12` (run 024)
+gave **SIGNOFF PASS** with `--release` for all four revisions (the fourth in
+a second call, `make signoff REVISIONS=eco-metal`, after the machine's disk
+had filled up during its first sign-off), with every
 locked goal and the metal-only revisions' goals met, and the project's own
 checks (scan shift, four-state, clock insertion and skew at every corner
 and mode, SLVT share, floorplan with the spare clusters), the path reports,
@@ -107,8 +109,8 @@ Open points that no check fails:
 
 ## Releases
 
-Release 1.3 is commit RELEASE_COMMIT, with its [release notes](doc/release_notes.rst).
-Its sign-off runs were made at commit SIGNOFF_COMMIT (run 024). Release 1.2 is
+Release 1.3 is the commit that records run 024, with its [release notes](doc/release_notes.rst).
+Its sign-off runs were made at commit dde28fd (run 024). Release 1.2 is
 commit ce48d38, release 1.1 commit 0ab9d44 and release 1.0 commit 42a342b.
 Each stays buildable from its commit, and their notes follow those of
 release 1.3 in the same file. Release 1.0's README gave "about 6,000 hold
@@ -125,13 +127,13 @@ counters in both revisions, the sign-off command's lock, design, bench,
 coverage and mutant checks on the default design and on revision 02, the
 lock of the other configurations, and the flow through placement with the
 floorplan and spare checks, the equivalence proof of the placed netlist and
-the early sign-off run on the placed database (about CI_MINUTES minutes on 4 cores).
+the early sign-off run on the placed database (about 8 minutes on 4 cores).
 
 `make signoff` rebuilds all four revisions from a clean checkout to GDS and
 runs, for each, the whole sign-off with the release bars, the project's own
 checks and the path report, then the equivalence proof of the ECO's routed
 netlist against the base's and the comparison of each metal-only layout with
-its start (about CLEAN_MINUTES minutes on CLEAN_CORES threads). A stage reruns only when the content of
+its start (about 65 minutes on 12 threads). A stage reruns only when the content of
 its inputs changes. Other targets:
 
 | Target | Result |
