@@ -8,8 +8,9 @@ Aludra-FPE Release Notes
 Release 1.3
 ===========
 
-Release 1.3 of Aludra-FPE is the commit that records run 024. Its sign-off runs were made at commit
-dde28fd (run 024). It lays the base out again with 622 spare cells in 44
+Release 1.3 of Aludra-FPE is commit 62575fd. Its sign-off runs were made at commit
+dde28fd (run 024), and the commits after it change documents, records and
+pictures only. It lays the base out again with 622 spare cells in 44
 clusters, runs the I/O ECO unchanged on it, and makes the first late change
 of the block's function, revision 02, by metal only on both: UPDATES and
 DROPS saturate at 0xFFFF until the next core reset, and ID reads

@@ -109,8 +109,8 @@ Open points that no check fails:
 
 ## Releases
 
-Release 1.3 is the commit that records run 024, with its [release notes](doc/release_notes.rst).
-Its sign-off runs were made at commit dde28fd (run 024). Release 1.2 is
+Release 1.3 is commit 62575fd, with its [release notes](doc/release_notes.rst).
+Its sign-off runs were made at commit dde28fd (run 024), and the commits after it change documents, records and pictures only. Release 1.2 is
 commit ce48d38, release 1.1 commit 0ab9d44 and release 1.0 commit 42a342b.
 Each stays buildable from its commit, and their notes follow those of
 release 1.3 in the same file. Release 1.0's README gave "about 6,000 hold
