@@ -32,7 +32,12 @@ if {[info exists ::env(SYNTH_DEFINES)]} {
 read_rtl -top $::env(DESIGN_NAME) -parameter LANES=$::env(LANES) {*}$defines $::env(SYNTH_RTL)
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
-synthesize -stages $::env(SYNTH_OUT)/stages
+# The 1.3 GHz grade builds at a higher effort
+set effort {}
+if {[info exists ::env(SYNTH_EFFORT)] && $::env(SYNTH_EFFORT) ne ""} {
+    set effort [list -effort $::env(SYNTH_EFFORT)]
+}
+synthesize {*}$effort -stages $::env(SYNTH_OUT)/stages
 
 # Results
 report_results

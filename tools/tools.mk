@@ -14,6 +14,9 @@ EQUIV_TOOL  := eqcheck
 # Reads SYNTH_* from the environment and writes into SYNTH_OUT.
 SYNTHESIZE = $(SYNTH_TOOL) $(PROJECT_DIR)/tools/synth.tcl
 
+# The 1.3 GHz grade's netlist is built at the tool's high effort.
+SYNTH_EFFORT_GRADE := high
+
 # ------------------------------------------------------------------
 # Layout
 # ------------------------------------------------------------------
@@ -34,7 +37,7 @@ LAYOUT_FLOW = env PNR_SEED=$(LAYOUT_SEED) $(MAKE) --no-print-directory -f $(FLOW
 # and inputs in its working folder, so it runs in the real folder above them.
 define run-equivalence
 rm -rf $(EQ_DIR) && mkdir -p $(EQ_DIR)/in
-$(SYNTH_TOOL) ref --top $(DESIGN) -G LANES=$(LANES) $(addprefix --lib ,$(EQ_LIBS)) \
+$(SYNTH_TOOL) ref --top $(DESIGN) -G LANES=$(LANES) $(addprefix -D,$(SYNTH_DEFINES)) $(addprefix --lib ,$(EQ_LIBS)) \
     --remove-port scan_out --findings $(EQ_DIR)/in/findings.txt -o $(EQ_DIR)/in/ref.v $(RTL)
 cp $(EQ_NETLIST) $(EQ_DIR)/in/net.v
 cp -r $(SYNTH_DIR)/stages $(EQ_DIR)/in/stages
