@@ -293,7 +293,7 @@ ci-model:
 # its metal-only change are read too, for their lock and design. Where no locked copy lies
 # beside the checkout, lock has nothing to judge, and design keeps the run from
 # judging nothing.
-ci-function: check-counters check-counters-bad
+ci-function: check-counters check-counters-bad check-units check-units-bad
 	cd $(PROJECT_DIR) && signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants \
 	    -j $(NUM_CORES) --out build/signoff/ci-function
 	cd $(PROJECT_DIR) && signoff run $(SIGNOFF_CONFIG) -D variant=eco --only lock,design \
@@ -403,3 +403,4 @@ include $(PROJECT_DIR)/mk/diagnosis.mk
 # ------------------------------------------------------------------
 
 include $(PROJECT_DIR)/mk/counters.mk
+include $(PROJECT_DIR)/mk/units.mk

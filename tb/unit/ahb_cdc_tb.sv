@@ -187,6 +187,12 @@ module ahb_cdc_tb;
   int          transfers_done = 0;
   int          error_responses = 0;
 
+`ifdef FPE_REV_02
+  localparam logic [31:0] ID_VALUE = 32'h4650_4502;
+`else
+  localparam logic [31:0] ID_VALUE = 32'h4650_4501;
+`endif
+
   // Response and read value expected when an address phase is accepted
   task automatic model_address(inout transfer_t item);
     bit [3:0] index;
@@ -198,7 +204,7 @@ module ahb_cdc_tb;
     item.check = item.sel && item.trans[1] && !item.write && !item.error;
     item.mask = 32'hFFFF_FFFF;
     case (index)
-      4'd0: item.rdata = 32'h4650_4501;
+      4'd0: item.rdata = ID_VALUE;
       4'd1: begin
         item.rdata = {28'd0, model_band};
         item.mask = 32'hFFFF_FEFF;
@@ -589,7 +595,7 @@ module ahb_cdc_tb;
     fab_rst_n = 1'b1;
     armed = 1'b1;
     wait_transfer(last);
-    if (result_data[id] != 32'h4650_4501 || result_data[last] != 32'h41) begin
+    if (result_data[id] != ID_VALUE || result_data[last] != 32'h41) begin
       fail($sformatf("first access after fab reset: %h %h", result_data[id], result_data[last]));
     end
     settle_config("start");

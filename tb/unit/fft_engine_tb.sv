@@ -288,9 +288,9 @@ module fft_engine_tb;
     end
     $display("FIGURE transform_cycles %0d", worst_cycles);
     if (errors == 0 && case_count > 0) begin
-      $display("UNIT PASS %0d cases", case_count);
+      $display("BENCH PASS %0d cases", case_count);
     end else begin
-      $display("UNIT FAIL %0d errors in %0d cases", errors, case_count);
+      $display("BENCH FAIL %0d errors in %0d cases", errors, case_count);
       $fatal(1, "unit test failed");
     end
     $finish;

@@ -1,0 +1,189 @@
+# ------------------------------------------------------------------
+# units.mk  Unit testbenches of the blocks
+# ------------------------------------------------------------------
+
+.PHONY: check-units check-units-bad check-unit-ahb-cdc check-unit-bin-lane check-unit-clock-gate \
+        check-unit-fft-engine check-unit-framer check-unit-skid check-unit-ahb-cdc-bad \
+        check-unit-bin-lane-bad check-unit-clock-gate-bad check-unit-fft-engine-bad \
+        check-unit-framer-bad check-unit-skid-bad
+
+UNITS_DIR   := $(BUILD)/units
+UNITS_LIMIT := 120
+UNITS_CELLS  = $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+unit-rtl     = $(addprefix $(PROJECT_DIR)/rtl/,$(addsuffix .sv,$(1)))
+unit-model   = $(addprefix $(PROJECT_DIR)/tb/models/,$(addsuffix .sv,$(1)))
+unit-bench   = $(PROJECT_DIR)/tb/unit/$(1).sv
+
+# ------------------------------------------------------------------
+# File lists
+# ------------------------------------------------------------------
+
+AHB_CDC_RTL      = $(call unit-rtl,sync_2ff clock_gate reset_sync cfg_status_cdc ahb_regfile)
+AHB_CDC_FILES    = $(UNITS_CELLS) $(AHB_CDC_RTL) $(call unit-bench,ahb_cdc_tb)
+BIN_LANE_FILES   = $(UNITS_CELLS) $(call unit-model,fakeram_256x128) \
+                   $(call unit-rtl,clock_gate lane_shift lane_scale lane_square lane_power lane_normalize \
+                                   lane_cmul bin_lane weightbank weight_store weight_output) \
+                   $(call unit-bench,bin_lane_tb)
+CLOCK_GATE_FILES = $(UNITS_CELLS) $(call unit-rtl,clock_gate) $(call unit-bench,clock_gate_tb)
+FRAMER_RTL       = $(call unit-rtl,clock_gate sync_2ff reset_sync stream_skid input_framer fbbank feedback_bank)
+FRAMER_FILES     = $(UNITS_CELLS) $(call unit-model,fakeram7_256x32) $(FRAMER_RTL) $(call unit-bench,framer_tb)
+SKID_FILES       = $(UNITS_CELLS) $(call unit-rtl,clock_gate stream_skid) $(call unit-bench,skid_tb)
+
+# The FFT engine keeps its own list, with paths from the project root
+FFT_ENGINE_FILES = $(shell sed -e '/^\/\//d' -e '/^ *$$/d' -e 's|^\$$FLOW_HOME|$(FLOW_HOME)|' \
+                       -e 's|^\([^/]\)|$(PROJECT_DIR)/\1|' $(PROJECT_DIR)/tb/unit/fft_engine.f)
+
+# ------------------------------------------------------------------
+# Runner
+# ------------------------------------------------------------------
+
+# $(call start-unit,RUN)
+start-unit = rm -rf $(UNITS_DIR)/$(1) && mkdir -p $(UNITS_DIR)/$(1)
+
+# $(call simulate-unit,RUN,TOP,FILES,PLUSARGS,LIMIT) runs in the run's folder, with
+# UNITS_LIMIT seconds unless LIMIT is given
+define simulate-unit
+printf '%s\n' $(3) > $(UNITS_DIR)/$(1)/files.f
+cd $(UNITS_DIR)/$(1) && timeout $(or $(5),$(UNITS_LIMIT)) $(call SIMULATE,files.f,$(2)) $(4) > sim.log 2>&1; \
+    echo "simulation exit $$?" >> sim.log; echo "simulation limit $(or $(5),$(UNITS_LIMIT)) s" >> sim.log
+endef
+
+# $(call unit-verdict,RUN) passes a run that exited 0 with a BENCH PASS line and no
+# BENCH FAIL line, and otherwise names the first reason that applies
+define unit-verdict
+( log=$(UNITS_DIR)/$(1)/sim.log; \
+  status=$$(sed -n 's/^simulation exit //p' $$log 2>/dev/null); \
+  limit=$$(sed -n 's/^simulation limit //p' $$log 2>/dev/null); \
+  if [ -z "$$status" ]; then reason="no simulation exit line in $$log"; \
+  elif [ "$$status" = 124 ]; then reason="time-out after $$limit (timeout exits 124)"; \
+  elif grep -q '^BENCH FAIL' $$log; then reason="$$(grep -m 1 '^BENCH FAIL' $$log)"; \
+  elif [ "$$status" != 0 ]; then reason="simulator exit $$status"; \
+  elif ! grep -q '^BENCH PASS' $$log; then reason="no BENCH PASS line"; \
+  else echo "$(1): $$(grep -m 1 '^BENCH PASS' $$log)"; exit 0; fi; \
+  tail -20 $$log; echo "$(1) failed: $$reason"; exit 1 )
+endef
+
+# ------------------------------------------------------------------
+# Benches
+# ------------------------------------------------------------------
+
+check-units: check-unit-ahb-cdc check-unit-bin-lane check-unit-clock-gate check-unit-fft-engine \
+             check-unit-framer check-unit-skid
+
+# Revision 02 changes the ID and saturates the counters. This bench keeps both
+# counters below 100, so only the ID tells the revisions apart here, and
+# check-counters covers the saturation.
+check-unit-ahb-cdc:
+	$(call start-unit,ahb_cdc_rev01)
+	$(call simulate-unit,ahb_cdc_rev01,ahb_cdc_tb,$(AHB_CDC_FILES))
+	$(call start-unit,ahb_cdc_rev02)
+	$(call simulate-unit,ahb_cdc_rev02,ahb_cdc_tb,+define+FPE_REV_02 $(AHB_CDC_FILES))
+	@status=0; $(call unit-verdict,ahb_cdc_rev01) || status=1; \
+	$(call unit-verdict,ahb_cdc_rev02) || status=1; exit $$status
+
+check-unit-bin-lane:
+	$(call start-unit,bin_lane)
+	$(PYTHON) $(PROJECT_DIR)/tb/unit/bin_lane_vectors.py $(UNITS_DIR)/bin_lane/vectors
+	$(call simulate-unit,bin_lane,bin_lane_tb,$(BIN_LANE_FILES),+vectors=vectors)
+	@$(call unit-verdict,bin_lane)
+
+check-unit-clock-gate:
+	$(call start-unit,clock_gate)
+	$(call simulate-unit,clock_gate,clock_gate_tb,$(CLOCK_GATE_FILES))
+	@$(call unit-verdict,clock_gate)
+
+# The cases are also compared with the reference model as they are written.
+check-unit-fft-engine:
+	$(call start-unit,fft_engine)
+	$(PYTHON) $(PROJECT_DIR)/tb/unit/fft_vectors.py --cross-check $(UNITS_DIR)/fft_engine/cases.hex \
+	    > $(UNITS_DIR)/fft_engine/cases.log
+	$(call simulate-unit,fft_engine,fft_engine_tb,$(FFT_ENGINE_FILES),+vectors=cases.hex)
+	@$(call unit-verdict,fft_engine)
+
+check-unit-framer:
+	$(call start-unit,framer)
+	$(call simulate-unit,framer,framer_tb,$(FRAMER_FILES))
+	@$(call unit-verdict,framer)
+
+check-unit-skid:
+	$(call start-unit,skid)
+	$(call simulate-unit,skid,skid_tb,$(SKID_FILES))
+	@$(call unit-verdict,skid)
+
+# ------------------------------------------------------------------
+# Bad inputs
+# ------------------------------------------------------------------
+
+# Each branch of the verdict refuses one run below. A bad run that passes, or that
+# fails for any reason other than its own, fails the target.
+check-units-bad: check-unit-ahb-cdc-bad check-unit-bin-lane-bad check-unit-clock-gate-bad \
+                 check-unit-fft-engine-bad check-unit-framer-bad check-unit-skid-bad
+	@echo "The runner refused every bad run for its own reason, as it must."
+
+# $(call refuse-unit,RUN,REASON)
+define refuse-unit
+if $(call unit-verdict,$(1)) > $(UNITS_DIR)/$(1)/verdict.txt; then \
+    echo "$(1) passed, but it must fail"; exit 1; fi; \
+grep -F '$(1) failed: $(2)' $(UNITS_DIR)/$(1)/verdict.txt \
+    || { cat $(UNITS_DIR)/$(1)/verdict.txt; echo "$(1) failed for another reason"; exit 1; }
+endef
+
+# Revision 01 RTL against the revision 02 ID. A define in the file list would reach
+# the RTL as well, so a file read between the RTL and the bench defines it for the
+# bench alone. Every error must be a read of the revision 01 ID.
+check-unit-ahb-cdc-bad:
+	$(call start-unit,ahb_cdc_rev01_as_rev02)
+	printf '%s\n' '`define FPE_REV_02' > $(UNITS_DIR)/ahb_cdc_rev01_as_rev02/expect_rev02.sv
+	$(call simulate-unit,ahb_cdc_rev01_as_rev02,ahb_cdc_tb,$(UNITS_CELLS) $(AHB_CDC_RTL) expect_rev02.sv \
+	    $(call unit-bench,ahb_cdc_tb))
+	@$(call refuse-unit,ahb_cdc_rev01_as_rev02,BENCH FAIL); \
+	log=$(UNITS_DIR)/ahb_cdc_rev01_as_rev02/sim.log; \
+	grep -q '^FAIL.* 46504501' $$log && ! grep '^FAIL' $$log | grep -v ' 46504501' \
+	    || { echo "the bad run failed elsewhere"; exit 1; }
+
+# One expected word of the filter pass (step 2, address 99) is changed.
+check-unit-bin-lane-bad:
+	$(call start-unit,bin_lane_wrong_word)
+	$(PYTHON) $(PROJECT_DIR)/tb/unit/bin_lane_vectors.py $(UNITS_DIR)/bin_lane_wrong_word/vectors
+	sed -i '100y/0123456789abcdef/123456789abcdef0/' $(UNITS_DIR)/bin_lane_wrong_word/vectors/step2_bout.hex
+	$(call simulate-unit,bin_lane_wrong_word,bin_lane_tb,$(BIN_LANE_FILES),+vectors=vectors)
+	@$(call refuse-unit,bin_lane_wrong_word,BENCH FAIL 1 errors); \
+	grep '^step 2: set B\[99\] = ' $(UNITS_DIR)/bin_lane_wrong_word/sim.log \
+	    || { echo "the bad run failed elsewhere"; exit 1; }
+
+# A passing log with its BENCH PASS line taken out
+check-unit-clock-gate-bad:
+	$(call start-unit,clock_gate_no_verdict)
+	$(call simulate-unit,clock_gate_no_verdict,clock_gate_tb,$(CLOCK_GATE_FILES))
+	@log=$(UNITS_DIR)/clock_gate_no_verdict/sim.log; \
+	test "$$(grep -c '^BENCH PASS' $$log)" = 1 && grep -q '^simulation exit 0$$' $$log \
+	    || { tail -20 $$log; echo "the run to be cut did not pass"; exit 1; }; \
+	sed -i '/^BENCH PASS/d' $$log
+	@$(call refuse-unit,clock_gate_no_verdict,no BENCH PASS line)
+
+# One expected word of the first case (address 5) is changed.
+check-unit-fft-engine-bad:
+	$(call start-unit,fft_engine_wrong_word)
+	$(PYTHON) $(PROJECT_DIR)/tb/unit/fft_vectors.py $(UNITS_DIR)/fft_engine_wrong_word/cases.hex \
+	    > $(UNITS_DIR)/fft_engine_wrong_word/cases.log
+	sed -i '519y/0123456789abcdef/123456789abcdef0/' $(UNITS_DIR)/fft_engine_wrong_word/cases.hex
+	$(call simulate-unit,fft_engine_wrong_word,fft_engine_tb,$(FFT_ENGINE_FILES),+vectors=cases.hex)
+	@$(call refuse-unit,fft_engine_wrong_word,BENCH FAIL 1 errors in 11 cases); \
+	grep 'case 0 (forward, set A): address 5 is' $(UNITS_DIR)/fft_engine_wrong_word/sim.log \
+	    || { echo "the bad run failed elsewhere"; exit 1; }
+
+# The file list lacks the skid buffer, so the framer cannot be built.
+check-unit-framer-bad:
+	$(call start-unit,framer_no_skid)
+	$(call simulate-unit,framer_no_skid,framer_tb,$(filter-out %/stream_skid.sv,$(FRAMER_FILES)))
+	@$(call refuse-unit,framer_no_skid,simulator exit); \
+	log=$(UNITS_DIR)/framer_no_skid/sim.log; \
+	grep -q stream_skid $$log && ! grep -q '^BENCH' $$log \
+	    || { echo "the bad run failed elsewhere"; exit 1; }
+
+# A billion cycles take about an hour, far beyond a 2 s limit.
+check-unit-skid-bad:
+	$(call start-unit,skid_time_out)
+	$(call simulate-unit,skid_time_out,skid_tb,$(SKID_FILES),+cycles=1000000000,2)
+	@$(call refuse-unit,skid_time_out,time-out after 2 s); \
+	! grep -q '^BENCH' $(UNITS_DIR)/skid_time_out/sim.log || { echo "the bad run reached its verdict"; exit 1; }
