@@ -15,6 +15,13 @@ RTL         ?= $(sort $(wildcard $(PROJECT_DIR)/rtl/*.sv))
 
 include $(PROJECT_DIR)/tools/tools.mk
 
+# The 1.3 GHz grade (GRADE=1300) runs the same stages on revision 02 at the grade's
+# clock, with a flow variant of the layout settings and folders of its own.
+GRADE ?= $(filter 1300,$(VARIANT))
+ifneq ($(filter-out 1300,$(GRADE)),)
+$(error GRADE is '$(GRADE)', not empty or 1300)
+endif
+
 empty :=
 space := $(empty) $(empty)
 comma := ,
@@ -24,7 +31,7 @@ comma := ,
 all: place
 
 # The layout part of the landing checks
-flow-ci: check-floorplan check-floorplan-bad check-spares-bad check-utilization-bad eq early
+flow-ci: check-floorplan check-floorplan-bad check-spares-bad check-utilization-bad eq early flow-ci-grade
 
 # ------------------------------------------------------------------
 # Content fingerprints
@@ -38,7 +45,7 @@ define fingerprint
 @if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "$(notdir $@) changed"; fi
 endef
 
-HASH_DIR := $(BUILD)/hash
+HASH_DIR := $(BUILD)/hash$(if $(GRADE),/$(GRADE))
 
 # ------------------------------------------------------------------
 # Libraries
@@ -59,21 +66,24 @@ DONT_USE    := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* *_ASAP7_75t_R
 # Synthesis
 # ------------------------------------------------------------------
 
-SYNTH_DIR     := $(BUILD)/synth
+SYNTH_DIR     := $(BUILD)/synth$(if $(GRADE),_$(GRADE))
 NETLIST       := $(SYNTH_DIR)/$(DESIGN).v
-FLOW_SDC      := $(PROJECT_DIR)/constraints/$(DESIGN)_flow.sdc
+FLOW_SDC      := $(PROJECT_DIR)/constraints/$(DESIGN)$(if $(GRADE),_$(GRADE))_flow.sdc
+FUNC_SDC      := $(PROJECT_DIR)/constraints/$(DESIGN)$(if $(GRADE),_$(GRADE))_func.sdc
+SYNTH_DEFINES := $(if $(GRADE),FPE_REV_02)
+SYNTH_EFFORT  ?= $(if $(GRADE),$(SYNTH_EFFORT_GRADE))
 SDC_SOURCES   := $(sort $(wildcard $(PROJECT_DIR)/constraints/*.sdc))
 
 synth: $(NETLIST)
 
 $(HASH_DIR)/synth.sha: FORCE
-	$(call fingerprint,$(RTL) $(PROJECT_DIR)/tools/synth.tcl $(PROJECT_DIR)/tools/tools.mk $(SDC_SOURCES),LANES=$(LANES) $(SLOW_CELLS) $(DONT_USE))
+	$(call fingerprint,$(RTL) $(PROJECT_DIR)/tools/synth.tcl $(PROJECT_DIR)/tools/tools.mk $(SDC_SOURCES),LANES=$(LANES) $(SLOW_CELLS) $(DONT_USE) $(SYNTH_DEFINES) $(SYNTH_EFFORT))
 
 # $(call synthesize,OUTPUT_DIR,DEFINES)
 define synthesize
 rm -rf $(1) && mkdir -p $(1)
 @echo "synthesis of $(DESIGN) $(2), log in $(1)/synth.log"
-@NUM_CORES=$(NUM_CORES) DESIGN_NAME=$(DESIGN) LANES=$(LANES) SYNTH_OUT=$(1) SYNTH_DEFINES="$(2)" \
+@NUM_CORES=$(NUM_CORES) DESIGN_NAME=$(DESIGN) LANES=$(LANES) SYNTH_OUT=$(1) SYNTH_DEFINES="$(2)" SYNTH_EFFORT=$(SYNTH_EFFORT) \
 SYNTH_RTL="$(RTL)" SYNTH_SDC=$(FLOW_SDC) SYNTH_CELL_LIBS="$(SLOW_CELLS)" SYNTH_MACRO_LIBS="$(SRAM_LIBS)" \
 SYNTH_LEFS="$(LAYOUT_LEFS)" SYNTH_DONT_USE="$(DONT_USE)" \
 $(SYNTHESIZE) > $(1)/synth.log 2>&1 || { tail -30 $(1)/synth.log; exit 1; }
@@ -82,7 +92,7 @@ $(SYNTHESIZE) > $(1)/synth.log 2>&1 || { tail -30 $(1)/synth.log; exit 1; }
 endef
 
 $(NETLIST): $(HASH_DIR)/synth.sha
-	$(call synthesize,$(SYNTH_DIR),)
+	$(call synthesize,$(SYNTH_DIR),$(SYNTH_DEFINES))
 
 # Revision 02, the reference of the metal-only change
 REV02_DEFINES    := FPE_REV_02
@@ -101,14 +111,14 @@ $(NETLIST_REV02): $(HASH_DIR)/synth_rev02.sha
 # Layout
 # ------------------------------------------------------------------
 
-LAYOUT_DIR := $(BUILD)/layout
-RESULTS    := $(LAYOUT_DIR)/results/asap7/$(DESIGN)/base
-REPORTS    := $(LAYOUT_DIR)/reports/asap7/$(DESIGN)/base
-CONFIG     := $(PROJECT_DIR)/flow/config.mk
+LAYOUT_DIR := $(BUILD)/layout$(if $(GRADE),_$(GRADE))
+RESULTS    := $(LAYOUT_DIR)/results/asap7/$(DESIGN)/$(or $(GRADE),base)
+REPORTS    := $(LAYOUT_DIR)/reports/asap7/$(DESIGN)/$(or $(GRADE),base)
+CONFIG     := $(PROJECT_DIR)/flow/config$(if $(GRADE),_$(GRADE)).mk
 FLOW       = $(LAYOUT_FLOW) DESIGN_CONFIG=$(CONFIG) WORK_HOME=$(LAYOUT_DIR) SYNTH_NETLIST=$(NETLIST)
 
 FLOORPLAN_INPUTS := $(CONFIG) $(addprefix $(PROJECT_DIR)/flow/,macros.tcl pins.tcl scan_swap.tcl pdn.tcl check_layout.tcl)
-PLACE_INPUTS     := $(CONFIG) $(addprefix $(PROJECT_DIR)/flow/,scan_stitch.tcl spares.tcl place_repair.tcl fastroute.tcl export.tcl report_timing.tcl)
+PLACE_INPUTS     := $(CONFIG) $(addprefix $(PROJECT_DIR)/flow/,scan_stitch.tcl spares.tcl place_repair.tcl fastroute.tcl export.tcl report_timing.tcl path_classes.tcl)
 
 floorplan: $(RESULTS)/2_floorplan.odb
 place: $(LAYOUT_DIR)/placed.def
@@ -140,7 +150,7 @@ $(LAYOUT_DIR)/placed.def: $(HASH_DIR)/place.sha
 	$(FLOW) run RUN_SCRIPT=$(PROJECT_DIR)/flow/check_layout.tcl RUN_LOG_NAME_STEM=3_check \
 	    CHECK_ODB=3_place.odb CHECK_PLACED=1 CHECK_REPORT_DIR=$(REPORTS)
 	$(FLOW) run RUN_SCRIPT=$(PROJECT_DIR)/flow/report_timing.tcl RUN_LOG_NAME_STEM=3_timing_func \
-	    REPORT_ODB=3_place.odb REPORT_SDC=$(PROJECT_DIR)/constraints/$(DESIGN)_func.sdc
+	    REPORT_ODB=3_place.odb REPORT_SDC=$(FUNC_SDC)
 	$(FLOW) run RUN_SCRIPT=$(PROJECT_DIR)/flow/export.tcl RUN_LOG_NAME_STEM=3_export \
 	    EXPORT_ODB=3_place.odb EXPORT_SDC=3_place.sdc EXPORT_PREFIX=$(LAYOUT_DIR)/placed EXPORT_EQUIVALENCE=1
 
@@ -193,7 +203,7 @@ $(LAYOUT_DIR)/final.gds: $(HASH_DIR)/final.sha
 # ------------------------------------------------------------------
 
 FLOORPLAN_CHECK = $(PYTHON) $(PROJECT_DIR)/scripts/check_floorplan.py --config $(CONFIG) \
-    --floorplan $(LAYOUT_DIR)/floorplan.def --lef $(LAYOUT_LEFS)
+    --floorplan $(LAYOUT_DIR)/floorplan.def --lef $(LAYOUT_LEFS) $(if $(GRADE),--revision $(GRADE))
 
 check-floorplan: $(LAYOUT_DIR)/placed.def
 	@$(FLOORPLAN_CHECK) --placed $<
@@ -227,7 +237,7 @@ check-utilization-bad: $(LAYOUT_DIR)/placed.def
 	done
 	@echo "The check refused both cores, as it must."
 
-EQ_DIR     := $(shell readlink -f $(BUILD))/equivalence
+EQ_DIR     := $(shell readlink -f $(BUILD))/equivalence$(if $(GRADE),_$(GRADE))
 EQ_NETLIST := $(LAYOUT_DIR)/placed_equivalence.v
 EQ_LIBS     = $(SLOW_CELLS) $(SRAM_LIBS)
 
@@ -236,7 +246,7 @@ eq: $(LAYOUT_DIR)/placed.def
 
 # Constraints and taps of the placed design in every mode and corner
 early: $(LAYOUT_DIR)/placed.def
-	cd $(PROJECT_DIR) && signoff run signoff/$(DESIGN).toml --early build/layout/placed.def
+	cd $(PROJECT_DIR) && signoff run signoff/$(DESIGN)$(if $(GRADE),_$(GRADE)).toml --early $(patsubst $(PROJECT_DIR)/%,%,$(LAYOUT_DIR))/placed.def
 
 # ------------------------------------------------------------------
 # Picture
@@ -302,6 +312,28 @@ ci-function: check-counters check-counters-bad check-units check-units-bad
 	    -j $(NUM_CORES) --out build/signoff/ci-rev02
 	cd $(PROJECT_DIR) && signoff run $(SIGNOFF_CONFIG) -D variant=eco-metal --only lock,design \
 	    -j $(NUM_CORES) --out build/signoff/ci-eco-metal-lock
+	cd $(PROJECT_DIR) && signoff run $(GRADE_SIGNOFF_CONFIG) --only lock,design \
+	    -j $(NUM_CORES) --out build/signoff/ci-1300-lock
+
+# ------------------------------------------------------------------
+# 1.3 GHz grade
+# ------------------------------------------------------------------
+
+# The grade's stages run in a make of their own, so that GRADE switches every
+# folder, setting and fingerprint at once.
+GRADE_SIGNOFF_CONFIG := signoff/$(DESIGN)_1300.toml
+
+.PHONY: grade grade-place flow-ci-grade
+grade:
+	$(MAKE) --no-print-directory GRADE=1300 final
+
+grade-place:
+	$(MAKE) --no-print-directory GRADE=1300 place
+
+# Synthesis, placement, the floorplan check, the equivalence proof and the early
+# sign-off run of the grade, as for the block
+flow-ci-grade:
+	$(MAKE) --no-print-directory GRADE=1300 check-floorplan eq early
 
 # ------------------------------------------------------------------
 # Sign-off
@@ -314,16 +346,18 @@ ci-function: check-counters check-counters-bad check-units check-units-bad
 # against the base, and each metal-only revision the comparison of its layout
 # with its start. Every step runs to the end, the verdicts are kept in one
 # excerpt, and the target fails unless every one passed.
-REVISIONS       := base eco metal eco-metal
+REVISIONS       := base eco metal eco-metal 1300
 METAL_REVISIONS := metal eco-metal
 SIGNOFF_FLAGS   ?= --release
 SIGNOFF_EXCERPT := $(BUILD)/signoff_excerpt.txt
 signoff-dir      = build/signoff/$(DESIGN)-$(1)
 
-signoff: $(LAYOUT_DIR)/final.gds $(ECO_DIR)/final.gds $(METAL_GDS) $(NETLIST_REV02)
+signoff: $(LAYOUT_DIR)/final.gds $(ECO_DIR)/final.gds $(METAL_GDS) $(NETLIST_REV02) grade
 	rm -f $(SIGNOFF_EXCERPT)
 	for revision in $(REVISIONS); do \
-	    cd $(PROJECT_DIR) && signoff run $(SIGNOFF_CONFIG) -D variant=$$revision $(SIGNOFF_FLAGS) -j $(NUM_CORES) \
+	    config="$(SIGNOFF_CONFIG) -D variant=$$revision"; \
+	    [ $$revision = 1300 ] && config=$(GRADE_SIGNOFF_CONFIG); \
+	    cd $(PROJECT_DIR) && signoff run $$config $(SIGNOFF_FLAGS) -j $(NUM_CORES) \
 	        --out $(call signoff-dir,$$revision) > $(BUILD)/signoff_$$revision.log 2>&1; \
 	    echo "signoff exit $$?" >> $(BUILD)/signoff_$$revision.log; \
 	    $(MAKE) --no-print-directory checks VARIANT=$$revision > $(BUILD)/checks_$$revision.log 2>&1; \
@@ -359,11 +393,11 @@ signoff: $(LAYOUT_DIR)/final.gds $(ECO_DIR)/final.gds $(METAL_GDS) $(NETLIST_REV
 VARIANT       ?= base
 PATHS_DIR      = $(BUILD)/paths/$(VARIANT)
 PATHS_LAYOUT   = $(CHECK_LAYOUT_$(VARIANT))/final.def
-PATHS_SDC_330  = $(PROJECT_DIR)/constraints/$(DESIGN)_func.sdc
+PATHS_SDC_330  = $(FUNC_SDC)
 PATHS_SDC_417  = $(PROJECT_DIR)/eco/$(DESIGN)_eco_func.sdc
 PATHS_RUN     ?= $(PROJECT_DIR)/$(call signoff-dir,$(VARIANT))
 PATHS_SDC_SHIFT = $(PROJECT_DIR)/constraints/$(DESIGN)_shift.sdc
-PATHS_JOBS     = SS:setup:330 SS:setup:417 SS:setup:shift FF:hold:$(if $(filter eco%,$(VARIANT)),417,330)
+PATHS_JOBS     = SS:setup:330 $(if $(GRADE),,SS:setup:417) SS:setup:shift FF:hold:$(if $(filter eco%,$(VARIANT)),417,330)
 
 .PHONY: report-paths
 report-paths:

@@ -3,11 +3,15 @@
 # ------------------------------------------------------------------
 
 # Periods by mode
+# The 1.3 GHz grade sets core_func_period to 769 before it sources these constraints.
+if {![info exists core_func_period]} {
+    set core_func_period 833
+}
 if {$mode eq "shift"} {
     set core_period 10000
     set fab_period  10000
 } else {
-    set core_period 833
+    set core_period $core_func_period
     set fab_period  3333
 }
 
@@ -33,7 +37,7 @@ set_timing_derate -cell_delay -late  1.10 $sram_cells
 # Configuration and status cross between the asynchronous clocks through four-phase
 # handshakes with two-flop synchronizers, so only the data delay is bounded, to one
 # period of the faster clock, and hold has no meaning between them.
-set crossing_limit 833
+set crossing_limit $core_func_period
 set_max_delay $crossing_limit -ignore_clock_latency -from [get_clocks fab_clk] -to [get_clocks core_clk]
 set_max_delay $crossing_limit -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks fab_clk]
 set_false_path -hold -from [get_clocks fab_clk] -to [get_clocks core_clk]

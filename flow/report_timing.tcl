@@ -15,6 +15,9 @@ report_tns
 report_checks -path_delay max -group_path_count 10 -format end
 report_checks -path_delay max -fields {slew capacitance fanout}
 
+source [file join [file dirname [info script]] path_classes.tcl]
+report_path_classes 150 64
+
 # Threshold flavours of the standard cells, taps left out
 set counts [dict create L 0 SL 0 R 0]
 set total 0

@@ -42,6 +42,7 @@ foreach inst [$block getInsts] {
 
 set ::spare_macro_boxes $macro_boxes
 set ::spare_core [list $core_llx $core_urx]
+set ::spare_rows [list $core_lly $core_ury]
 
 proc ::spare_blocked {x y} {
     foreach box $::spare_macro_boxes {
@@ -54,8 +55,11 @@ proc ::spare_blocked {x y} {
 }
 
 # A control cluster whose centroid falls beside a macro moves to the nearer
-# free side of that macro.
+# free side of that macro. Between macros that stand close side by side, it moves
+# to the nearer free edge above or below instead.
 proc ::spare_free_point {x y} {
+    set start_x $x
+    set start_y $y
     for {set step 0} {$step < 4} {incr step} {
         set box [::spare_blocked $x $y]
         if {$box eq {}} {
@@ -71,7 +75,22 @@ proc ::spare_free_point {x y} {
             set x [expr {$x0 - 0.1}]
         }
     }
-    error "no free place for a spare cluster near ($x, $y)"
+    set x $start_x
+    set y $start_y
+    for {set step 0} {$step < 4} {incr step} {
+        set box [::spare_blocked $x $y]
+        if {$box eq {}} {
+            return [list $x $y]
+        }
+        lassign $box x0 y0 x1 y1
+        lassign $::spare_rows bottom top
+        if {($y - $y0 < $y1 - $y && $y0 > $bottom + 2) || $y1 >= $top - 2} {
+            set y [expr {$y0 - 0.1}]
+        } else {
+            set y [expr {$y1 + 0.1}]
+        }
+    }
+    error "no free place for a spare cluster near ($start_x, $start_y)"
 }
 
 # Cluster places

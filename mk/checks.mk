@@ -18,7 +18,7 @@ checks-bad: check-scan-bad check-four-state-bad check-clock-bad check-slvt-bad c
 # shift constraints; the ECO and its metal-only change have functional
 # constraints of their own.
 VARIANT  ?= base
-VARIANTS := base eco metal eco-metal
+VARIANTS := base eco metal eco-metal 1300
 ifeq ($(filter $(VARIANT),$(VARIANTS)),)
 $(error VARIANT is '$(VARIANT)', not one of $(VARIANTS))
 endif
@@ -31,6 +31,8 @@ FUNC_SDC_base          := $(PROJECT_DIR)/constraints/$(DESIGN)_func.sdc
 FUNC_SDC_eco           := $(PROJECT_DIR)/eco/$(DESIGN)_eco_func.sdc
 FUNC_SDC_metal         := $(FUNC_SDC_base)
 FUNC_SDC_eco-metal     := $(FUNC_SDC_eco)
+CHECK_LAYOUT_1300      := $(BUILD)/layout_1300
+FUNC_SDC_1300          := $(PROJECT_DIR)/constraints/$(DESIGN)_1300_func.sdc
 
 CHECK_NETLIST   := $(CHECK_LAYOUT_$(VARIANT))/final.v
 CHECK_DEF       := $(CHECK_LAYOUT_$(VARIANT))/final.def
@@ -252,6 +254,7 @@ FLOORPLAN_BAD_PIN_base      := m_wt_tvalid right
 FLOORPLAN_BAD_PIN_eco       := m_wt_tvalid top
 FLOORPLAN_BAD_PIN_metal     := m_wt_tvalid right
 FLOORPLAN_BAD_PIN_eco-metal := m_wt_tvalid top
+FLOORPLAN_BAD_PIN_1300      := m_wt_tvalid right
 
 check-floorplan-final: check-layout-files
 	$(FINAL_FLOORPLAN_CHECK) --placed $(CHECK_DEF) > $(CHECK_DIR)/floorplan.txt; \

@@ -2,7 +2,7 @@
 # handoff.mk  Hand-off views of each layout revision
 # ------------------------------------------------------------------
 
-HANDOFF_REVISIONS ?= base eco metal eco-metal
+HANDOFF_REVISIONS ?= base eco metal eco-metal 1300
 HANDOFF_DIR       := $(BUILD)/handoff
 HANDOFF_WORK      := $(HANDOFF_DIR)/work
 HANDOFF_SHIFT_SDC := $(PROJECT_DIR)/constraints/$(DESIGN)_shift.sdc
@@ -24,8 +24,10 @@ metal_RECORDS     = $(addprefix $(BUILD)/metal/,spare_use.txt splice_check.txt c
 eco-metal_LAYOUT   = $(BUILD)/eco-metal/final
 eco-metal_FUNC_SDC = $(eco_FUNC_SDC)
 eco-metal_RECORDS  = $(addprefix $(BUILD)/eco-metal/,spare_use.txt splice_check.txt changed_nets.txt)
+1300_LAYOUT        = $(BUILD)/layout_1300/final
+1300_FUNC_SDC      = $(PROJECT_DIR)/constraints/$(DESIGN)_1300_func.sdc
 
-.PHONY: handoff $(foreach rev,base eco metal eco-metal,handoff-$(rev) check-views-$(rev) check-views-bad-$(rev)) \
+.PHONY: handoff $(foreach rev,base eco metal eco-metal 1300,handoff-$(rev) check-views-$(rev) check-views-bad-$(rev)) \
         check-views check-views-bad
 
 handoff: $(addprefix handoff-,$(HANDOFF_REVISIONS))
@@ -111,6 +113,10 @@ handoff-metal: $(BUILD)/metal/final.gds
 handoff-eco-metal: $(BUILD)/eco-metal/final.gds
 	$(call handoff-views,eco-metal)
 
+# The 1.3 GHz grade is taken as it stands, as the base is.
+handoff-1300:
+	$(call handoff-views,1300)
+
 # ------------------------------------------------------------------
 # Checks
 # ------------------------------------------------------------------
@@ -124,14 +130,14 @@ view-check = $(PYTHON) $(PROJECT_DIR)/scripts/check_views.py --set $(HANDOFF_DIR
 check-views: $(addprefix check-views-,$(HANDOFF_REVISIONS))
 check-views-bad: $(addprefix check-views-bad-,$(HANDOFF_REVISIONS))
 
-check-views-base check-views-eco check-views-metal check-views-eco-metal: check-views-%:
+check-views-base check-views-eco check-views-metal check-views-eco-metal check-views-1300: check-views-%:
 	mkdir -p $(HANDOFF_WORK)/$*
 	$(call view-check,$*) > $(HANDOFF_WORK)/$*/check_views.txt; status=$$?; \
 	    cat $(HANDOFF_WORK)/$*/check_views.txt; exit $$status
 
 # The check must refuse an abstract whose s_fwd_tvalid has moved to the east
 # edge, and a model that has lost the arcs from core_clk to m_wt_tvalid.
-check-views-bad-base check-views-bad-eco check-views-bad-metal check-views-bad-eco-metal: check-views-bad-%:
+check-views-bad-base check-views-bad-eco check-views-bad-metal check-views-bad-eco-metal check-views-bad-1300: check-views-bad-%:
 	mkdir -p $(HANDOFF_WORK)/$*/bad
 	$(PYTHON) $(PROJECT_DIR)/scripts/check_views.py --move-pin s_fwd_tvalid east \
 	    $(HANDOFF_DIR)/$*/$(DESIGN).lef $(HANDOFF_WORK)/$*/bad/$(DESIGN).lef

@@ -18,6 +18,7 @@ outline, and a copy of a DEF without one spare cluster.
 """
 
 import argparse
+import os
 import collections
 import math
 import re
@@ -148,9 +149,14 @@ def read_lefs(paths):
     return masters
 
 
+# A variant's settings include the block's from the same folder and then override them.
 def read_config(path):
     settings = {}
     for line in open(path):
+        included = re.match(r"\s*include\s+.*?([\w.]+\.mk)\s*$", line)
+        if included:
+            settings.update(read_config(os.path.join(os.path.dirname(path), included.group(1))))
+            continue
         match = re.match(r"\s*(?:override\s+)?(?:export\s+)?(\w+)\s*[:?]?=\s*(.*?)\s*$", line)
         if match:
             settings[match.group(1)] = match.group(2)
@@ -207,9 +213,9 @@ def utilization(layout, masters, core):
 # A 3:2 core on the site and row grid grows in steps of 2 rows and 15 sites, about
 # 0.36 point of utilization at 47%, and the floorplan's repair moves the cell area
 # by about 0.1 point more, so half a point either side is allowed.
-def check_utilization(report, floorplan, placed, masters, core):
+def check_utilization(report, floorplan, placed, masters, core, target=START_UTILIZATION):
     start = utilization(floorplan, masters, core)
-    low, high = START_UTILIZATION - UTILIZATION_TOLERANCE, START_UTILIZATION + UTILIZATION_TOLERANCE
+    low, high = target - UTILIZATION_TOLERANCE, target + UTILIZATION_TOLERANCE
     report.check("start utilization", low <= start <= high,
                  f"{100 * start:.2f} % of the core at the floorplan (cells after scan, taps, "
                  f"macros), {100 * low:.1f} % to {100 * high:.1f} %")
@@ -626,7 +632,7 @@ def main():
     parser.add_argument("--floorplan")
     parser.add_argument("--placed")
     parser.add_argument("--lef", nargs="+", default=[])
-    parser.add_argument("--revision", choices=["base", "eco", "metal", "eco-metal"], default="base")
+    parser.add_argument("--revision", choices=["base", "eco", "metal", "eco-metal", "1300"], default="base")
     parser.add_argument("--move-pin", nargs=4, metavar=("PORT", "SIDE", "IN", "OUT"))
     parser.add_argument("--resize-core", nargs=6, metavar=("X0", "Y0", "X1", "Y1", "IN", "OUT"))
     parser.add_argument("--drop-spares", nargs=3, metavar=("CLUSTER", "IN", "OUT"))
@@ -653,7 +659,9 @@ def main():
 
     report = Report()
     check_outline(report, placed, core)
-    check_utilization(report, floorplan, placed, masters, core)
+    # A speed grade keeps the block's die, so its own netlist sets the starting utilization.
+    target = float(settings.get("START_UTILIZATION", START_UTILIZATION))
+    check_utilization(report, floorplan, placed, masters, core, target)
     check_macros(report, placed, masters, core)
     check_blockages(report, placed, core)
     check_pins(report, placed, masters, "eco" if args.revision.startswith("eco") else "base")

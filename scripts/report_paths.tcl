@@ -110,6 +110,8 @@ proc worst_five {delay} {
 
 if {$::env(PATHS_KIND) eq "setup"} {
     write_paths $out "worst setup paths, $corner" [worst_five max]
+    source [file join [file dirname [file dirname [file normalize [info script]]]] flow path_classes.tcl]
+    report_path_classes 150 64 $out
 } else {
     write_paths $out "worst hold paths, $corner" [worst_five min]
 }

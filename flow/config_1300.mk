@@ -1,0 +1,22 @@
+# ------------------------------------------------------------------
+# config_1300.mk  Layout flow settings of the 1.3 GHz grade
+# ------------------------------------------------------------------
+
+include $(dir $(lastword $(MAKEFILE_LIST)))config.mk
+
+export FLOW_VARIANT = 1300
+
+# ------------------------------------------------------------------
+# Constraints
+# ------------------------------------------------------------------
+
+export SDC_FILE   = $(PROJECT_DIR)/constraints/aludra_fpe_1300_flow.sdc
+export LAYOUT_SDC = $(PROJECT_DIR)/constraints/aludra_fpe_1300_flow.sdc
+
+# ------------------------------------------------------------------
+# Floorplan
+# ------------------------------------------------------------------
+
+# The block's die and macro places; the grade's netlist fills 47.2% of the core
+# at the floorplan, which the floorplan check holds within half a point.
+START_UTILIZATION = 0.472
