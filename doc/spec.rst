@@ -1258,3 +1258,164 @@ left, ``g04_1`` no NOR3, NOR2 or INVx1 and the sequencer's no OAI21, while
 the status crossing's cluster is untouched, so a second change in those
 units draws on it and on the grid clusters nearby. Of the 573 spare gates
 and flops, 559 remain.
+
+1.3 GHz grade
+=============
+
+The 1.3 GHz grade is the same block clocked at 769 ps, for a 5.2 GS/s
+converter clock divided by four. It implements revision 02 of the function
+(saturating UPDATES and DROPS, ID 0x4650_4502) from the released RTL with the
+define ``FPE_REV_02``, keeps the base's pinout and port budgets, and drops into
+the place of the release 1.3 base in the chip floorplan. The I/O ECO (east
+weight stream, 417 ps) is not part of the grade.
+
+Targets
+-------
+
+The grade's targets differ from the 1.2 GHz block's only as listed below.
+Every other limit (IR drop, routing layers, clock tree, SLVT share, update
+length, spare cells, die) is the block's.
+
+=========================  ========================  ========================
+Item                       1.2 GHz block             1.3 GHz grade
+=========================  ========================  ========================
+Core clock in ``func``     833 ps                    769 ps
+Clock-domain crossing      833 ps max delay          769 ps max delay
+Placed cells               at most 44,000            at most 47,000
+Standard-cell power        at most 16.0 mW           at most 18.0 mW
+Function                   revisions 01 and 02       revision 02
+Stream budgets             330 ps (base), 417 (ECO)  330 ps
+=========================  ========================  ========================
+
+The fabric clock (3,333 ps), scan shift (10 ns on 16 chains), the AHB-Lite
+budget (1.5 ns), 5% OCV and the 25 ps setup and 8 ps hold uncertainty are
+unchanged. The crossing limit follows the faster clock's period, so it
+tightens to 769 ps with the core clock.
+
+Path budgets
+------------
+
+The shorter period takes 64 ps from every core-clock path. The release 1.3
+base's sign-off timing at SS, read by path class, is listed below with what
+each class keeps at 769 ps if nothing else changes. The classes follow the
+timing budgets of the 1.2 GHz block, and the table counts the endpoints under
+450 ps of slack.
+
+===================================  =========  ==============  ===========  ===========
+Path class                           Endpoints  Under 64 ps     Worst,       At 769 ps
+                                                                833 ps
+===================================  =========  ==============  ===========  ===========
+Bank read with its 8:1 select        216        0               +375.5       +311.5
+Butterfly and twiddle multiply       814        135             +25.4        −38.6
+Lane complex multiply                474        123             +35.5        −28.5
+Scaling and normalization            285        96              +23.3        −40.7
+Lane, other (square, power)          757        42              +30.1        −33.9
+FFT engine, other                    157        0               +85.0        +21.0
+Crossbar                             499        0               +116.6       +52.6
+SRAM inputs (setup)                  619        0               +127.7       +63.7
+Stream ports at 330 ps               216        0               +130.2       +66.2
+AHB-Lite crossing and registers      200        0               +242.9       +178.9
+===================================  =========  ==============  ===========  ===========
+
+The 396 endpoints under 64 ps lie in the lane (261) and in the butterflies
+(135), in the multiplier trees and the adders behind them. The other classes
+keep at least 21 ps, so the grade is closed in the arithmetic of the lane and
+the transform engine, and the budgets of the 1.2 GHz block apply at 769 ps
+as follows.
+
+* Bank read. The SRAM's clock to output (218 ps with the 10% derate of the
+  typical-only view, 240 ps) and the wire and 8:1 select to the crossbar
+  register take about 450 ps of the 744 ps that the period leaves after the
+  uncertainty, so the class keeps about 300 ps.
+* Butterfly and twiddle multiply. The 18 × 18 product keeps its two stages.
+  A stage has 744 ps less the register's clock to output (about 50 ps) and
+  setup (about 15 ps), about 680 ps, for a partial-product tree or the final
+  adder and rounding.
+* Lane complex multiply. The 24 × 24 products keep their three stages, with
+  the same 680 ps a stage.
+* Scaling and normalization. The scaling multiplier's stage and the
+  normalizer's shift keep one stage each, with 680 ps.
+* Stream ports. An input has the period less 330 ps of external delay, the
+  25 ps uncertainty, the 42 ps spread of the port registers' clock arrival
+  and about 30 ps of OCV on the two arrivals, about 342 ps (406 ps at 833 ps).
+  An output has 372 ps (436 ps). ``m_wt_tready`` to the output register's
+  load enable and the FIFO pop has the input's 342 ps.
+* AHB-Lite. The address phase to the response flops runs on the fabric clock
+  and keeps its 1,733 ps. The crossing's data delay is bounded to 769 ps.
+* SRAM setup and hold. The SRAM inputs' setup keeps about 64 ps. Their hold
+  of 50 ps at every corner does not depend on the period, and the SRAM's
+  timing carries the 10% derate of its typical-only view at every corner, so
+  every figure that rests on it is an estimate.
+
+No register is moved and no stage is added. The RTL stays as released, and
+the 64 ps are recovered by synthesis at the grade's clock, by the layout's
+repair at that clock and by SLVT cells where the repair needs them. An RTL
+change would be made only if the routed paths show a stage that these cannot
+close.
+
+Synthesis
+---------
+
+The grade's netlist is synthesized from the released RTL with the define
+``FPE_REV_02``, against the grade's layout constraints (769 ps), with the
+registers kept by name as in the 1.2 GHz block and with the synthesis tool's
+high effort, which builds each netlist at both the default and the high
+effort and keeps the better. Cells are counted at this synthesis, before
+scan and layout. It gives 37,099 cells, 6,627 of them registers, and
+5,378.4 µm², against 36,825 cells and 5,350.8 µm² for the 1.2 GHz netlist
+(0.7% and 0.5% more). The synthesis estimate, with ideal clocks and wire by
+fan-out, misses 769 ps by 25 ps, about as it missed 833 ps by 27 ps in the
+1.2 GHz netlist, whose routed layout kept +23.3 ps.
+
+Threshold voltages
+------------------
+
+The plan of the 1.2 GHz block holds: registers LVT, clock buffers SLVT, the
+two clock gates RVT, and logic LVT except where the layout's repair needs
+SLVT. The repair chooses the threshold with both corners loaded. The release
+1.3 base has 20.5% SLVT cells, and the grade is expected to need about 3
+points more in the four classes above, which leaves about 4 points below the
+28% bar. The SLVT share is read by ``make checks`` on the routed layout.
+
+Clock tree
+----------
+
+The tree is the 1.2 GHz block's: the trunk from the southwest corner pin on
+M6 and M7 to the tap, the balanced distribution below it, the clock gates
+with their branches built first and the SRAM clock buffers two levels above
+the nearest register leaf. Its insertion (288.2 ps at SS in release 1.3) and
+skew (37.4 ps) do not depend on the period, and the targets stay at 350 ps
+and 80 ps. Useful skew is not used. The classes under 64 ps are long
+register-to-register paths inside a unit, whose launch and capture
+registers share a leaf branch, so skewing them would take the same time from
+the stage before or after, and the hold repair would then have to meet a
+skewed tree.
+
+Hold
+----
+
+Hold does not depend on the period. The flow repairs it after the tree and
+again after global routing with the 1.2 GHz block's margin of 14 ps, and 1 ps
+more at the SRAM inputs. The setup repair at the shorter period uses more
+SLVT cells, which are faster at FF too, so the hold buffers are expected to
+rise a little from release 1.3's 2,121.
+
+Cells, power and floorplan
+--------------------------
+
+The grade keeps the release 1.3 base's die, macro places, pin places, clock
+entry, power grid and bumps, because its flow settings (``flow/config_1300.mk``)
+include the block's and change only the constraints. Its netlist fills
+47.17% of the core at the floorplan, which the floorplan check holds within
+half a point of 47.2%. The spares follow the plan of release 1.3, 30 grid
+clusters, five control clusters and gap clusters until every register lies
+within 23 µm of a cluster at global placement. The number of gap clusters
+follows the placement. The first placement of the grade needed 13, for
+674 spares in 48 clusters.
+
+Release 1.3 placed 42,752 cells. The grade's netlist adds about 270 cells,
+and its repair is expected to add about 1,000 more, for about 44,000 placed
+cells against the limit of 47,000. Standard-cell power scales with the clock
+from 15.07 mW to 16.3 mW, and the added cells and SLVT leakage bring it to
+about 16.6 mW, against the limit of 18.0 mW. The update still takes 7,928
+cycles at ``LANES = 1``, 6.1 µs at 1.3 GHz.
