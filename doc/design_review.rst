@@ -604,3 +604,126 @@ built. The findings L1 to L13 are listed below with the fix that followed.
      - The pre-check covers every input of each cone, at most 18 inputs for
        a counter bit.
      - ``make metal`` pre-check log
+
+1.3 GHz grade of release 1.4
+============================
+
+The plan of the 1.3 GHz grade (the section 1.3 GHz grade of the
+specification) was reviewed by a reader who had only the requirements and the
+specification, after the first trial layout of the grade (run 025) and before
+the layouts that were signed off. The findings G1 to G12 are listed below
+with the fix that followed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 8 30 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - Closure rested on the synthesis estimate alone (−25 ps at 769 ps
+       against −27 ps at 833 ps). With 396 endpoints short by up to
+       40.7 ps, a repair that recovered 30 ps rather than 50 ps would miss
+       the grade, and the SLVT and repair-cell figures had no basis.
+       "Lane, other" had no budget.
+     - high
+     - The plan gives the trial layout's figures at placement and after
+       routing by path class, and a budget for "Lane, other". The grade is
+       judged by sign-off timing at SS on extracted parasitics, and its
+       SLVT share and cells by the checks.
+     - runs 025 and 026, ``make checks VARIANT=1300`` (SLVT), sign-off
+       ``slack`` and ``goals``
+   * - G2
+     - An RTL fallback that adds a stage to the butterfly breaks the
+       requirements' limit of 10 cycles from a bank read to write-back
+       through a butterfly, and costs 45 cycles an update.
+     - high
+     - The plan states that the butterfly must close in its two stages and
+       that the lane is the only unit where a stage could be added. No RTL
+       change was needed.
+     - sign-off ``bench`` (update length) and ``rtl``, run 026
+   * - G3
+     - The stage budget of 680 ps left out the 5% late derate on the launch
+       clock and the data path, about 35 ps at SS.
+     - medium
+     - The stage budget is about 645 ps of logic and wire.
+     - sign-off ``slack`` at SS with the derates of the constraints
+   * - G4
+     - The path table is revision 01's timing, and its AHB-Lite class mixed
+       ``fab_clk`` paths with the ``core_clk`` status counters, whose
+       revision 02 logic cost 136 ps in the metal-only change.
+     - medium
+     - The classes split by capture clock, and the plan says that the
+       table is revision 01's. The grade's counter paths are read on its own
+       layout.
+     - ``make report-paths VARIANT=1300`` (UPDATES and DROPS), run 026
+   * - G5
+     - The port registers' arrival spread was kept at 42 ps, which was 5% of
+       833 ps; at 769 ps 5% is 38 ps.
+     - low
+     - The plan uses 38 ps, so inputs have about 346 ps and outputs 376 ps.
+     - sign-off ``clocks`` (port register skew) and ``slack`` at the port
+       budgets
+   * - G6
+     - IR drop at the higher power was not assessed, on a grid and bumps that
+       can't change.
+     - medium
+     - The plan scales release 1.3's drop to about 1.19% and 1.30% at about
+       151 mW.
+     - sign-off ``ir`` at the grade's workload power, run 026
+   * - G7
+     - The plan gave 7,928 update cycles where the key figures say about
+       8,070.
+     - low
+     - The plan names 7,928 as the workload run's figure and 8,070 as the
+       plan's count.
+     - sign-off ``bench`` figure ``bench_update_cycles``
+   * - G8
+     - Clock gate enables, the framer, the sequencer, the weight store and
+       output and the glue were in no class.
+     - low
+     - The class report names clock gate enables and the other units, and
+       the plan's table has rows for them.
+     - ``flow/path_classes.tcl`` in the placement report and in
+       ``make report-paths``
+   * - G9
+     - The ``core_rst_n`` limit, the 15-cycle status wait and the reset low
+       times were not derived again at the clock ratio of 4.3, and no MTBF
+       was given.
+     - medium
+     - The constraints take the crossing and ``core_rst_n`` limits from the
+       core period (769 ps in the grade). The plan derives the wait at the
+       new ratio and states that the kit gives no metastability data. The
+       crossing testbench runs with ``core_clk`` at 769 ps as well.
+     - sign-off ``sdc`` and ``exceptions``, ``make check-units``
+       (``ahb_cdc_1300``)
+   * - G10
+     - The SRAMs' minimum period and pulse width were not checked, and a
+       slowing derate at FF would make hold on the read path optimistic.
+     - low
+     - The SRAM views give a minimum period of 157 ps and no pulse width.
+       The constraints derate the SRAM cells early by 0.90 and late by 1.10
+       at every corner, so hold takes the faster figure.
+     - sign-off ``clocks`` and ``slack`` (hold at FF)
+   * - G11
+     - The floorplan check's band around 47.2% would accept 47.7%, and "the
+       settings change only the constraints" left out the define and the
+       synthesis effort.
+     - low
+     - The die and core are fixed numbers of the block's settings, which
+       the grade includes. The check holds the grade to its own 47.2%,
+       which its netlist gives (47.17%) and which lies inside the block's
+       band. The plan names the define and the effort.
+     - ``make check-floorplan GRADE=1300``, ``make checks VARIANT=1300``
+   * - G12
+     - The cell estimate left out the 52 extra spares and the hold buffers,
+       the power estimate the extra cells, and "spares as in release 1.3"
+       could mean the count or the rule.
+     - low
+     - The plan keeps the rule, counts the spares and hold buffers in about
+       44,100 cells and estimates about 16.8 mW.
+     - floorplan check ``spare clusters`` and ``spare reach``, sign-off
+       ``goals`` (placed cells, power)

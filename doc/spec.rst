@@ -1296,62 +1296,82 @@ Path budgets
 ------------
 
 The shorter period takes 64 ps from every core-clock path. The release 1.3
-base's sign-off timing at SS, read by path class, is listed below with what
-each class keeps at 769 ps if nothing else changes. The classes follow the
-timing budgets of the 1.2 GHz block, and the table counts the endpoints under
-450 ps of slack.
+base's sign-off timing at SS, read by path class (``flow/path_classes.tcl``),
+is listed below with what each class keeps at 769 ps if nothing else
+changes. The table counts the endpoints under 450 ps of slack. These are
+revision 01's paths, because the release 1.3 base implements revision 01.
 
-===================================  =========  ==============  ===========  ===========
-Path class                           Endpoints  Under 64 ps     Worst,       At 769 ps
-                                                                833 ps
-===================================  =========  ==============  ===========  ===========
-Bank read with its 8:1 select        216        0               +375.5       +311.5
-Butterfly and twiddle multiply       814        135             +25.4        −38.6
-Lane complex multiply                474        123             +35.5        −28.5
-Scaling and normalization            285        96              +23.3        −40.7
-Lane, other (square, power)          757        42              +30.1        −33.9
-FFT engine, other                    157        0               +85.0        +21.0
-Crossbar                             499        0               +116.6       +52.6
-SRAM inputs (setup)                  619        0               +127.7       +63.7
-Stream ports at 330 ps               216        0               +130.2       +66.2
-AHB-Lite crossing and registers      200        0               +242.9       +178.9
-===================================  =========  ==============  ===========  ===========
+===================================  =========  ===========  ===========  ===========
+Path class                           Endpoints  Under 64 ps  Worst,       At 769 ps
+                                                             833 ps
+===================================  =========  ===========  ===========  ===========
+Bank read with its 8:1 select        216        0            +375.5       +311.5
+Butterfly and twiddle multiply       814        135          +25.4        −38.6
+Lane complex multiply                474        123          +35.5        −28.5
+Scaling and normalization            285        96           +23.3        −40.7
+Lane, other (square, power, shift)   747        42           +30.1        −33.9
+FFT engine, other                    155        0            +85.0        +21.0
+Crossbar                             499        0            +116.6       +52.6
+SRAM inputs (setup)                  619        0            +127.7       +63.7
+Stream ports at 330 ps               216        0            +130.2       +66.2
+Crossing and status, ``core_clk``    199        0            +242.9       +178.9
+Clock gate enables                   27         0            +245.1       +181.1
+Other units (framer, sequencer,      305        0            +167.4       +103.4
+weight store and output, glue)
+===================================  =========  ===========  ===========  ===========
 
 The 396 endpoints under 64 ps lie in the lane (261) and in the butterflies
 (135), in the multiplier trees and the adders behind them. The other classes
 keep at least 21 ps, so the grade is closed in the arithmetic of the lane and
-the transform engine, and the budgets of the 1.2 GHz block apply at 769 ps
-as follows.
+the transform engine. The budgets of the 1.2 GHz block apply at 769 ps as
+follows. A register-to-register stage has the period less the 25 ps
+uncertainty, the launching register's clock to output (about 50 ps), the
+capturing register's setup (about 15 ps) and the 5% late derate on the
+launch clock and the data (about 35 ps), about 645 ps of logic and wire.
 
 * Bank read. The SRAM's clock to output (218 ps with the 10% derate of the
   typical-only view, 240 ps) and the wire and 8:1 select to the crossbar
   register take about 450 ps of the 744 ps that the period leaves after the
   uncertainty, so the class keeps about 300 ps.
-* Butterfly and twiddle multiply. The 18 × 18 product keeps its two stages.
-  A stage has 744 ps less the register's clock to output (about 50 ps) and
-  setup (about 15 ps), about 680 ps, for a partial-product tree or the final
-  adder and rounding.
-* Lane complex multiply. The 24 × 24 products keep their three stages, with
-  the same 680 ps a stage.
-* Scaling and normalization. The scaling multiplier's stage and the
-  normalizer's shift keep one stage each, with 680 ps.
-* Stream ports. An input has the period less 330 ps of external delay, the
-  25 ps uncertainty, the 42 ps spread of the port registers' clock arrival
-  and about 30 ps of OCV on the two arrivals, about 342 ps (406 ps at 833 ps).
-  An output has 372 ps (436 ps). ``m_wt_tready`` to the output register's
-  load enable and the FIFO pop has the input's 342 ps.
+* Butterfly and twiddle multiply. The 18 × 18 product keeps its two stages,
+  a partial-product tree and the final adder with rounding, about 645 ps each.
+  A bank read reaches write-back through a butterfly in 10 cycles, the
+  requirements' limit, so the butterfly can't take a third stage. It must
+  close in its two.
+* Lane complex multiply. The 24 × 24 products keep their three stages, about
+  645 ps each.
+* Scaling and normalization. The scaling multiplier and the normalizer's
+  shift keep one stage each.
+* Lane, other. The squares of the power estimate and the gradient's shift
+  keep one stage each. A lane stage costs 4 cycles an update, so the lane is
+  the only unit where a stage could be added.
+* Stream ports. The port registers' clock arrives within 5% of the period,
+  38 ps at 769 ps, of the mean. An input has the period less 330 ps of
+  external delay, the 25 ps uncertainty, the 38 ps spread and about 30 ps of
+  OCV on the two arrivals, about 346 ps (406 ps at 833 ps). An output has
+  376 ps (436 ps). ``m_wt_tready`` to the output register's load enable and
+  the FIFO pop has the input's 346 ps.
 * AHB-Lite. The address phase to the response flops runs on the fabric clock
-  and keeps its 1,733 ps. The crossing's data delay is bounded to 769 ps.
+  (3,333 ps) and keeps its 1,733 ps. The crossing's data delay, and the
+  ``core_rst_n`` pin to its synchronizer, are bounded to one period of the
+  faster clock, 769 ps. The status counters run on ``core_clk``. Revision 02
+  saturates them, which the metal-only revision made with spares at a cost
+  of 136 ps (+106.7 ps at 833 ps). The grade synthesizes that logic from the
+  RTL, so its paths are read again on the grade (``make report-paths``).
 * SRAM setup and hold. The SRAM inputs' setup keeps about 64 ps. Their hold
-  of 50 ps at every corner does not depend on the period, and the SRAM's
-  timing carries the 10% derate of its typical-only view at every corner, so
-  every figure that rests on it is an estimate.
+  of 50 ps at every corner does not depend on the period. The SRAM's timing
+  carries the 10% derate of its typical-only view at every corner, late for
+  setup and early (faster) for hold, so every figure that rests on it is an
+  estimate. The SRAM views give a minimum period of 157 ps and no minimum
+  pulse width.
 
 No register is moved and no stage is added. The RTL stays as released, and
 the 64 ps are recovered by synthesis at the grade's clock, by the layout's
 repair at that clock and by SLVT cells where the repair needs them. An RTL
-change would be made only if the routed paths show a stage that these cannot
-close.
+change would be made only if the routed paths show a lane stage that these
+cannot close. The first layout of the grade, built before this plan was
+reviewed (run 025), met 769 ps at placement by the flow's estimate (+10.1 ps,
+every class positive) and after routing (+18.1 ps), with no overflow.
 
 Synthesis
 ---------
@@ -1359,7 +1379,7 @@ Synthesis
 The grade's netlist is synthesized from the released RTL with the define
 ``FPE_REV_02``, against the grade's layout constraints (769 ps), with the
 registers kept by name as in the 1.2 GHz block and with the synthesis tool's
-high effort, which builds each netlist at both the default and the high
+high effort, which builds the netlist at both the default and the high
 effort and keeps the better. Cells are counted at this synthesis, before
 scan and layout. It gives 37,099 cells, 6,627 of them registers, and
 5,378.4 µm², against 36,825 cells and 5,350.8 µm² for the 1.2 GHz netlist
@@ -1403,19 +1423,40 @@ rise a little from release 1.3's 2,121.
 Cells, power and floorplan
 --------------------------
 
-The grade keeps the release 1.3 base's die, macro places, pin places, clock
-entry, power grid and bumps, because its flow settings (``flow/config_1300.mk``)
-include the block's and change only the constraints. Its netlist fills
-47.17% of the core at the floorplan, which the floorplan check holds within
-half a point of 47.2%. The spares follow the plan of release 1.3, 30 grid
-clusters, five control clusters and gap clusters until every register lies
-within 23 µm of a cluster at global placement. The number of gap clusters
-follows the placement. The first placement of the grade needed 13, for
-674 spares in 48 clusters.
+The grade keeps the release 1.3 base's die, core, macro places, pin places,
+clock entry, power grid and bumps. Its flow settings (``flow/config_1300.mk``)
+include the block's, whose die and core are fixed numbers, and change only
+the constraints. The netlist differs from the block's by the revision 02
+define and the synthesis effort. It fills 47.17% of the core at the
+floorplan. The floorplan check holds the grade to its own 47.2% within half a
+point, which lies inside the block's band of 46.5% to 47.5%.
 
-Release 1.3 placed 42,752 cells. The grade's netlist adds about 270 cells,
-and its repair is expected to add about 1,000 more, for about 44,000 placed
-cells against the limit of 47,000. Standard-cell power scales with the clock
-from 15.07 mW to 16.3 mW, and the added cells and SLVT leakage bring it to
-about 16.6 mW, against the limit of 18.0 mW. The update still takes 7,928
-cycles at ``LANES = 1``, 6.1 µs at 1.3 GHz.
+The spares follow the rule of release 1.3: 30 grid clusters, five control
+clusters and gap clusters until every register lies within 23 µm of a
+cluster at global placement, with 25 µm checked after detailed placement.
+The number of gap clusters follows the placement. The first placement of the
+grade needed 13, for 674 spares in 48 clusters, against 622 in 44.
+
+Release 1.3 placed 42,752 cells, 622 of them spares. The grade's netlist adds
+about 270 cells, the spares 52 and the repair at the shorter period about
+1,000, for about 44,100 placed cells against the limit of 47,000. Hold
+buffers are counted in that repair. Standard-cell power scales with the clock
+from 15.07 mW to 16.3 mW, and about 1,300 more cells (3%) and the SLVT
+leakage add about 0.5 mW, for about 16.8 mW against the limit of 18.0 mW.
+
+The block draws about 143 mW at 833 ps with the specification's macro powers,
+whose fixed part (58 mW) does not scale. With the macros' own power and the
+cells scaled to 769 ps it draws about 151 mW. The static drop of release
+1.3 (VDD 1.119%, VSS 1.225%) scales to about 1.19% and 1.30%, under the 2%
+limit, on the same grid and bumps.
+
+The update takes 7,928 cycles at ``LANES = 1`` in the workload run (the plan's
+count in the key figures is about 8,070), 6.1 µs at 1.3 GHz. The crossings
+are four-phase handshakes whose waits are counted in cycles of each clock, so
+they hold at any ratio of the two clocks. The clock ratio rises from 4.0 to
+4.3. The core's 15-cycle wait after its reset (11.5 ns at 769 ps) follows the
+reset's low time of 3 ``fab_clk`` cycles, in which the register side has
+already answered a request cut short, so the acknowledge arrives within 2 or
+3 ``core_clk`` cycles of the release. The synchronizers lose 64 ps of
+resolution time, and the kit gives no metastability data, so no MTBF figure
+is given.
