@@ -3,7 +3,7 @@
 # ------------------------------------------------------------------
 
 # Classes of the timing budgets, first match wins
-proc path_class {start_pin end_pin} {
+proc path_class {start_pin end_pin end_clock} {
     set start [get_full_name $start_pin]
     set end [get_full_name $end_pin]
     set start_cell [get_cells -quiet -of_objects [get_pins -quiet $start_pin]]
@@ -20,11 +20,17 @@ proc path_class {start_pin end_pin} {
     if {[string match fake* [get_property $end_cell ref_name]]} {
         return "SRAM inputs"
     }
+    if {[string match ICG* [get_property $end_cell ref_name]]} {
+        return "clock gate enables"
+    }
     if {[string match fake* [get_property $start_cell ref_name]]} {
         return "bank read and select"
     }
     if {[regexp {^u_(cdc|regs)[./]} $end]} {
-        return "AHB-Lite crossing and registers"
+        if {$end_clock eq "fab_clk"} {
+            return "AHB-Lite registers, fab_clk"
+        }
+        return "crossing and status, core_clk"
     }
     if {[regexp {^u_fft[./]u_(butterfly|rom)} $end]} {
         return "butterfly and twiddle multiply"
@@ -58,7 +64,8 @@ proc report_path_classes {limit step {channel stdout}} {
                        -slack_max $limit -sort_by_slack]
     foreach path_end $path_ends {
         set slack [get_property $path_end slack]
-        set class [path_class [get_property $path_end startpoint] [get_property $path_end endpoint]]
+        set end_clock [get_full_name [get_property $path_end endpoint_clock]]
+        set class [path_class [get_property $path_end startpoint] [get_property $path_end endpoint] $end_clock]
         dict incr counts $class
         dict incr failing $class [expr {$slack < 0}]
         dict incr shifted $class [expr {$slack < $step}]

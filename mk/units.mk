@@ -78,8 +78,11 @@ check-unit-ahb-cdc:
 	$(call simulate-unit,ahb_cdc_rev01,ahb_cdc_tb,$(AHB_CDC_FILES))
 	$(call start-unit,ahb_cdc_rev02)
 	$(call simulate-unit,ahb_cdc_rev02,ahb_cdc_tb,+define+FPE_REV_02 $(AHB_CDC_FILES))
+	$(call start-unit,ahb_cdc_1300)
+	$(call simulate-unit,ahb_cdc_1300,ahb_cdc_tb,+define+FPE_REV_02 $(AHB_CDC_FILES),+core_period_ps=769)
 	@status=0; $(call unit-verdict,ahb_cdc_rev01) || status=1; \
-	$(call unit-verdict,ahb_cdc_rev02) || status=1; exit $$status
+	$(call unit-verdict,ahb_cdc_rev02) || status=1; \
+	$(call unit-verdict,ahb_cdc_1300) || status=1; exit $$status
 
 check-unit-bin-lane:
 	$(call start-unit,bin_lane)

@@ -21,13 +21,16 @@ module ahb_cdc_tb;
   int          errors = 0;
   real         core_phase = 0.1;
   real         core_reset_ns = 10.0;
+  real         core_period_ps = 833.0;
 
+  // The 1.3 GHz grade runs the same crossings at +core_period_ps=769.
   initial begin
     void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("core_period_ps=%f", core_period_ps));
     void'($urandom(seed));
     core_phase = 0.05 + real'($urandom % 750) / 1000.0;
     #(core_phase);
-    forever #0.4165 core_clk = !core_clk;
+    forever #(core_period_ps / 2000.0) core_clk = !core_clk;
   end
 
   initial begin
