@@ -323,9 +323,35 @@ ci-function: check-counters check-counters-bad check-units check-units-bad
 # folder, setting and fingerprint at once.
 GRADE_SIGNOFF_CONFIG := signoff/$(DESIGN)_1300.toml
 
-.PHONY: grade grade-place flow-ci-grade
+.PHONY: grade grade-place flow-ci-grade vt
 grade:
-	$(MAKE) --no-print-directory GRADE=1300 final
+	$(MAKE) --no-print-directory GRADE=1300 vt
+
+# The routed grade holds more SLVT cells than the share allows. A script on a
+# copy of its final database swaps SLVT logic with setup slack to spare back to
+# LVT, which changes only the implant layers, and the stock steps then make the
+# final report and GDS of a flow variant of its own.
+VT_DIR     := $(BUILD)/vt_1300
+VT_RESULTS := $(VT_DIR)/results/asap7/$(DESIGN)/1300_vt
+VT_FLOW     = $(LAYOUT_FLOW) DESIGN_CONFIG=$(CONFIG) WORK_HOME=$(VT_DIR) FLOW_VARIANT=1300_vt SYNTH_NETLIST=$(NETLIST)
+
+ifeq ($(GRADE),1300)
+vt: $(VT_DIR)/final.gds
+
+$(HASH_DIR)/vt.sha: FORCE | $(LAYOUT_DIR)/final.gds
+	$(call fingerprint,$(RESULTS)/6_final.odb $(CONFIG) $(FINAL_INPUTS) $(SDC_SOURCES) $(PROJECT_DIR)/flow/vt_recovery.tcl,$(LAYOUT_SEED))
+
+$(VT_DIR)/final.gds: $(HASH_DIR)/vt.sha
+	rm -rf $(VT_DIR) && mkdir -p $(VT_RESULTS)
+	cp $(RESULTS)/6_final.odb $(VT_RESULTS)/vt_start.odb
+	cp $(RESULTS)/6_final.sdc $(VT_RESULTS)/vt_start.sdc
+	$(VT_FLOW) run RUN_SCRIPT=$(PROJECT_DIR)/flow/vt_recovery.tcl RUN_LOG_NAME_STEM=6_vt
+	test -f $(VT_RESULTS)/6_1_fill.odb
+	$(VT_FLOW) do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+	cp $(VT_RESULTS)/6_final.def $(VT_DIR)/final.def
+	cp $(VT_RESULTS)/6_final.v $(VT_DIR)/final.v
+	cp $(VT_RESULTS)/6_final.gds $@
+endif
 
 grade-place:
 	$(MAKE) --no-print-directory GRADE=1300 place

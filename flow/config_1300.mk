@@ -20,3 +20,12 @@ export LAYOUT_SDC = $(PROJECT_DIR)/constraints/aludra_fpe_1300_flow.sdc
 # The block's die and macro places; the grade's netlist fills 47.2% of the core
 # at the floorplan, which the floorplan check holds within half a point.
 START_UTILIZATION = 0.472
+
+# ------------------------------------------------------------------
+# Threshold recovery
+# ------------------------------------------------------------------
+
+# SLVT logic with at least this much setup slack (ps) goes back to LVT on the
+# routed database until the share of SLVT cells is this low.
+export VT_TARGET_PERCENT = 27.0
+export VT_SLACK_FLOOR    = 40

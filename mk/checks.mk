@@ -31,7 +31,7 @@ FUNC_SDC_base          := $(PROJECT_DIR)/constraints/$(DESIGN)_func.sdc
 FUNC_SDC_eco           := $(PROJECT_DIR)/eco/$(DESIGN)_eco_func.sdc
 FUNC_SDC_metal         := $(FUNC_SDC_base)
 FUNC_SDC_eco-metal     := $(FUNC_SDC_eco)
-CHECK_LAYOUT_1300      := $(BUILD)/layout_1300
+CHECK_LAYOUT_1300      := $(BUILD)/vt_1300
 FUNC_SDC_1300          := $(PROJECT_DIR)/constraints/$(DESIGN)_1300_func.sdc
 
 CHECK_NETLIST   := $(CHECK_LAYOUT_$(VARIANT))/final.v

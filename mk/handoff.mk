@@ -24,7 +24,7 @@ metal_RECORDS     = $(addprefix $(BUILD)/metal/,spare_use.txt splice_check.txt c
 eco-metal_LAYOUT   = $(BUILD)/eco-metal/final
 eco-metal_FUNC_SDC = $(eco_FUNC_SDC)
 eco-metal_RECORDS  = $(addprefix $(BUILD)/eco-metal/,spare_use.txt splice_check.txt changed_nets.txt)
-1300_LAYOUT        = $(BUILD)/layout_1300/final
+1300_LAYOUT        = $(BUILD)/vt_1300/final
 1300_FUNC_SDC      = $(PROJECT_DIR)/constraints/$(DESIGN)_1300_func.sdc
 
 .PHONY: handoff $(foreach rev,base eco metal eco-metal 1300,handoff-$(rev) check-views-$(rev) check-views-bad-$(rev)) \

@@ -8,8 +8,8 @@ design  = "designs/rev02_1300.json"
 
 [files]
 synth = "build/synth_1300/aludra_fpe.v"
-def   = "build/layout_1300/final.def"
-gds   = "build/layout_1300/final.gds"
+def   = "build/vt_1300/final.def"
+gds   = "build/vt_1300/final.gds"
 
 [[mode]]
 name = "func"
