@@ -69,7 +69,7 @@ aludra_fpe_1300,excepted_endpoints,808
 aludra_fpe_1300,exceptions,10
 aludra_fpe_1300,hold_slack_ns,0.011463
 aludra_fpe_1300,max_delays_ns,1.602
-aludra_fpe_1300,period_ns,10
+aludra_fpe_1300,period_ns,0.769
 aludra_fpe_1300,power_mw,149.425
 aludra_fpe_1300,setup_slack_ns,0.022617
 aludra_fpe_1300,synth_cells,37099

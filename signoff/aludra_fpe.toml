@@ -2,7 +2,7 @@
 # aludra_fpe.toml  Sign-off configuration of the estimator block
 # ------------------------------------------------------------------
 
-include = ["signoff/common.toml", "signoff/$variant.toml", "signoff/aludra_fpe.limits.toml"]
+include = ["signoff/$variant.toml", "signoff/common.toml", "signoff/aludra_fpe.limits.toml"]
 name    = "aludra_fpe-$variant"
 
 [vars]

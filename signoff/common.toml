@@ -61,7 +61,7 @@ load_ff = 3
 # the core origin, rows and columns centred on the core. Written by scripts/bump_sources.py from the routed DEF
 # (python3 scripts/bump_sources.py build/layout/final.def --config flow/config.mk).
 [power]
-mode = "func"        # the workload runs in func; shift, listed first here, would be the default
+mode = "func"        # the workload runs in func, never in shift
 sources.VDD = [
     ["M9", 7.930, 14.630],
     ["M9", 7.930, 16.630],
