@@ -6,7 +6,8 @@ Aludra-FPE Integration Notes
    :depth: 2
 
 Aludra-FPE is delivered as one hardened ASAP7 block with an outline of
-217.89 × 145.26 µm, in four revisions (section Revisions). From release 1.2 on, the footprint
+217.89 × 145.26 µm, in four revisions (section Revisions) and, from release
+1.4 on, a 1.3 GHz grade on the same outline (section 1.3 GHz grade). From release 1.2 on, the footprint
 differs from releases 1.0 and 1.1, whose outline was 220.32 × 146.88 µm: the
 die is 2.43 µm narrower and 1.62 µm lower, and the pins, the supply straps and
 the bump map have moved with it. A top level placed for release 1.1 must be
@@ -20,7 +21,7 @@ die coordinates with the origin at the lower left corner of the outline.
 Revisions
 =========
 
-Release 1.3 has the four revisions listed below. The metal-only revisions
+Release 1.4 keeps the four revisions of release 1.3, listed below, at 1.2 GHz. The metal-only revisions
 carry revision 02 of the function, which differs from revision 01 in two
 registers (interface specification, section Registers). ID reads
 0x4650_4502, and UPDATES and DROPS saturate at 0xFFFF until the next core
@@ -427,3 +428,73 @@ Pin                  k       y (µm)
 
 The lowest pin clears W3 and its 2 µm halo, whose top lies at 87.632 µm. The
 derivation of this map is in the datasheet, section ECO revision.
+
+1.3 GHz grade
+=============
+
+Release 1.4 adds a 1.3 GHz grade of the block, for a 5.2 GS/s converter
+clock divided by four. It is a fifth build with its own set of views
+(``build/handoff/1300``), and it drops into the place of the base revision
+in the chip floorplan. Its outline, pins, pin layers, clock entry, supply
+straps and bump map are those of the base (section Pins and section Power
+and bumps), so the top level takes it with no change of its floorplan. It
+implements revision 02 of the function (ID 0x4650_4502, saturating UPDATES
+and DROPS), whose registers and cycle counts are those of the metal-only
+revisions. The I/O ECO is not part of the grade, so the weight stream stays
+on the north edge with 330 ps budgets.
+
+Differences from the base
+-------------------------
+
+The differences between the grade and the base revision are listed below.
+Everything else, including the fabric clock, scan shift, the AHB-Lite budgets,
+the reset rules and the supplies, is the same.
+
+==================================  ========================  ========================
+Item                                Base (1.2 GHz)            Grade (1.3 GHz)
+==================================  ========================  ========================
+``core_clk`` period in ``func``     833 ps                    769 ps
+Crossing and ``core_rst_n`` limit   833 ps                    769 ps
+Function                            revision 01               revision 02
+Stream budgets                      330 ps                    330 ps
+Standard-cell power, workload       15.07 mW                  16.05 mW
+Block power with the SRAM powers    142.8 mW                  149.4 mW
+Static IR drop, VDD / VSS           1.119% / 1.225%           1.248% / 1.045%
+Placed cells, SLVT share            42,752, 20.5%             44,364, 27.0%
+==================================  ========================  ========================
+
+A stream port of the grade keeps the same external budget of 330 ps in a
+shorter period, so the top level's paths to and from the block are the same
+length in ps, and the block's side has 64 ps less. The grade meets them with
+at least +120.2 ps at SS (``m_wt_tready`` to the output register's load
+enable).
+
+Clock insertion
+---------------
+
+The grade's clock tree is built by the same flow and settings as the base's,
+and its arrivals are listed below, in ps, as in section Clock insertion. They
+differ from the base's by a few ps, so a top level balanced for the base
+takes the grade with a check of its skew only.
+
+==========  ======  ========  =====  ======  ==============
+Clock       Corner  Earliest  Mean   Latest  Reference
+==========  ======  ========  =====  ======  ==============
+core_clk    SS      207.4     241.0  284.0   222.1 / 260.0
+core_clk    TT      162.0     186.2  215.2   170.8 / 201.6
+core_clk    FF      137.1     157.3  182.2   144.8 / 169.8
+fab_clk     SS      47.2      52.4   57.6    48.0 / 56.8
+fab_clk     TT      37.2      41.1   45.3    37.8 / 44.5
+fab_clk     FF      31.8      35.1   38.7    32.4 / 37.8
+==========  ======  ========  =====  ======  ==============
+
+Timing model
+------------
+
+The grade's model is extracted as the base's (section Timing model), with
+the grade's functional constraints. Its minimum period is 749.8 ps for
+``core_clk`` and 696.1 ps for ``fab_clk``, so the grade keeps about 19 ps
+below its 769 ps period at SS. ``make check-views`` holds the model within
+0.15 ps of the routed block's own timing in every port group. The grade's
+constraints name the 769 ps clock and the 769 ps crossing limit, and its
+``shift`` constraints are the base's.

@@ -13,7 +13,8 @@ is a scalar or a packed vector, and every synchronous port is sampled or
 launched on the rising edge of its clock. The budget is the delay outside the
 block, given to the constraints as input or output delay and measured from the
 mean clock arrival at the port registers. The ECO revision's budget follows in
-parentheses where it differs. The ports are listed below in the order of the
+parentheses where it differs. The 1.3 GHz grade has the base's ports and
+budgets, with a ``core_clk`` period and a ``core_rst_n`` limit of 769 ps. The ports are listed below in the order of the
 module header.
 
 ==================  ===  =====  ==========  =================  ========================

@@ -21,7 +21,8 @@ listed below.
 =============================  ==============================================
 Figure                         Value
 =============================  ==============================================
-Core clock                     1.2 GHz, the converter clock divided by four
+Core clock                     1.2 GHz, the converter clock divided by four;
+                               1.3 GHz in the 1.3 GHz grade
 Bands                          4
 Bins per band                  512 (overlap-save, 256-tap constraint)
 Transform data                 18-bit I/Q mantissa, one exponent per block
