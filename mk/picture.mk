@@ -10,8 +10,10 @@ PICTURE_ECO        := $(BUILD)/$(DESIGN)_eco_units.png
 PICTURE_METAL_DEF  := $(BUILD)/metal/final.def
 PICTURE_METAL_NETS := $(BUILD)/metal/changed_nets.txt
 PICTURE_METAL      := $(PROJECT_DIR)/doc/$(DESIGN)_metal_nets.png
+PICTURE_GRADE_DEF  := $(BUILD)/vt_1300/final.def
+PICTURE_GRADE      := $(PROJECT_DIR)/doc/$(DESIGN)_1300_units.png
 
-.PHONY: readme-image metal-image
+.PHONY: readme-image metal-image grade-image
 
 # ------------------------------------------------------------------
 # Unit maps
@@ -25,6 +27,12 @@ $(PICTURE_BASE): $(PICTURE_BASE_DEF) $(PICTURE_SCRIPT)
 
 $(PICTURE_ECO): $(PICTURE_ECO_DEF) $(PICTURE_SCRIPT)
 	$(PYTHON) $(PICTURE_SCRIPT) --title "$(DESIGN)  ECO revision" --lef $(LAYOUT_LEFS) --out $@ $<
+
+# The grade's picture never starts its layout, so a missing DEF stops make here.
+grade-image: $(PICTURE_GRADE)
+
+$(PICTURE_GRADE): $(PICTURE_GRADE_DEF) $(PICTURE_SCRIPT)
+	$(PYTHON) $(PICTURE_SCRIPT) --title "$(DESIGN)  1.3 GHz grade" --lef $(LAYOUT_LEFS) --out $@ $<
 
 # ------------------------------------------------------------------
 # Changed nets of revision metal
