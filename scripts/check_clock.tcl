@@ -393,12 +393,17 @@ proc check_slew {clock limit} {
             set worst     $slew
             set worst_pin [get_full_name $pin]
         }
-        if {$slew > $limit} {
+        if {$limit ne "" && $slew > $limit} {
             incr over
             if {$first eq ""} {
                 set first [get_full_name $pin]
             }
         }
+    }
+    if {$limit eq ""} {
+        say [format "slew_ps %-8s %8.1f  no limit, at %d pins  (worst %s)" \
+                 $clock $worst [llength $pins] $worst_pin]
+        return
     }
     say [format "slew_ps %-8s %8.1f  limit %5.1f at %d pins, %d over  (worst %s)" \
              $clock $worst $limit [llength $pins] $over $worst_pin]
@@ -433,14 +438,18 @@ if {[catch {
 
     check_insertion $measured_clock
 
+    # Without a clock-path limit in the SDC the slew is measured and shown only;
+    # sign-off judges the clock pins' slew at its own corner.
     if {![dict size $slew_limits]} {
-        say "slew             no clock-path slew limit in the SDC"
+        say "slew             no clock-path slew limit in the SDC, measured only"
     }
     foreach clock [lsort [lmap clock [all_clocks] { get_name $clock }]] {
         if {[dict exists $slew_limits $clock]} {
             check_slew $clock [expr {[dict get $slew_limits $clock] * $to_ps}]
         } elseif {[dict exists $slew_limits *]} {
             check_slew $clock [expr {[dict get $slew_limits *] * $to_ps}]
+        } else {
+            check_slew $clock ""
         }
     }
 } message]} {
