@@ -1394,9 +1394,18 @@ Threshold voltages
 The plan of the 1.2 GHz block holds: registers LVT, clock buffers SLVT, the
 two clock gates RVT, and logic LVT except where the layout's repair needs
 SLVT. The repair chooses the threshold with both corners loaded. The release
-1.3 base has 20.5% SLVT cells, and the grade is expected to need about 3
-points more in the four classes above, which leaves about 4 points below the
-28% bar. The SLVT share is read by ``make checks`` on the routed layout.
+1.3 base has 20.5% SLVT cells, and the grade was expected to need about 3
+points more in the four classes above. The repair at 769 ps took SLVT far
+more often than that, also on paths that end with slack, and the routed grade
+held 31.0% (run 025). A stage on a copy of the routed database
+(``flow/vt_recovery.tcl``) therefore swaps SLVT logic cells back to their LVT
+twins, in order of falling setup slack, each cell's slack read again just
+before its swap and none under 40 ps, until 27.0% remain, a point below the
+bar. An LVT cell differs from its SLVT twin only in the implant layers, so
+no cell moves and no wire changes. Clock tree cells and spares are left
+alone. On the grade's layout the stage swaps 1,753 cells and leaves the worst
+setup and hold slack as they were (run 026). The SLVT share is read by
+``make checks`` on the routed layout.
 
 Clock tree
 ----------
@@ -1418,8 +1427,10 @@ Hold
 Hold does not depend on the period. The flow repairs it after the tree and
 again after global routing with the 1.2 GHz block's margin of 14 ps, and 1 ps
 more at the SRAM inputs. The setup repair at the shorter period uses more
-SLVT cells, which are faster at FF too, so the hold buffers are expected to
-rise a little from release 1.3's 2,121.
+SLVT cells, which are faster at FF too, so the hold buffers were expected to
+rise a little from release 1.3's 2,121. The grade holds 1,817, and its worst
+hold slack is +11.5 ps at FF (run 026). Why it needs fewer was not analyzed
+by endpoint class.
 
 Cells, power and floorplan
 --------------------------
@@ -1444,6 +1455,7 @@ about 270 cells, the spares 52 and the repair at the shorter period about
 buffers are counted in that repair. Standard-cell power scales with the clock
 from 15.07 mW to 16.3 mW, and about 1,300 more cells (3%) and the SLVT
 leakage add about 0.5 mW, for about 16.8 mW against the limit of 18.0 mW.
+The routed grade holds 44,364 placed cells and draws 16.05 mW (run 026).
 
 The block draws about 143 mW at 833 ps with the specification's macro powers,
 whose fixed part (58 mW) does not scale. With the macros' own power and the
