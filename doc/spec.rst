@@ -1461,7 +1461,8 @@ The block draws about 143 mW at 833 ps with the specification's macro powers,
 whose fixed part (58 mW) does not scale. With the macros' own power and the
 cells scaled to 769 ps it draws about 151 mW. The static drop of release
 1.3 (VDD 1.119%, VSS 1.225%) scales to about 1.19% and 1.30%, under the 2%
-limit, on the same grid and bumps.
+limit, on the same grid and bumps. The routed grade draws 149.4 mW and reads
+1.248% on VDD and 1.045% on VSS (run 026).
 
 The update takes 7,928 cycles at ``LANES = 1`` in the workload run (the plan's
 count in the key figures is about 8,070), 6.1 µs at 1.3 GHz. The crossings
