@@ -285,9 +285,10 @@ pins on the M9 straps, and obstructions on M1 to M9 that cover no pin. The
 model is timed as the one instance of a wrapper netlist with the revision's
 functional constraints, and its worst setup and hold slack in each port group
 must lie within 5 ps of the block's own timing at SS (routed netlist and SS
-parasitics). On the sets of release 1.3 all four revisions pass, with the
-model within 2.0 ps of the block in every group of the base, 0.2 ps in the
-ECO, 2.2 ps in ``metal`` and 0.9 ps in ``eco-metal``. ``make check-views-bad`` runs the check
+parasitics). On the sets of release 1.4 all four revisions and the grade
+pass, with the model within 2.0 ps of the block in every group of the base,
+0.2 ps in the ECO, 2.2 ps in ``metal``, 0.9 ps in ``eco-metal`` and 0.15 ps
+in the grade. ``make check-views-bad`` runs the check
 on an abstract whose ``s_fwd_tvalid`` has moved to the east edge and on a
 model without the arcs from ``core_clk`` to ``m_wt_tvalid``, and fails unless
 the check refuses both.

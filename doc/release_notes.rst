@@ -5,6 +5,105 @@ Aludra-FPE Release Notes
 .. sectnum::
    :depth: 2
 
+Release 1.4
+===========
+
+Release 1.4 of Aludra-FPE is the commit that first holds these notes. Its
+sign-off run was made at commit a78a202 (run 027), and the commits after it
+change documents, records and pictures only. It adds a 1.3 GHz speed grade of the block, for a 5.2 GS/s
+converter clock divided by four: revision 02 of the function at 769 ps, on
+the release 1.3 base's die, macro places, pins, clock entry, power grid and
+bumps. The four 1.2 GHz revisions of release 1.3 are rebuilt unchanged, byte
+for byte, and signed off again in the same call. The RTL is release 1.3's.
+
+Changes
+-------
+
+The changes of release 1.4 are listed below. The specification gives the
+plan (section 1.3 GHz grade), the design review its findings G1 to G12, and
+runs 025 to 027 the layouts and the release run.
+
+=====================  ==========================================================
+Area                   Change
+=====================  ==========================================================
+Grade                  ``make grade`` (``GRADE=1300``) runs the block's stages on
+                       revision 02 at 769 ps in folders of its own: grade
+                       constraints that set the period and source the block's,
+                       ``flow/config_1300.mk`` that includes the block's
+                       settings, synthesis at the high effort
+Threshold recovery     a stage on a copy of the grade's routed database swaps
+                       1,753 SLVT logic cells with at least 40 ps of setup slack
+                       back to LVT, taking the SLVT share from 31.0% to 27.0%
+                       with no wire changed
+Sign-off               ``signoff/aludra_fpe_1300.toml`` with the locked grade
+                       limits; the settings that both configurations share
+                       moved to ``signoff/common.toml``; ``make signoff``,
+                       ``make handoff`` and ``make check-views`` cover five
+                       builds
+Checks                 the floorplan check takes the grade's own starting
+                       utilization (47.2%); the spare script moves a cluster
+                       point between two facing macros to the free edge above
+                       or below; placement and path reports list setup
+                       endpoints by path class; the clock check measures the
+                       clock-path slew at every corner and mode
+Verification           the six unit testbenches run from make and in CI
+                       (``make check-units``, ``check-units-bad``), the
+                       crossing bench for both revisions and at 769 ps
+CI                     the grade through synthesis, placement, the floorplan
+                       check, the equivalence proof and the early sign-off run
+=====================  ==========================================================
+
+Results
+-------
+
+The figures below come from the record runs (run 026 for the grade, run 024
+for the 1.2 GHz revisions, whose layouts run 027 rebuilt byte for byte) and
+from the path reports and checks on the same layouts.
+
+=============================================  =======================  =======================
+Figure                                         Release 1.3, base        1.3 GHz grade
+=============================================  =======================  =======================
+Sign-off verdict, ``--release``                SIGNOFF PASS             SIGNOFF PASS
+Core clock                                     833 ps                   769 ps
+Function                                       revision 01              revision 02
+Die (31,330 to 32,000 µm²), start              31,651 µm², 47.08%       31,651 µm², 47.17%
+Placed cells (at most 44,000 and 47,000)       42,752                   44,364
+Spare cells, clusters                          622, 44                  674, 48
+Standard-cell power (16.0 and 18.0 mW)         15.07 mW                 16.05 mW
+Setup slack, ``func``, SS / TT / FF (ps)       +23.3 / +232.6 / +288.6  +22.6 / +209.1 / +251.0
+Hold slack, SS / TT / FF (ps)                  +30.3 / +18.9 / +11.1    +32.8 / +20.1 / +11.5
+Setup slack, ``shift``, SS (ps)                +497.7                   +502.4
+Hold buffers                                   2,121                    1,817
+Global route overflow                          2 edges on M6            none
+Worst stream port slack at 330 ps, SS          +130.2 ps                +120.2 ps
+``core_clk`` insertion, skew, SS (ps)          288.2, 37.4              296.7, 42.0
+Clock-pin slew at TT                           34.2 ps                  30.8 ps
+SLVT share (at most 28%)                       20.5%                    27.0%
+Static IR drop, VDD / VSS                      1.119% / 1.225%          1.248% / 1.045%
+Update length (at most 8,300)                  7,928 cycles             7,928 cycles
+=============================================  =======================  =======================
+
+The four 1.2 GHz revisions keep every figure of release 1.3. Their shift-mode
+setup at SS, which release 1.3's README gave as "met" for ``metal`` and
+``eco-metal``, is +497.7 ps in ``base``, ``eco`` and ``metal`` and +498.6 ps in
+``eco-metal``. A clean ``make signoff`` of the five builds took 82 minutes on
+12 threads and 14.2 GB of build folder (run 027).
+
+Known limits
+------------
+
+The grade's SLVT share rests on the recovery stage, because the repair at
+769 ps took SLVT on paths that end with slack (31.0% before it). The hold
+buffers fell from 2,121 to 1,817, which was not analyzed by endpoint class.
+The clock-path slew is measured at every corner and mode but judged only by
+sign-off at TT, where the clock pins read 30.8 ps; the SRAM clock buffers'
+outputs read 97 ps at SS in the grade as in the block. The kit gives no
+metastability data, so no MTBF is given for the synchronizers at the clock
+ratio of 4.3. The plan of the grade was reviewed after its first trial
+layout (run 025). The limits of release 1.3 (typical-only SRAM timing and no
+SRAM layout, one set of extraction rules, a sample of DRC windows, mutants 5,
+8 and 22) hold for the grade too.
+
 Release 1.3
 ===========
 

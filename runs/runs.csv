@@ -25,3 +25,4 @@ run,date,stage,wns_ps,tns_ps,worst_hold_ps,overflow_tracks,drc_markers,area_um2
 024_release_1_3,2026-12-25,record (four revisions) + clean make signoff --release (SIGNOFF PASS all four; eco-metal in a second call after the disk filled up),23.3,0,11.0,2,0,14786
 025_grade_first_layout,2026-12-26,1.3 GHz grade to GDS + signoff (first placement stopped in the spare script; routed: all but power/ir/goals (power mode) and record; SLVT 31.0% FAIL),22.6,0,11.5,0,0,14911
 026_grade_vt_recovery,2026-12-26,threshold recovery on the routed grade + signoff --record (SIGNOFF PASS; SLVT 27.0%),22.6,0,11.5,0,0,14911
+027_release_1_4,2026-12-26,clean make signoff --release of five builds (SIGNOFF PASS all five; 82 min; 14.2 GB; figures of the grade),22.6,0,11.5,0,0,14911

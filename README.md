@@ -12,7 +12,9 @@ revisions: the base, with the weight stream on the north edge and 330 ps
 stream budgets; an ECO revision made by a script on the base's signed-off
 database, with the weight stream on the east edge and 417 ps budgets; and
 `metal` and `eco-metal`, which make revision 02 of the function (saturating
-status counters, ID 0x4650_4502) on those two layouts by metal only.
+status counters, ID 0x4650_4502) on those two layouts by metal only. A
+fifth build, the 1.3 GHz grade, lays out revision 02 at 769 ps on the base's
+die, pins and bumps, for a 5.2 GS/s converter clock divided by four.
 
 ![Unit map of the routed base layout: SRAMs, cells by unit, spare clusters and the clock trunk](doc/aludra_fpe_units.png)
 
@@ -21,24 +23,31 @@ coloured by unit, the 44 spare clusters and the clock trunk from the
 southwest corner pin to its tap. The routed layout with its wires is in
 [doc/layout.png](doc/layout.png), and the 32 nets that revision 02 changes
 in [doc/aludra_fpe_metal_nets.png](doc/aludra_fpe_metal_nets.png)
-(`make metal-image`).
+(`make metal-image`). The unit map of the 1.3 GHz grade is in
+[doc/aludra_fpe_1300_units.png](doc/aludra_fpe_1300_units.png)
+(`make grade-image`).
 
 ## Status
 
-Release 1.3 adds spare cells to the base, signs off the base and the ECO
-revision again, and makes revision 02 by metal only on both. A clean
-checkout of commit dde28fd built with `make signoff NUM_CORES=12` (run 024)
-gave **SIGNOFF PASS** with `--release` for all four revisions (the fourth in
-a second call, `make signoff REVISIONS=eco-metal`, after the machine's disk
-had filled up during its first sign-off), with every
-locked goal and the metal-only revisions' goals met, and the project's own
-checks (scan shift, four-state, clock insertion and skew at every corner
-and mode, SLVT share, floorplan with the spare clusters), the path reports,
-the ECO's equivalence proof and the comparison of each metal-only layout
-with its start all passed. Its layouts are byte for byte those of the
-record runs (`build/runs/r13-*-rec`) whose figures runs/signoff.csv holds.
-The table below gives the figures of those runs and of `make report-paths`
-on the same layouts. Nothing is pending.
+Release 1.4 adds the 1.3 GHz grade and runs the four 1.2 GHz revisions of
+release 1.3 again, unchanged. A clean checkout of commit a78a202 built with
+`make signoff NUM_CORES=12` (run 027) gave **SIGNOFF PASS** with `--release`
+for all five builds in one call, with every locked goal and the metal-only
+revisions' goals met, and the project's own checks (scan shift through every
+chain, four-state, clock insertion and skew at every corner and mode with
+the clock-path slew measured there too, SLVT share, floorplan with the outline, keep-outs, pin sides, spare
+reach and starting utilization), the path reports, the ECO's equivalence
+proof and the comparison of each metal-only layout with its start all
+passed. The call took 82 minutes on 12 threads and left 14.2 GB in the
+build folder, the most it held while it ran, so a clean sign-off needs at
+least 15 GB of free disk. The four 1.2 GHz layouts came out byte for byte
+as in release 1.3, and the grade's as in the record run
+(`build/runs/r14-1300-rec`), so the figures that runs/signoff.csv holds
+(runs 024 and 026) stand for all five. The tables below give the figures of
+those record runs and of `make report-paths` on the same layouts. Nothing is
+pending.
+
+### 1.2 GHz revisions
 
 | Target | Limit | base | eco | metal | eco-metal | Source |
 |---|---|---|---|---|---|---|
@@ -47,7 +56,7 @@ on the same layouts. Nothing is pending.
 | Standard-cell power, workload run at TT | 16.0 mW | 15.07 mW | 15.08 mW | 15.07 mW | 15.08 mW | sign-off goals |
 | Core clock setup, SS, 5% OCV, 25 ps uncertainty | 833 ps | +23.3 ps | +23.3 ps | +23.3 ps | +23.3 ps | sign-off slack |
 | Hold, 8 ps uncertainty, every corner and mode | 0 ps | +11.1 ps (FF) | +11.0 ps | +11.1 ps | +11.0 ps | sign-off slack |
-| Shift mode setup (10 ns) | 0 ps | +497.7 ps (SS) | +497.7 ps | met | met | sign-off slack |
+| Shift mode setup (10 ns), SS / TT / FF | 0 ps | +497.7 / +579.9 / +624.2 ps | +497.7 / +580.6 / +623.5 ps | +497.7 / +580.6 / +624.2 ps | +498.6 / +580.6 / +623.5 ps | sign-off slack (run 027) |
 | Sample stream inputs | 330 ps / 417 ps | +259.5 ps | +172.4 ps | +259.5 ps | +173.4 ps | `make report-paths` |
 | `m_wt_tready` to output enable and FIFO pop | 330 ps / 417 ps | +130.2 ps | +29.1 ps | +130.2 ps | +30.1 ps | `make report-paths` |
 | Weight stream outputs | 330 ps / 417 ps | +327.6 ps (north) | +203.1 ps (east) | +327.6 ps | +202.2 ps | `make report-paths` |
@@ -69,6 +78,47 @@ The port rows give the worst slack of each group at SS against the
 revision's budget. TNS is zero at every corner in both modes. The IR figure
 includes the specification's macro powers (4 mW for each 128x64, 6 mW for
 each 256x128 and 2 mW for the 256x32), so the drop is taken at 142.8 mW.
+Release 1.3's README gave "met" for the metal-only revisions' shift setup;
+the figures above come from their sign-off in run 027.
+
+### 1.3 GHz grade
+
+The grade's figures come from its record run (run 026, made at commit
+71402bc on the layout that run 027 rebuilt byte for byte), from `make checks
+VARIANT=1300` and from `make report-paths VARIANT=1300`.
+
+| Target | Limit | 1.3 GHz grade | Source |
+|---|---|---|---|
+| Sign-off verdict, `--release` | SIGNOFF PASS | SIGNOFF PASS | run 027 |
+| Die area, release 1.3 base's die and floorplan | 31,330 to 32,000 um2 | 31,651 um2, 47.17% start | sign-off goals, `check-floorplan` |
+| Placed standard cells, spares included | 47,000 | 44,364 (674 spares) | sign-off goals |
+| Standard-cell power, workload run at TT | 18.0 mW | 16.05 mW | sign-off goals |
+| Core clock setup, SS, 5% OCV, 25 ps uncertainty | 769 ps | +22.6 ps (TT +209.1, FF +251.0) | sign-off slack |
+| Hold, 8 ps uncertainty, every corner and mode | 0 ps | +11.5 ps (FF) | sign-off slack |
+| Shift mode setup (10 ns), SS / TT / FF | 0 ps | +502.4 / +586.6 / +626.7 ps | sign-off slack |
+| Sample stream inputs | 330 ps | +192.5 ps | `make report-paths` |
+| `m_wt_tready` to output enable and FIFO pop | 330 ps | +120.2 ps | `make report-paths` |
+| Weight stream outputs | 330 ps | +227.6 ps (north) | `make report-paths` |
+| UPDATES and DROPS counter bits, SS | 769 ps | +101.3, +143.0 ps | `make report-paths` |
+| `core_clk` insertion delay | 350 ps | 296.7 ps SS, 224.1 TT, 189.9 FF | `make checks` |
+| `core_clk` skew, SRAM clock pins included | 80 ps | 42.0 ps SS, 26.6 TT, 24.5 FF | `make checks` |
+| Clock-pin slew at TT | 60 ps | 30.8 ps | sign-off clocks |
+| SLVT share | 28% of cells | 27.0% (31.0% before the recovery stage) | `make checks` |
+| Static IR drop per rail | 2% | VDD 1.248%, VSS 1.045% | sign-off ir |
+| Signal layers | M1 to M7 | M2 to M7 | sign-off routing, `check-floorplan` |
+| Update length | 8,300 cycles | 7,928 (`LANES = 1`) | testbench workload run |
+| DRC, LVS | clean | clean | sign-off drc, lvs |
+| Coverage, mutants | 90%, 85% / 70% | passed, survivors 5, 8 and 22 | sign-off coverage, mutants |
+| Equivalence | proved | with revision 02's RTL | sign-off equiv, rtl; `make flow-ci-grade` |
+
+The grade is built by `make grade`: synthesis of revision 02 at 769 ps, the
+block's layout flow with `flow/config_1300.mk`, and a stage on a copy of the
+routed database (`flow/vt_recovery.tcl`) that swaps 1,753 SLVT logic cells
+with at least 40 ps of setup slack back to LVT, changing only implant layers.
+The specification (section 1.3 GHz grade) gives the plan and the path budgets
+by class, the design review the findings G1 to G12, runs 025 and 026 the
+layouts, and the integration notes (section 1.3 GHz grade) what a top level
+sees. No ECO of timing was needed.
 
 The spares are 30 grid clusters, 5 control clusters at the control units
 and 9 gap clusters, 622 cells in all, placed just before detailed placement;
@@ -79,6 +129,21 @@ the design review the findings L1 to L13, run 022 the spares and run 023
 the metal-only change.
 
 Open points that no check fails:
+
+- The grade's SLVT share (27.0%) rests on the recovery stage on its routed
+  database. The repair at 769 ps took SLVT also on paths that end with
+  slack, and the routed grade held 31.0% before the stage.
+- The grade holds 1,817 hold buffers against 2,121 in the block; why it
+  needs fewer was not analyzed by endpoint class.
+- The clock check measures the clock-path slew at every corner and mode but
+  has no limit to judge it by, since the SDC sets none; sign-off judges the
+  clock pins at TT (30.8 ps in the grade, 34.2 ps in the block). An SRAM
+  clock buffer's output reads about 97 ps at SS in the block and the grade
+  alike.
+- The kit gives no metastability data, so no MTBF is given for the
+  synchronizers, which lose 64 ps of resolution time in the grade.
+- The plan of the grade was reviewed after its first trial layout (run 025),
+  not before any layout.
 
 - The spares cost the ECO's `m_wt_tready` path 19.1 ps (+29.1 ps at
   417 ps, against +48.2 ps in release 1.2), because the hold repair of the
@@ -109,11 +174,13 @@ Open points that no check fails:
 
 ## Releases
 
-Release 1.3 is commit 62575fd, with its [release notes](doc/release_notes.rst).
-Its sign-off runs were made at commit dde28fd (run 024), and the commits after it change documents, records and pictures only. Release 1.2 is
-commit ce48d38, release 1.1 commit 0ab9d44 and release 1.0 commit 42a342b.
-Each stays buildable from its commit, and their notes follow those of
-release 1.3 in the same file. Release 1.0's README gave "about 6,000 hold
+Release 1.4 is the commit that the release notes name, with its
+[release notes](doc/release_notes.rst). Its sign-off run was made at commit
+a78a202 (run 027), and the commits after it change documents, records and
+pictures only. Release 1.3 is commit 62575fd, release 1.2 commit ce48d38,
+release 1.1 commit 0ab9d44 and release 1.0 commit 42a342b. Each stays
+buildable from its commit, and their notes follow those of release 1.4 in
+the same file. Release 1.0's README gave "about 6,000 hold
 buffers", the figure of run 001, where its layout held 3,799.
 
 ## Building and testing
@@ -123,18 +190,21 @@ The test command is
     make ci
 
 which runs the reference model's tests, the unit testbench of the status
-counters in both revisions, the sign-off command's lock, design, bench,
-coverage and mutant checks on the default design and on revision 02, the
-lock of the other configurations, and the flow through placement with the
-floorplan and spare checks, the equivalence proof of the placed netlist and
-the early sign-off run on the placed database (about 8 minutes on 4 cores).
+counters in both revisions, the six unit testbenches with their bad-input
+runs, the sign-off command's lock, design, bench, coverage and mutant checks
+on the default design and on revision 02, the lock and design of the other
+configurations, and, for the block and the 1.3 GHz grade, the flow through
+placement with the floorplan and spare checks, the equivalence proof of the
+placed netlist and the early sign-off run on the placed database (about 11
+minutes on 4 cores).
 
-`make signoff` rebuilds all four revisions from a clean checkout to GDS and
-runs, for each, the whole sign-off with the release bars, the project's own
-checks and the path report, then the equivalence proof of the ECO's routed
-netlist against the base's and the comparison of each metal-only layout with
-its start (about 65 minutes on 12 threads). A stage reruns only when the content of
-its inputs changes. Other targets:
+`make signoff` rebuilds the four revisions and the grade from a clean
+checkout to GDS and runs, for each, the whole sign-off with the release
+bars, the project's own checks and the path report, then the equivalence
+proof of the ECO's routed netlist against the base's and the comparison of
+each metal-only layout with its start (82 minutes on 12 threads and 14.2 GB
+of build folder in run 027). A stage reruns only when the content of its
+inputs changes. Other targets:
 
 | Target | Result |
 |---|---|
@@ -143,13 +213,18 @@ its inputs changes. Other targets:
 | `make synth-rev02` | revision 02's netlist, the reference of the metal-only revisions |
 | `make metal`, `make eco-metal` | revision 02 by metal only on the base and the ECO, to GDS in `build/metal` and `build/eco-metal`, with the patch, the spare-use report and the changed nets |
 | `make check-metal`, `make check-eco-metal` | each metal-only layout against its start: cells, held nets and changed layers |
+| `make grade` | the 1.3 GHz grade: revision 02 synthesized at 769 ps, laid out in `build/layout_1300`, with the threshold recovery stage to GDS in `build/vt_1300` |
+| `make GRADE=1300 place` (or `synth`, `final`, `eq`, `early`) | one stage of the grade, as for the block |
+| `make flow-ci-grade` | the grade's placement, floorplan check, equivalence proof and early sign-off run |
 | `make check-counters` | the unit testbench of UPDATES and DROPS in both revisions |
-| `make handoff` | the views of the four revisions in `build/handoff/REVISION`: GDS, abstract LEF, routed netlist, SS timing model, SPEF at SS and FF, SDC of both modes, clock insertion table; the ECO set also holds the script and its proof's log, and the metal-only sets the spare-use report and the changed nets |
+| `make check-units`, `make check-units-bad` | the six unit testbenches, the crossing bench in both revisions and at 769 ps; each runner refusing a bad input |
+| `make handoff` | the views of the four revisions and the grade in `build/handoff/REVISION` (`1300` for the grade): GDS, abstract LEF, routed netlist, SS timing model, SPEF at SS and FF, SDC of both modes, clock insertion table; the ECO set also holds the script and its proof's log, and the metal-only sets the spare-use report and the changed nets |
 | `make check-views` | holds each LEF to its DEF and each timing model to the block's own timing within 5 ps |
 | `make eco-equivalence` | the ECO's routed netlist against the base's |
-| `make report-paths VARIANT=base` | worst setup and hold paths, the stream port paths at 330 and 417 ps, the paths into the registers that revision 02 changes, and every clock gate's enable in both modes |
+| `make report-paths VARIANT=base` | worst setup and hold paths, setup endpoints by path class, the stream port paths at 330 and 417 ps (330 ps alone for `VARIANT=1300`), the paths into the registers that revision 02 changes, and every clock gate's enable in both modes |
 | `make diagnose` | hold buffers by endpoint class, power by unit and group, registers behind a gate, busy cycles and the error of the flow's hold estimate, from a layout and its sign-off run |
-| `make checks VARIANT=eco` | the own checks on one revision |
+| `make checks VARIANT=eco` | the own checks on one revision (`VARIANT=1300` for the grade) |
+| `make grade-image` | the unit map of the grade |
 
 The project needs the installed sign-off command `signoff`, OpenROAD and
 OpenROAD-flow-scripts (`$FLOW_HOME`) with the ASAP7 platform, Verilator,
@@ -170,9 +245,9 @@ built is committed.
 | `constraints/` | SDC by mode and interface |
 | `flow/` | flow settings and hook scripts (floorplan, grid, scan, clock tree, repair, routing, views) |
 | `eco/` | the ECO script, the ECO revision's constraints and the metal-only change's routing scripts |
-| `designs/` | the design file of revision 02 |
+| `designs/` | the design files of revision 02 and of the 1.3 GHz grade |
 | `scripts/` | the project's own checks, reports and generators |
-| `signoff/` | sign-off configuration of the four revisions and the locked limits |
+| `signoff/` | sign-off configurations of the four revisions and the grade, their shared settings, and the locked limits of both clocks |
 | `doc/` | specification, interface, integration notes, design review, release notes |
 | `runs/` | the run table and a record of each run that decided something |
 | `tools/` | everything that names the team's synthesis, layout, simulation and equivalence tools |
