@@ -8,9 +8,9 @@ Aludra-FPE Release Notes
 Release 1.4
 ===========
 
-Release 1.4 of Aludra-FPE is the commit that first holds these notes. Its
-sign-off run was made at commit a78a202 (run 027), and the commits after it
-change documents, records and pictures only. It adds a 1.3 GHz speed grade of the block, for a 5.2 GS/s
+Release 1.4 of Aludra-FPE is commit f87d259. Its sign-off run was made at
+commit a78a202 (run 027), and the commits after it change documents, records
+and pictures only. It adds a 1.3 GHz speed grade of the block, for a 5.2 GS/s
 converter clock divided by four: revision 02 of the function at 769 ps, on
 the release 1.3 base's die, macro places, pins, clock entry, power grid and
 bumps. The four 1.2 GHz revisions of release 1.3 are rebuilt unchanged, byte

@@ -174,7 +174,7 @@ Open points that no check fails:
 
 ## Releases
 
-Release 1.4 is the commit that the release notes name, with its
+Release 1.4 is commit f87d259, with its
 [release notes](doc/release_notes.rst). Its sign-off run was made at commit
 a78a202 (run 027), and the commits after it change documents, records and
 pictures only. Release 1.3 is commit 62575fd, release 1.2 commit ce48d38,
