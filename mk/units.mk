@@ -4,7 +4,7 @@
 
 .PHONY: check-units check-units-bad check-unit-ahb-cdc check-unit-bin-lane check-unit-clock-gate \
         check-unit-fft-engine check-unit-framer check-unit-skid check-unit-ahb-cdc-bad \
-        check-unit-bin-lane-bad check-unit-clock-gate-bad check-unit-fft-engine-bad \
+        check-unit-bin-lane-bad check-unit-bin-lane-256x64-bad check-unit-clock-gate-bad check-unit-fft-engine-bad \
         check-unit-framer-bad check-unit-skid-bad
 
 UNITS_DIR   := $(BUILD)/units
@@ -24,6 +24,10 @@ BIN_LANE_FILES   = $(UNITS_CELLS) $(call unit-model,fakeram_256x128) \
                    $(call unit-rtl,clock_gate lane_shift lane_scale lane_square lane_power lane_normalize \
                                    lane_cmul bin_lane weightbank weight_store weight_output) \
                    $(call unit-bench,bin_lane_tb)
+BIN_LANE_FILES_256X64 = $(UNITS_CELLS) $(call unit-model,fakeram_256x64) \
+                        $(call unit-rtl,clock_gate lane_shift lane_scale lane_square lane_power lane_normalize \
+                                        lane_cmul bin_lane weightbank_256x64 weight_store_256x64 weight_output) \
+                        $(call unit-bench,bin_lane_tb)
 CLOCK_GATE_FILES = $(UNITS_CELLS) $(call unit-rtl,clock_gate) $(call unit-bench,clock_gate_tb)
 FRAMER_RTL       = $(call unit-rtl,clock_gate sync_2ff reset_sync stream_skid input_framer fbbank feedback_bank)
 FRAMER_FILES     = $(UNITS_CELLS) $(call unit-model,fakeram7_256x32) $(FRAMER_RTL) $(call unit-bench,framer_tb)
@@ -84,11 +88,17 @@ check-unit-ahb-cdc:
 	$(call unit-verdict,ahb_cdc_rev02) || status=1; \
 	$(call unit-verdict,ahb_cdc_1300) || status=1; exit $$status
 
+# The lane runs against both weight stores, the block's four 256x128 banks and
+# the 256x64 derivative's eight.
 check-unit-bin-lane:
 	$(call start-unit,bin_lane)
 	$(PYTHON) $(PROJECT_DIR)/tb/unit/bin_lane_vectors.py $(UNITS_DIR)/bin_lane/vectors
 	$(call simulate-unit,bin_lane,bin_lane_tb,$(BIN_LANE_FILES),+vectors=vectors)
-	@$(call unit-verdict,bin_lane)
+	$(call start-unit,bin_lane_256x64)
+	$(PYTHON) $(PROJECT_DIR)/tb/unit/bin_lane_vectors.py $(UNITS_DIR)/bin_lane_256x64/vectors
+	$(call simulate-unit,bin_lane_256x64,bin_lane_tb,+define+FPE_WEIGHT_256X64 $(BIN_LANE_FILES_256X64),+vectors=vectors)
+	@status=0; $(call unit-verdict,bin_lane) || status=1; \
+	$(call unit-verdict,bin_lane_256x64) || status=1; exit $$status
 
 check-unit-clock-gate:
 	$(call start-unit,clock_gate)
@@ -152,6 +162,21 @@ check-unit-bin-lane-bad:
 	$(call simulate-unit,bin_lane_wrong_word,bin_lane_tb,$(BIN_LANE_FILES),+vectors=vectors)
 	@$(call refuse-unit,bin_lane_wrong_word,BENCH FAIL 1 errors); \
 	grep '^step 2: set B\[99\] = ' $(UNITS_DIR)/bin_lane_wrong_word/sim.log \
+	    || { echo "the bad run failed elsewhere"; exit 1; }
+
+# The eight-bank store on a bank model that drops every write to word 69, so that
+# bins 40 to 47 of band 1 come out unknown in the first weight stream.
+check-unit-bin-lane-bad: check-unit-bin-lane-256x64-bad
+check-unit-bin-lane-256x64-bad:
+	$(call start-unit,bin_lane_256x64_lost_write)
+	$(PYTHON) $(PROJECT_DIR)/tb/unit/bin_lane_vectors.py $(UNITS_DIR)/bin_lane_256x64_lost_write/vectors
+	sed -e 's/memory\[addr_in\] <= wd_in;/if (addr_in != 8'"'"'d69) memory[addr_in] <= wd_in;/' \
+	    $(call unit-model,fakeram_256x64) > $(UNITS_DIR)/bin_lane_256x64_lost_write/fakeram_256x64.sv
+	grep -q "addr_in != 8'd69" $(UNITS_DIR)/bin_lane_256x64_lost_write/fakeram_256x64.sv
+	$(call simulate-unit,bin_lane_256x64_lost_write,bin_lane_tb,+define+FPE_WEIGHT_256X64 \
+	    $(subst $(call unit-model,fakeram_256x64),fakeram_256x64.sv,$(BIN_LANE_FILES_256X64)),+vectors=vectors)
+	@$(call refuse-unit,bin_lane_256x64_lost_write,BENCH FAIL); \
+	grep -q '^step 1: beat 40 got x' $(UNITS_DIR)/bin_lane_256x64_lost_write/sim.log \
 	    || { echo "the bad run failed elsewhere"; exit 1; }
 
 # A passing log with its BENCH PASS line taken out

@@ -454,7 +454,13 @@ module aludra_fpe #(
     .wo_last       (wo_last)
   );
 
+  // The 256x64 derivative holds the same entries in eight banks of one bin a
+  // word, behind the same ports.
+`ifdef FPE_WEIGHT_256X64
+  weight_store_256x64 u_wstore (
+`else
   weight_store u_wstore (
+`endif
     .clk          (core_clk),
     .rst          (rst),
     .scan_en      (scan_en),

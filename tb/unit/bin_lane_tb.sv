@@ -105,7 +105,11 @@ module bin_lane_tb;
     .wo_last       (wo_last)
   );
 
+`ifdef FPE_WEIGHT_256X64
+  weight_store_256x64 u_wstore (
+`else
   weight_store u_wstore (
+`endif
     .clk          (clk),
     .rst          (rst),
     .scan_en      (1'b0),
