@@ -16,11 +16,21 @@ RTL         ?= $(sort $(wildcard $(PROJECT_DIR)/rtl/*.sv))
 include $(PROJECT_DIR)/tools/tools.mk
 
 # The 1.3 GHz grade (GRADE=1300) runs the same stages on revision 02 at the grade's
-# clock, with a flow variant of the layout settings and folders of its own.
+# clock, and the 256x64 derivative (DERIVATIVE=256x64) on revision 02 with its weight
+# store on eight 256x64 banks. Each is a flow variant with settings and folders of
+# its own, named by FLOW_KIND.
 GRADE ?= $(filter 1300,$(VARIANT))
 ifneq ($(filter-out 1300,$(GRADE)),)
 $(error GRADE is '$(GRADE)', not empty or 1300)
 endif
+DERIVATIVE ?= $(filter 256x64,$(VARIANT))
+ifneq ($(filter-out 256x64,$(DERIVATIVE)),)
+$(error DERIVATIVE is '$(DERIVATIVE)', not empty or 256x64)
+endif
+ifneq ($(and $(GRADE),$(DERIVATIVE)),)
+$(error GRADE and DERIVATIVE are both set)
+endif
+FLOW_KIND := $(strip $(GRADE)$(DERIVATIVE))
 
 empty :=
 space := $(empty) $(empty)
@@ -31,7 +41,7 @@ comma := ,
 all: place
 
 # The layout part of the landing checks
-flow-ci: check-floorplan check-floorplan-bad check-spares-bad check-utilization-bad eq early flow-ci-grade
+flow-ci: check-floorplan check-floorplan-bad check-spares-bad check-utilization-bad eq early flow-ci-grade flow-ci-derivative
 
 # ------------------------------------------------------------------
 # Content fingerprints
@@ -45,7 +55,7 @@ define fingerprint
 @if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "$(notdir $@) changed"; fi
 endef
 
-HASH_DIR := $(BUILD)/hash$(if $(GRADE),/$(GRADE))
+HASH_DIR := $(BUILD)/hash$(if $(FLOW_KIND),/$(FLOW_KIND))
 
 # ------------------------------------------------------------------
 # Libraries
@@ -55,7 +65,7 @@ LIB_DIR     = $(PLATFORM_DIR)/lib/NLDM
 CELL_GROUPS := AO INVBUF OA SIMPLE SEQ
 SLOW_CELLS   = $(foreach vt,LVT SLVT,$(foreach group,$(CELL_GROUPS),$(wildcard $(LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*))) \
                $(LIB_DIR)/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib
-SRAM_NAMES  := fakeregfile_128x64 fakeram_256x128 fakeram7_256x32
+SRAM_NAMES  := fakeregfile_128x64 $(if $(DERIVATIVE),fakeram_256x64,fakeram_256x128) fakeram7_256x32
 SRAM_LIBS    = $(foreach name,$(SRAM_NAMES),$(LIB_DIR)/$(name).lib)
 LAYOUT_LEFS  = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
                $(foreach vt,L SL R,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
@@ -66,11 +76,11 @@ DONT_USE    := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* *_ASAP7_75t_R
 # Synthesis
 # ------------------------------------------------------------------
 
-SYNTH_DIR     := $(BUILD)/synth$(if $(GRADE),_$(GRADE))
+SYNTH_DIR     := $(BUILD)/synth$(if $(FLOW_KIND),_$(FLOW_KIND))
 NETLIST       := $(SYNTH_DIR)/$(DESIGN).v
 FLOW_SDC      := $(PROJECT_DIR)/constraints/$(DESIGN)$(if $(GRADE),_$(GRADE))_flow.sdc
 FUNC_SDC      := $(PROJECT_DIR)/constraints/$(DESIGN)$(if $(GRADE),_$(GRADE))_func.sdc
-SYNTH_DEFINES := $(if $(GRADE),FPE_REV_02)
+SYNTH_DEFINES := $(strip $(if $(FLOW_KIND),FPE_REV_02) $(if $(DERIVATIVE),FPE_WEIGHT_256X64))
 SYNTH_EFFORT  ?= $(if $(GRADE),$(SYNTH_EFFORT_GRADE))
 SDC_SOURCES   := $(sort $(wildcard $(PROJECT_DIR)/constraints/*.sdc))
 
@@ -111,10 +121,10 @@ $(NETLIST_REV02): $(HASH_DIR)/synth_rev02.sha
 # Layout
 # ------------------------------------------------------------------
 
-LAYOUT_DIR := $(BUILD)/layout$(if $(GRADE),_$(GRADE))
-RESULTS    := $(LAYOUT_DIR)/results/asap7/$(DESIGN)/$(or $(GRADE),base)
-REPORTS    := $(LAYOUT_DIR)/reports/asap7/$(DESIGN)/$(or $(GRADE),base)
-CONFIG     := $(PROJECT_DIR)/flow/config$(if $(GRADE),_$(GRADE)).mk
+LAYOUT_DIR := $(BUILD)/layout$(if $(FLOW_KIND),_$(FLOW_KIND))
+RESULTS    := $(LAYOUT_DIR)/results/asap7/$(DESIGN)/$(or $(FLOW_KIND),base)
+REPORTS    := $(LAYOUT_DIR)/reports/asap7/$(DESIGN)/$(or $(FLOW_KIND),base)
+CONFIG     := $(PROJECT_DIR)/flow/config$(if $(FLOW_KIND),_$(FLOW_KIND)).mk
 FLOW       = $(LAYOUT_FLOW) DESIGN_CONFIG=$(CONFIG) WORK_HOME=$(LAYOUT_DIR) SYNTH_NETLIST=$(NETLIST)
 
 FLOORPLAN_INPUTS := $(CONFIG) $(addprefix $(PROJECT_DIR)/flow/,macros.tcl pins.tcl scan_swap.tcl pdn.tcl check_layout.tcl)
@@ -203,7 +213,7 @@ $(LAYOUT_DIR)/final.gds: $(HASH_DIR)/final.sha
 # ------------------------------------------------------------------
 
 FLOORPLAN_CHECK = $(PYTHON) $(PROJECT_DIR)/scripts/check_floorplan.py --config $(CONFIG) \
-    --floorplan $(LAYOUT_DIR)/floorplan.def --lef $(LAYOUT_LEFS) $(if $(GRADE),--revision $(GRADE))
+    --floorplan $(LAYOUT_DIR)/floorplan.def --lef $(LAYOUT_LEFS) $(if $(FLOW_KIND),--revision $(FLOW_KIND))
 
 check-floorplan: $(LAYOUT_DIR)/placed.def
 	@$(FLOORPLAN_CHECK) --placed $<
@@ -237,7 +247,7 @@ check-utilization-bad: $(LAYOUT_DIR)/placed.def
 	done
 	@echo "The check refused both cores, as it must."
 
-EQ_DIR     := $(shell readlink -f $(BUILD))/equivalence$(if $(GRADE),_$(GRADE))
+EQ_DIR     := $(shell readlink -f $(BUILD))/equivalence$(if $(FLOW_KIND),_$(FLOW_KIND))
 EQ_NETLIST := $(LAYOUT_DIR)/placed_equivalence.v
 EQ_LIBS     = $(SLOW_CELLS) $(SRAM_LIBS)
 
@@ -246,7 +256,7 @@ eq: $(LAYOUT_DIR)/placed.def
 
 # Constraints and taps of the placed design in every mode and corner
 early: $(LAYOUT_DIR)/placed.def
-	cd $(PROJECT_DIR) && signoff run signoff/$(DESIGN)$(if $(GRADE),_$(GRADE)).toml --early $(patsubst $(PROJECT_DIR)/%,%,$(LAYOUT_DIR))/placed.def
+	cd $(PROJECT_DIR) && signoff run signoff/$(DESIGN)$(if $(FLOW_KIND),_$(FLOW_KIND)).toml --early $(patsubst $(PROJECT_DIR)/%,%,$(LAYOUT_DIR))/placed.def
 
 # ------------------------------------------------------------------
 # Picture
@@ -314,6 +324,8 @@ ci-function: check-counters check-counters-bad check-units check-units-bad
 	    -j $(NUM_CORES) --out build/signoff/ci-eco-metal-lock
 	cd $(PROJECT_DIR) && signoff run $(GRADE_SIGNOFF_CONFIG) --only lock,design \
 	    -j $(NUM_CORES) --out build/signoff/ci-1300-lock
+	cd $(PROJECT_DIR) && signoff run $(DERIVATIVE_SIGNOFF_CONFIG) --only lock,design \
+	    -j $(NUM_CORES) --out build/signoff/ci-256x64-lock
 
 # ------------------------------------------------------------------
 # 1.3 GHz grade
@@ -362,6 +374,25 @@ flow-ci-grade:
 	$(MAKE) --no-print-directory GRADE=1300 check-floorplan eq early
 
 # ------------------------------------------------------------------
+# 256x64 derivative
+# ------------------------------------------------------------------
+
+# The derivative's stages run in a make of their own as well.
+DERIVATIVE_SIGNOFF_CONFIG := signoff/$(DESIGN)_256x64.toml
+
+.PHONY: derivative derivative-place flow-ci-derivative
+derivative:
+	$(MAKE) --no-print-directory DERIVATIVE=256x64 final
+
+derivative-place:
+	$(MAKE) --no-print-directory DERIVATIVE=256x64 place
+
+# Synthesis, placement, the floorplan check, the equivalence proof and the early
+# sign-off run of the derivative, as for the block
+flow-ci-derivative:
+	$(MAKE) --no-print-directory DERIVATIVE=256x64 check-floorplan eq early
+
+# ------------------------------------------------------------------
 # Sign-off
 # ------------------------------------------------------------------
 
@@ -372,17 +403,18 @@ flow-ci-grade:
 # against the base, and each metal-only revision the comparison of its layout
 # with its start. Every step runs to the end, the verdicts are kept in one
 # excerpt, and the target fails unless every one passed.
-REVISIONS       := base eco metal eco-metal 1300
+REVISIONS       := base eco metal eco-metal 1300 256x64
 METAL_REVISIONS := metal eco-metal
 SIGNOFF_FLAGS   ?= --release
 SIGNOFF_EXCERPT := $(BUILD)/signoff_excerpt.txt
 signoff-dir      = build/signoff/$(DESIGN)-$(1)
 
-signoff: $(LAYOUT_DIR)/final.gds $(ECO_DIR)/final.gds $(METAL_GDS) $(NETLIST_REV02) grade
+signoff: $(LAYOUT_DIR)/final.gds $(ECO_DIR)/final.gds $(METAL_GDS) $(NETLIST_REV02) grade derivative
 	rm -f $(SIGNOFF_EXCERPT)
 	for revision in $(REVISIONS); do \
 	    config="$(SIGNOFF_CONFIG) -D variant=$$revision"; \
 	    [ $$revision = 1300 ] && config=$(GRADE_SIGNOFF_CONFIG); \
+	    [ $$revision = 256x64 ] && config=$(DERIVATIVE_SIGNOFF_CONFIG); \
 	    cd $(PROJECT_DIR) && signoff run $$config $(SIGNOFF_FLAGS) -j $(NUM_CORES) \
 	        --out $(call signoff-dir,$$revision) > $(BUILD)/signoff_$$revision.log 2>&1; \
 	    echo "signoff exit $$?" >> $(BUILD)/signoff_$$revision.log; \
@@ -423,7 +455,7 @@ PATHS_SDC_330  = $(FUNC_SDC)
 PATHS_SDC_417  = $(PROJECT_DIR)/eco/$(DESIGN)_eco_func.sdc
 PATHS_RUN     ?= $(PROJECT_DIR)/$(call signoff-dir,$(VARIANT))
 PATHS_SDC_SHIFT = $(PROJECT_DIR)/constraints/$(DESIGN)_shift.sdc
-PATHS_JOBS     = SS:setup:330 $(if $(GRADE),,SS:setup:417) SS:setup:shift FF:hold:$(if $(filter eco%,$(VARIANT)),417,330)
+PATHS_JOBS     = SS:setup:330 $(if $(FLOW_KIND),,SS:setup:417) SS:setup:shift FF:hold:$(if $(filter eco%,$(VARIANT)),417,330)
 
 .PHONY: report-paths
 report-paths:

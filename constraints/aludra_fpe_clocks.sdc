@@ -30,7 +30,7 @@ set_timing_derate -early 0.95
 set_timing_derate -late  1.05
 
 # The SRAM views exist at the typical corner only, so their cells take a wider derate.
-set sram_cells [get_lib_cells {*/fakeregfile_128x64 */fakeram_256x128 */fakeram7_256x32}]
+set sram_cells [get_lib_cells */fake*]
 set_timing_derate -cell_delay -early 0.90 $sram_cells
 set_timing_derate -cell_delay -late  1.10 $sram_cells
 

@@ -23,7 +23,7 @@ export CORNERS      = slow fast
 RVT_SEQ_SLOW = $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib
 RVT_SEQ_FAST = $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_RVT_FF_nldm_220123.lib
 
-SRAM_NAMES = fakeregfile_128x64 fakeram_256x128 fakeram7_256x32
+export SRAM_NAMES = fakeregfile_128x64 fakeram_256x128 fakeram7_256x32
 SRAM_LIBS  = $(foreach name,$(SRAM_NAMES),$(PLATFORM_DIR)/lib/NLDM/$(name).lib)
 
 export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(RVT_SEQ_SLOW) $(SRAM_LIBS)

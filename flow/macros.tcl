@@ -41,6 +41,21 @@ proc ::find_macro {path} {
     return [lindex $found 0]
 }
 
+# Every macro whose path matches, in the netlist's order
+proc ::find_macros {path} {
+    set pattern [string map {/ [./] * .*} $path]
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] isBlock] && [regexp "^${pattern}\$" [$inst getName]]} {
+            lappend found $inst
+        }
+    }
+    if {$found eq {}} {
+        error "no macro matches $path"
+    }
+    return $found
+}
+
 # The halo is kept with the instance, so that the DEF records it; the rows are cut to
 # it by the tap cell step (MACRO_ROWS_HALO_X and _Y).
 proc ::put_macro {path x y orientation halo} {
@@ -84,29 +99,49 @@ for {set bank 0} {$bank < 4} {incr bank} {
 # Weight banks
 # ------------------------------------------------------------------
 
-# Two facing pairs on the south edge, packed against the east edge of the core: W0
-# (MY) and W1 (R0) share a pin channel, as do W2 (MY) and W3 (R0). The lane's
-# field lies between set B and W0 and north of the banks.
-set weight_w  16.72
-set weight_h  84.0
+# Two facing pairs of columns on the south edge, packed against the east edge of the
+# core: W0 (MY) and W1 (R0) share a pin channel, as do W2 (MY) and W3 (R0). The lane's
+# field lies between set B and W0 and north of the banks. The block has one 256x128
+# bank in each column. The 256x64 derivative stacks the two banks of a bank pair in
+# it, the even bin's bank at the south edge, so that both take the same wires as the
+# block's bank and the column grows only by the halo.
+set weight_banks [::find_macros u_wstore/u_bank*/u_mem]
+set weight_master [[lindex $weight_banks 0] getMaster]
+set weight_w  [expr {[$weight_master getWidth] / double($dbu)}]
+set weight_h  [expr {[$weight_master getHeight] / double($dbu)}]
 set pins_w    12.0
 set w3_x      [::snap [expr {$core_x1 - $weight_w}] $site_w]
 set w2_x      [::snap [expr {$w3_x - $pins_w - $weight_w}] $site_w]
 set w1_x      [::snap [expr {$w2_x - $halo - $weight_w}] $site_w]
 set w0_x      [::snap [expr {$w1_x - $pins_w - $weight_w}] $site_w]
-
 set weight_y  [::snap_up $core_y0 $track_h]
-::put_macro u_wstore/u_bank0/u_mem $w0_x $weight_y MY $halo
-::put_macro u_wstore/u_bank1/u_mem $w1_x $weight_y R0 $halo
-::put_macro u_wstore/u_bank2/u_mem $w2_x $weight_y MY $halo
-::put_macro u_wstore/u_bank3/u_mem $w3_x $weight_y R0 $halo
+
+if {[llength $weight_banks] == 4} {
+    set column_banks 1
+    set weight_column_h $weight_h
+    ::put_macro u_wstore/u_bank0/u_mem $w0_x $weight_y MY $halo
+    ::put_macro u_wstore/u_bank1/u_mem $w1_x $weight_y R0 $halo
+    ::put_macro u_wstore/u_bank2/u_mem $w2_x $weight_y MY $halo
+    ::put_macro u_wstore/u_bank3/u_mem $w3_x $weight_y R0 $halo
+} elseif {[llength $weight_banks] == 8} {
+    set column_banks 2
+    set stack_pitch [::snap_up [expr {$weight_h + $halo}] $track_h]
+    set weight_column_h [expr {$stack_pitch + $weight_h}]
+    foreach {column x orientation} [list 0 $w0_x MY 1 $w1_x R0 2 $w2_x MY 3 $w3_x R0] {
+        ::put_macro u_wstore/u_bank[expr {2 * $column}]/u_mem $x $weight_y $orientation $halo
+        ::put_macro u_wstore/u_bank[expr {2 * $column + 1}]/u_mem $x [expr {$weight_y + $stack_pitch}] $orientation $halo
+    }
+} else {
+    error "[llength $weight_banks] weight banks, not 4 or 8"
+}
+utl::info FLW 904 [format "%d weight banks, %d to a column %.3f um tall" [llength $weight_banks] $column_banks $weight_column_h]
 
 # ------------------------------------------------------------------
 # Feedback bank
 # ------------------------------------------------------------------
 
 # Above W0, facing east into the lane and output FIFO region.
-set feedback_y [::snap_up [expr {$weight_y + $weight_h + $halo}] $track_h]
+set feedback_y [::snap_up [expr {$weight_y + $weight_column_h + $halo}] $track_h]
 ::put_macro u_fbbank/*u_mem $w0_x $feedback_y MY $halo
 
 # ------------------------------------------------------------------
@@ -116,9 +151,9 @@ set feedback_y [::snap_up [expr {$weight_y + $weight_h + $halo}] $track_h]
 # The weight-bank pin channels open north into the lane region; a soft blockage
 # at each mouth keeps the placer from closing the exit of their 266 bus wires.
 set mouth_h 6.0
-set mouth_y [expr {$weight_y + $weight_h - $mouth_h}]
+set mouth_y [expr {$weight_y + $weight_column_h - $mouth_h}]
 foreach {left right} [list [expr {$w0_x + $weight_w}] $w1_x [expr {$w2_x + $weight_w}] $w3_x] {
-    create_blockage -region [list $left $mouth_y $right [expr {$weight_y + $weight_h + $halo}]] -soft
+    create_blockage -region [list $left $mouth_y $right [expr {$weight_y + $weight_column_h + $halo}]] -soft
 }
 
 # The butterfly channel between the working sets opens at its north and south ends.

@@ -42,7 +42,7 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # Each SRAM draws its current through its M4 rails, so M5 straps run over it at twice
 # the core density and meet every M8 strap with a stack of their own.
-define_pdn_grid -name sram -voltage_domains CORE -macro -cells {fakeregfile_128x64 fakeram_256x128 fakeram7_256x32} \
+define_pdn_grid -name sram -voltage_domains CORE -macro -cells $::env(SRAM_NAMES) \
     -halo {2.0 2.0 2.0 2.0}
 add_pdn_stripe -grid sram -layer M5 -width 0.312 -spacing 0.072 -pitch 2.7 -offset 0.3
 add_pdn_connect -grid sram -layers {M4 M5}

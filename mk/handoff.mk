@@ -2,7 +2,7 @@
 # handoff.mk  Hand-off views of each layout revision
 # ------------------------------------------------------------------
 
-HANDOFF_REVISIONS ?= base eco metal eco-metal 1300
+HANDOFF_REVISIONS ?= base eco metal eco-metal 1300 256x64
 HANDOFF_DIR       := $(BUILD)/handoff
 HANDOFF_WORK      := $(HANDOFF_DIR)/work
 HANDOFF_SHIFT_SDC := $(PROJECT_DIR)/constraints/$(DESIGN)_shift.sdc
@@ -26,9 +26,11 @@ eco-metal_FUNC_SDC = $(eco_FUNC_SDC)
 eco-metal_RECORDS  = $(addprefix $(BUILD)/eco-metal/,spare_use.txt splice_check.txt changed_nets.txt)
 1300_LAYOUT        = $(BUILD)/vt_1300/final
 1300_FUNC_SDC      = $(PROJECT_DIR)/constraints/$(DESIGN)_1300_func.sdc
+256x64_LAYOUT      = $(BUILD)/layout_256x64/final
+256x64_FUNC_SDC    = $(base_FUNC_SDC)
 
-.PHONY: handoff $(foreach rev,base eco metal eco-metal 1300,handoff-$(rev) check-views-$(rev) check-views-bad-$(rev)) \
-        check-views check-views-bad
+.PHONY: handoff $(foreach rev,base eco metal eco-metal 1300 256x64,handoff-$(rev) check-views-$(rev) check-views-bad-$(rev)) \
+        check-views check-views-bad handoff-views-256x64 check-views-256x64-own check-views-bad-256x64-own
 
 handoff: $(addprefix handoff-,$(HANDOFF_REVISIONS))
 
@@ -117,6 +119,14 @@ handoff-eco-metal: $(BUILD)/eco-metal/final.gds
 handoff-1300:
 	$(call handoff-views,1300)
 
+# The derivative is taken as it stands too. Its steps run in a make of their own,
+# whose macro views are the derivative's.
+handoff-256x64:
+	$(MAKE) --no-print-directory DERIVATIVE=256x64 handoff-views-256x64
+
+handoff-views-256x64:
+	$(call handoff-views,256x64)
+
 # ------------------------------------------------------------------
 # Checks
 # ------------------------------------------------------------------
@@ -130,24 +140,46 @@ view-check = $(PYTHON) $(PROJECT_DIR)/scripts/check_views.py --set $(HANDOFF_DIR
 check-views: $(addprefix check-views-,$(HANDOFF_REVISIONS))
 check-views-bad: $(addprefix check-views-bad-,$(HANDOFF_REVISIONS))
 
-check-views-base check-views-eco check-views-metal check-views-eco-metal check-views-1300: check-views-%:
-	mkdir -p $(HANDOFF_WORK)/$*
-	$(call view-check,$*) > $(HANDOFF_WORK)/$*/check_views.txt; status=$$?; \
-	    cat $(HANDOFF_WORK)/$*/check_views.txt; exit $$status
+check-views-256x64:
+	$(MAKE) --no-print-directory DERIVATIVE=256x64 check-views-256x64-own
+
+check-views-bad-256x64:
+	$(MAKE) --no-print-directory DERIVATIVE=256x64 check-views-bad-256x64-own
+
+# $(call check-views-run,REV)
+define check-views-run
+mkdir -p $(HANDOFF_WORK)/$(1)
+$(call view-check,$(1)) > $(HANDOFF_WORK)/$(1)/check_views.txt; status=$$?; \
+    cat $(HANDOFF_WORK)/$(1)/check_views.txt; exit $$status
+endef
 
 # The check must refuse an abstract whose s_fwd_tvalid has moved to the east
 # edge, and a model that has lost the arcs from core_clk to m_wt_tvalid.
+# $(call check-views-bad-run,REV)
+define check-views-bad-run
+mkdir -p $(HANDOFF_WORK)/$(1)/bad
+$(PYTHON) $(PROJECT_DIR)/scripts/check_views.py --move-pin s_fwd_tvalid east \
+    $(HANDOFF_DIR)/$(1)/$(DESIGN).lef $(HANDOFF_WORK)/$(1)/bad/$(DESIGN).lef
+if $(call view-check,$(1),--lef $(HANDOFF_WORK)/$(1)/bad/$(DESIGN).lef) > $(HANDOFF_WORK)/$(1)/bad/moved_pin.txt; then \
+    cat $(HANDOFF_WORK)/$(1)/bad/moved_pin.txt; echo "the moved pin passed"; exit 1; fi
+grep -E '^(FAIL abstract: s_fwd_tvalid|RESULT)' $(HANDOFF_WORK)/$(1)/bad/moved_pin.txt
+grep -q '^FAIL abstract: s_fwd_tvalid is on the east edge' $(HANDOFF_WORK)/$(1)/bad/moved_pin.txt
+$(PYTHON) $(PROJECT_DIR)/scripts/check_views.py --drop-arc m_wt_tvalid core_clk \
+    $(HANDOFF_DIR)/$(1)/$(DESIGN)_SS.lib $(HANDOFF_WORK)/$(1)/bad/$(DESIGN)_SS.lib
+if $(call view-check,$(1),--model $(HANDOFF_WORK)/$(1)/bad/$(DESIGN)_SS.lib) > $(HANDOFF_WORK)/$(1)/bad/dropped_arc.txt; then \
+    cat $(HANDOFF_WORK)/$(1)/bad/dropped_arc.txt; echo "the model without an arc passed"; exit 1; fi
+grep -E '^(m_wt_\* outputs|FAIL model|RESULT)' $(HANDOFF_WORK)/$(1)/bad/dropped_arc.txt
+grep -q '^FAIL model: m_wt_\* outputs setup' $(HANDOFF_WORK)/$(1)/bad/dropped_arc.txt
+endef
+
+check-views-base check-views-eco check-views-metal check-views-eco-metal check-views-1300: check-views-%:
+	$(call check-views-run,$*)
+
 check-views-bad-base check-views-bad-eco check-views-bad-metal check-views-bad-eco-metal check-views-bad-1300: check-views-bad-%:
-	mkdir -p $(HANDOFF_WORK)/$*/bad
-	$(PYTHON) $(PROJECT_DIR)/scripts/check_views.py --move-pin s_fwd_tvalid east \
-	    $(HANDOFF_DIR)/$*/$(DESIGN).lef $(HANDOFF_WORK)/$*/bad/$(DESIGN).lef
-	if $(call view-check,$*,--lef $(HANDOFF_WORK)/$*/bad/$(DESIGN).lef) > $(HANDOFF_WORK)/$*/bad/moved_pin.txt; then \
-	    cat $(HANDOFF_WORK)/$*/bad/moved_pin.txt; echo "the moved pin passed"; exit 1; fi
-	grep -E '^(FAIL abstract: s_fwd_tvalid|RESULT)' $(HANDOFF_WORK)/$*/bad/moved_pin.txt
-	grep -q '^FAIL abstract: s_fwd_tvalid is on the east edge' $(HANDOFF_WORK)/$*/bad/moved_pin.txt
-	$(PYTHON) $(PROJECT_DIR)/scripts/check_views.py --drop-arc m_wt_tvalid core_clk \
-	    $(HANDOFF_DIR)/$*/$(DESIGN)_SS.lib $(HANDOFF_WORK)/$*/bad/$(DESIGN)_SS.lib
-	if $(call view-check,$*,--model $(HANDOFF_WORK)/$*/bad/$(DESIGN)_SS.lib) > $(HANDOFF_WORK)/$*/bad/dropped_arc.txt; then \
-	    cat $(HANDOFF_WORK)/$*/bad/dropped_arc.txt; echo "the model without an arc passed"; exit 1; fi
-	grep -E '^(m_wt_\* outputs|FAIL model|RESULT)' $(HANDOFF_WORK)/$*/bad/dropped_arc.txt
-	grep -q '^FAIL model: m_wt_\* outputs setup' $(HANDOFF_WORK)/$*/bad/dropped_arc.txt
+	$(call check-views-bad-run,$*)
+
+check-views-256x64-own:
+	$(call check-views-run,256x64)
+
+check-views-bad-256x64-own:
+	$(call check-views-bad-run,256x64)

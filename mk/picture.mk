@@ -12,8 +12,10 @@ PICTURE_METAL_NETS := $(BUILD)/metal/changed_nets.txt
 PICTURE_METAL      := $(PROJECT_DIR)/doc/$(DESIGN)_metal_nets.png
 PICTURE_GRADE_DEF  := $(BUILD)/vt_1300/final.def
 PICTURE_GRADE      := $(PROJECT_DIR)/doc/$(DESIGN)_1300_units.png
+PICTURE_DERIVATIVE_DEF := $(BUILD)/layout_256x64/final.def
+PICTURE_DERIVATIVE     := $(PROJECT_DIR)/doc/$(DESIGN)_256x64_units.png
 
-.PHONY: readme-image metal-image grade-image
+.PHONY: readme-image metal-image grade-image derivative-image
 
 # ------------------------------------------------------------------
 # Unit maps
@@ -33,6 +35,13 @@ grade-image: $(PICTURE_GRADE)
 
 $(PICTURE_GRADE): $(PICTURE_GRADE_DEF) $(PICTURE_SCRIPT)
 	$(PYTHON) $(PICTURE_SCRIPT) --title "$(DESIGN)  1.3 GHz grade" --lef $(LAYOUT_LEFS) --out $@ $<
+
+# The derivative's picture takes its own macro views, in a make of its own.
+derivative-image:
+	$(MAKE) --no-print-directory DERIVATIVE=256x64 $(PICTURE_DERIVATIVE)
+
+$(PICTURE_DERIVATIVE): $(PICTURE_DERIVATIVE_DEF) $(PICTURE_SCRIPT)
+	$(PYTHON) $(PICTURE_SCRIPT) --title "$(DESIGN)  256x64 derivative" --lef $(LAYOUT_LEFS) --out $@ $<
 
 # ------------------------------------------------------------------
 # Changed nets of revision metal

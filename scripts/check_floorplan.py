@@ -4,14 +4,16 @@
 # ------------------------------------------------------------------
 """Holds a placed or routed DEF and the flow settings to the floorplan and scan targets.
 
-    check_floorplan.py --config CONFIG --floorplan DEF --placed DEF --lef LEF... [--revision eco]
+    check_floorplan.py --config CONFIG --floorplan DEF --placed DEF --lef LEF... [--revision REVISION]
     check_floorplan.py --move-pin PORT SIDE IN_DEF OUT_DEF
     check_floorplan.py --resize-core X0 Y0 X1 Y1 IN_CONFIG OUT_CONFIG
     check_floorplan.py --drop-spares CLUSTER IN_DEF OUT_DEF
 
 The pin sides are those of the base revision unless --revision eco or eco-metal
 is given, in which the weight stream leaves on the east edge, north of weight
-bank W3. In the metal-only revisions, spares may be reconnected from their ties. The
+bank W3. In the metal-only revisions, spares may be reconnected from their ties.
+With --revision 256x64 the weight store is eight 256x64 banks, stacked two to a
+column. The
 other forms write bad input that the check must refuse: a copy of a DEF with
 one pin moved to another edge, a copy of the flow settings with another core
 outline, and a copy of a DEF without one spare cluster.
@@ -55,6 +57,15 @@ PIN_SIDES = [
 ]
 ECO_PIN_SIDES = [(r"m_wt_", "right", "north of W3")] + [entry for entry in PIN_SIDES if entry[0] != r"m_wt_"]
 W3 = (r"u_wstore[./]u_bank3[./].*u_mem$", "fakeram_256x128")
+
+# The 256x64 derivative stacks the two banks of each bank pair in one column, the
+# even bank on the south edge and the odd one a stack pitch (42 um and the halo, on
+# the track pitch) above it.
+DERIVATIVE_ROLES = [role for role in MACRO_ROLES if role[3] != "weights"] + [
+    (r"u_wstore[./]u_bank([0145])[./].*u_mem$", "fakeram_256x64", "FN", "weights"),
+    (r"u_wstore[./]u_bank([2367])[./].*u_mem$", "fakeram_256x64", "N", "weights"),
+]
+STACK_PITCH = 44.016
 HORIZONTAL_FLIPS = {"FN", "S"}
 
 
@@ -222,10 +233,10 @@ def check_utilization(report, floorplan, placed, masters, core, target=START_UTI
     print(f"      placed utilization     {100 * utilization(placed, masters, core):.1f} %")
 
 
-def macro_roles(placed):
+def macro_roles(placed, table=MACRO_ROLES):
     found = collections.defaultdict(list)
     for name, item in placed.components.items():
-        for pattern, master, orient, role in MACRO_ROLES:
+        for pattern, master, orient, role in table:
             match = re.search(pattern, name)
             if match and item["master"] == master:
                 index = int(match.group(1)) if match.groups() else 0
@@ -233,12 +244,14 @@ def macro_roles(placed):
     return found
 
 
-def check_macros(report, placed, masters, core):
+def check_macros(report, placed, masters, core, derivative=False):
     macros = {name: item for name, item in placed.components.items()
               if masters.get(item["master"], {}).get("class") == "BLOCK"}
-    roles = macro_roles(placed)
+    roles = macro_roles(placed, DERIVATIVE_ROLES if derivative else MACRO_ROLES)
     counts = {role: len(entries) for role, entries in roles.items()}
-    report.check("macro count", len(macros) == 13 and counts == {"set A": 4, "set B": 4, "weights": 4, "feedback": 1},
+    weights = 8 if derivative else 4
+    report.check("macro count", len(macros) == 9 + weights
+                 and counts == {"set A": 4, "set B": 4, "weights": weights, "feedback": 1},
                  f"{len(macros)} macros, by role {counts}")
 
     wrong = [f"{name} {item['orient']} (want {orient})" for entries in roles.values()
@@ -265,10 +278,17 @@ def check_macros(report, placed, masters, core):
     set_b = min(item["x"] for _, _, item, _ in roles.get("set B", [(0, "", {"x": 0}, "")]))
     if not set_a < set_b:
         faults.append("set A is not west of set B")
-    for _, name, item, _ in roles.get("weights", []):
-        if not 0 <= item["y"] - core[1] < TRACK_PITCH:
+    stacked = {index: item for index, _, item, _ in roles.get("weights", [])}
+    for index, name, item, _ in roles.get("weights", []):
+        if derivative and index % 2:
+            below = stacked.get(index - 1)
+            if not below or abs(item["x"] - below["x"]) > 1e-6 or abs(item["y"] - below["y"] - STACK_PITCH) > 1e-6:
+                faults.append(f"{name} is not {STACK_PITCH} um above bank {index - 1}")
+        elif not 0 <= item["y"] - core[1] < TRACK_PITCH:
             faults.append(f"{name} is off the south edge of the core")
-    report.check("macro arrangement", not faults, "; ".join(faults) or f"columns at a {BANK_PITCH} um pitch, weights on the south edge")
+    weight_place = "odd weight banks stacked on the even ones" if derivative else "weights"
+    report.check("macro arrangement", not faults,
+                 "; ".join(faults) or f"columns at a {BANK_PITCH} um pitch, {weight_place} on the south edge")
 
     halos = [name for name, item in macros.items() if not item["halo"] or min(item["halo"]) < HALO - 1e-6]
     report.check("macro halos", not halos, f"missing or under {HALO} um: {halos or 'none'}")
@@ -632,7 +652,7 @@ def main():
     parser.add_argument("--floorplan")
     parser.add_argument("--placed")
     parser.add_argument("--lef", nargs="+", default=[])
-    parser.add_argument("--revision", choices=["base", "eco", "metal", "eco-metal", "1300"], default="base")
+    parser.add_argument("--revision", choices=["base", "eco", "metal", "eco-metal", "1300", "256x64"], default="base")
     parser.add_argument("--move-pin", nargs=4, metavar=("PORT", "SIDE", "IN", "OUT"))
     parser.add_argument("--resize-core", nargs=6, metavar=("X0", "Y0", "X1", "Y1", "IN", "OUT"))
     parser.add_argument("--drop-spares", nargs=3, metavar=("CLUSTER", "IN", "OUT"))
@@ -659,10 +679,10 @@ def main():
 
     report = Report()
     check_outline(report, placed, core)
-    # A speed grade keeps the block's die, so its own netlist sets the starting utilization.
+    # A flow variant on the block's die may give its own starting utilization.
     target = float(settings.get("START_UTILIZATION", START_UTILIZATION))
     check_utilization(report, floorplan, placed, masters, core, target)
-    check_macros(report, placed, masters, core)
+    check_macros(report, placed, masters, core, args.revision == "256x64")
     check_blockages(report, placed, core)
     check_pins(report, placed, masters, "eco" if args.revision.startswith("eco") else "base")
     check_layers(report, placed, settings)

@@ -2,7 +2,8 @@
 # aludra_fpe.toml  Sign-off configuration of the estimator block
 # ------------------------------------------------------------------
 
-include = ["signoff/$variant.toml", "signoff/common.toml", "signoff/aludra_fpe.limits.toml"]
+include = ["signoff/$variant.toml", "signoff/common.toml", "signoff/weights_256x128.toml",
+           "signoff/aludra_fpe.limits.toml"]
 name    = "aludra_fpe-$variant"
 
 [vars]

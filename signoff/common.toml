@@ -1,12 +1,12 @@
 # ------------------------------------------------------------------
-# common.toml  Sign-off settings shared by both speed grades
+# common.toml  Sign-off settings shared by the block, grade and derivative
 # ------------------------------------------------------------------
 
 # ------------------------------------------------------------------
 # Modes
 # ------------------------------------------------------------------
 
-# Each revision gives its own functional mode; scan shift is common to both.
+# Each build gives its own functional mode; scan shift is common to all.
 
 [[mode]]
 name = "shift"
@@ -19,10 +19,6 @@ sdc  = ["constraints/aludra_fpe_shift.sdc"]
 [[macro]]
 name  = "fakeregfile_128x64"
 model = ["tb/models/fakeregfile_128x64.sv"]
-
-[[macro]]
-name  = "fakeram_256x128"
-model = ["tb/models/fakeram_256x128.sv"]
 
 [[macro]]
 name  = "fakeram7_256x32"
