@@ -51,7 +51,8 @@ endef
 
 # Clock wire layer and routing layers as the flow sets them
 DIAG_CLOCK_LAYER = $(shell sed -n 's/^set_wire_rc -clock -layer \([A-Za-z0-9]*\)$$/\1/p' $(PROJECT_DIR)/flow/clock_trunk.tcl)
-diag-setting     = $(shell sed -n 's/^export $(1) *= *//p' $(CONFIG))
+# A flow variant's settings include the block's, so its own file is read first.
+diag-setting     = $(firstword $(shell sed -n 's/^export $(1) *= *//p' $(CONFIG) $(PROJECT_DIR)/flow/config.mk))
 
 DIAG_HOLD_ENV = LEFS="$(LAYOUT_LEFS)" DEF=$(DIAG_DEF) SDC=$(DIAG_SDC) SPEF=$(DIAG_SPEF) \
     SET_RC=$(PLATFORM_DIR)/setRC.tcl CLOCK_WIRE_LAYER=$(DIAG_CLOCK_LAYER) \

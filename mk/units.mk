@@ -4,7 +4,8 @@
 
 .PHONY: check-units check-units-bad check-unit-ahb-cdc check-unit-bin-lane check-unit-clock-gate \
         check-unit-fft-engine check-unit-framer check-unit-skid check-unit-ahb-cdc-bad \
-        check-unit-bin-lane-bad check-unit-bin-lane-256x64-bad check-unit-clock-gate-bad check-unit-fft-engine-bad \
+        check-unit-bin-lane-bad check-unit-bin-lane-256x64-bad \
+        check-unit-bin-lane-256x64-collision-bad check-unit-clock-gate-bad check-unit-fft-engine-bad \
         check-unit-framer-bad check-unit-skid-bad
 
 UNITS_DIR   := $(BUILD)/units
@@ -178,6 +179,23 @@ check-unit-bin-lane-256x64-bad:
 	@$(call refuse-unit,bin_lane_256x64_lost_write,BENCH FAIL); \
 	grep -q '^step 1: beat 40 got x' $(UNITS_DIR)/bin_lane_256x64_lost_write/sim.log \
 	    || { echo "the bad run failed elsewhere"; exit 1; }
+
+# The eight-bank store with its read select taken from the write's bank pair, so
+# that the reads and write-backs that pass 4 overlaps meet on one bank pair. The
+# store's assertion must stop the run.
+check-unit-bin-lane-bad: check-unit-bin-lane-256x64-collision-bad
+check-unit-bin-lane-256x64-collision-bad:
+	$(call start-unit,bin_lane_256x64_collision)
+	$(PYTHON) $(PROJECT_DIR)/tb/unit/bin_lane_vectors.py $(UNITS_DIR)/bin_lane_256x64_collision/vectors
+	sed -e 's/assign bank_read\[b\]  = read_enable \&\& (read_pair ==/assign bank_read[b]  = read_enable \&\& (write_pair ==/' \
+	    $(call unit-rtl,weight_store_256x64) > $(UNITS_DIR)/bin_lane_256x64_collision/weight_store_256x64.sv
+	grep -q 'read_enable && (write_pair ==' $(UNITS_DIR)/bin_lane_256x64_collision/weight_store_256x64.sv
+	$(call simulate-unit,bin_lane_256x64_collision,bin_lane_tb,+define+FPE_WEIGHT_256X64 \
+	    $(subst $(call unit-rtl,weight_store_256x64),weight_store_256x64.sv,$(BIN_LANE_FILES_256X64)),+vectors=vectors)
+	@$(call refuse-unit,bin_lane_256x64_collision,BENCH FAIL); \
+	line=$$(grep -n 'assert property' $(UNITS_DIR)/bin_lane_256x64_collision/weight_store_256x64.sv | cut -d: -f1); \
+	grep -q "weight_store_256x64.sv:$$line:" $(UNITS_DIR)/bin_lane_256x64_collision/sim.log \
+	    || { echo "the store's assertion did not fire"; exit 1; }
 
 # A passing log with its BENCH PASS line taken out
 check-unit-clock-gate-bad:

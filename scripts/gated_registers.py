@@ -5,19 +5,23 @@
 """Usage: gated_registers.py NETLIST [--lef LEF...]
 
 The clock pin (CLK) of every register is traced back through buffers and
-inverters to the output of a clock gate or to a clock port. A clock net that
-ends anywhere else, or nowhere, stops the script.
+inverters to the output of a clock gate, to a clock port or to a tie cell (a
+spare register, whose clock is tied until a metal-only change uses it). A clock
+net that ends anywhere else, or nowhere, stops the script.
 """
 
 import argparse
 import collections
+import re
 import sys
 
 from flat_netlist import BUFFER_OR_INVERTER, CLOCK_GATE, REGISTER, Netlist, NetlistError
 
+TIE_CELL = re.compile(r"TIE(LO|HI)x\d+_ASAP7")
+
 
 def clock_source(netlist, net, start):
-    """(kind, name) of the gate or port behind a clock net: kind is gate or port."""
+    """(kind, name) of the gate, port or tie behind a clock net: kind is gate, port or tied."""
     seen = set()
     while True:
         if net in seen:
@@ -31,6 +35,8 @@ def clock_source(netlist, net, start):
             return "port", pin
         if CLOCK_GATE.match(instance.master.name):
             return "gate", instance.name
+        if TIE_CELL.match(instance.master.name):
+            return "tied", "tied"
         inputs = netlist.inputs(instance)
         if not BUFFER_OR_INVERTER.match(instance.master.name) or len(inputs) != 1:
             raise NetlistError(f"the clock of {start} passes {instance.name} ({instance.master.name}), "
