@@ -727,3 +727,70 @@ with the fix that followed.
        44,100 cells and estimates about 16.8 mW.
      - floorplan check ``spare clusters`` and ``spare reach``, sign-off
        ``goals`` (placed cells, power)
+
+256x64 derivative of release 1.5
+================================
+
+The plan of the 256x64 derivative (the section 256x64 derivative of the
+specification) was reviewed by a reader who had only the requirements, the
+derivative's requirements and locked limits, and the specification. The
+derivative's first synthesis and a trial floorplan and placement (run 029)
+had been run before the review, against the rule that the plan is reviewed
+before any layout. No figure of that placement went into the plan, and the
+layout was taken past placement only after the findings below were answered.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 8 30 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - Nothing showed that the store's assertion can fire. Taken at the
+       macros' enables, a read and a write in one cycle would look like a
+       plain write and the read would return stale data, and "armed after
+       four cycles of reset" did not name the reset.
+     - medium
+     - The assertion judges the store's decoded requests ahead of the
+       enables and is disabled by the store's reset, the synchronized core
+       reset. A bad run of the lane's unit bench takes the read select from
+       the write's bank pair and must be stopped by the assertion.
+     - ``make check-units-bad`` (``bin_lane_256x64_collision``)
+   * - D2
+     - The pass 3 argument ("an odd latency") holds for one lane only. With
+       two lanes a pair is read every cycle, and a write-back latency that
+       is a multiple of 4 would meet a read of its own bank pair.
+     - low
+     - The plan states the conditions for one and two lanes and that only
+       ``LANES = 1`` is built, which the top level enforces.
+     - sign-off ``bench`` (the assertion in every run)
+   * - D3
+     - The IR estimate counted one clock edge of the four added banks
+       (6 mW, not 13 mW) and claimed that the drop over the macros does not
+       grow, while each weight column draws up to 35% more.
+     - low
+     - The plan counts both edges (about 156 mW), places the block's worst
+       drop in the west field (1.119% and 1.225%, against 0.58% and 0.61% in
+       the weight field) and scales the weight field alone.
+     - sign-off ``ir``
+   * - D4
+     - A pin channel carries four banks' pins (556), not two (278), and the
+       write data does not reach both banks of a pair, only the address
+       does.
+     - low
+     - Counts and the SRAM input budget corrected. The odd bank's write
+       data, enables and read data are named as the paths that grow.
+     - sign-off ``slack``, ``make report-paths VARIANT=256x64``
+   * - D5
+     - The netlist had 697 more cells than the block's revision 01, 938 of
+       them in the lane, whose RTL is unchanged, and the estimates of cells
+       and power were scaled from it unexplained.
+     - low
+     - The plan compares with the block's revision 02 by the same script
+       (36,437 cells; 1,085 more, 1,059 of them in the lane), states that
+       the lane's synthesis varies by about 6% and that the margins exceed
+       it.
+     - sign-off ``goals`` (placed cells, power)

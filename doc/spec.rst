@@ -648,6 +648,31 @@ SRAM is clocked about 25 ps before its neighbours. That takes about 25 ps off
 the delay that each SRAM input needs for its 50 ps of hold, and the SRAM's read
 path, which has room, starts earlier.
 
+The hold estimate's error was measured again in the same way on the release
+1.3 base, whose layout release 1.4 keeps, and on the 1.3 GHz grade as released
+in 1.4, after its threshold recovery. Each layout was timed against its own
+sign-off run and constraints. The figures are listed below in ps. The
+endpoints are those under 60 ps of sign-off slack, ports and clock gate
+enables included, and the columns under 30 ps give the largest error on the
+endpoints under 30 ps of sign-off slack.
+
+================  =========  ======  ======  ==========  =========  ==========  =======
+Layout            Endpoints  D pin   SI pin  SRAM input  Registers  SRAM input  Worst
+                                                         under 30   under 30    slack
+================  =========  ======  ======  ==========  =========  ==========  =======
+Release 1.3 base  12,450     14.1    8.5     13.0        11.5       12.6        +11.1
+1.3 GHz grade     11,962     13.6    12.6    12.9        8.1        12.9        +11.5
+================  =========  ======  ======  ==========  =========  ==========  =======
+
+On the grade the margin of 14 ps, and 15 ps at the SRAM inputs, covers every
+endpoint judged. On the release 1.3 base it covers every endpoint but the D
+pin of ``u_lane0.weight_carry[0][25]``, whose error of 14.05 ps is 0.05 ps over
+the margin and which keeps +37.7 ps at sign-off. On the endpoints under 30 ps
+the error stays at least 2 ps below the margin in both layouts, and the ports
+and clock gate enables err by at most 3.9 ps. The margin therefore covers the
+grade in full and the base but for one endpoint that sign-off leaves far from
+zero, and it stays as it is.
+
 Threshold voltages
 ==================
 
@@ -1474,3 +1499,274 @@ already answered a request cut short, so the acknowledge arrives within 2 or
 3 ``core_clk`` cycles of the release. The synchronizers lose 64 ps of
 resolution time, and the kit gives no metastability data, so no MTBF figure
 is given.
+
+256x64 derivative
+=================
+
+The 256x64 derivative is the 1.2 GHz block for a chip whose memory list holds
+the 256x64 single-port macro (``fakeram_256x64``, 16.72 × 42.0 µm) and not the
+256x128. It keeps the weight store's 2,048 bin entries in eight 256x64 banks,
+one bin a word, in place of four 256x128 banks with two bins a word. It
+implements revision 02 of the function (saturating UPDATES and DROPS, ID
+0x4650_4502), and every port, register and stream transfer is that of the
+block's revision 02, bit-exact with the model. It is built from the block's
+RTL with the defines ``FPE_REV_02`` and ``FPE_WEIGHT_256X64`` (``make
+derivative``). The I/O ECO (east weight stream, 417 ps) is not part of the
+derivative.
+
+Targets
+-------
+
+The derivative's targets differ from the 1.2 GHz block's only as listed
+below. Clocks, modes, port budgets, pin sides, IR drop, routing layers, clock
+tree, SLVT share, update length and the spare rule are the block's.
+
+==========================  =========================  ===========================
+Item                        1.2 GHz block              256x64 derivative
+==========================  =========================  ===========================
+Weight banks                4 × ``fakeram_256x128``    8 × ``fakeram_256x64``
+Macros                      13                         17
+IR power of a weight bank   6 mW                       3 mW
+Die area                    31,330 to 32,000 µm²       31,000 to 32,600 µm²
+Placed cells                at most 44,000             at most 44,900
+Standard-cell power         at most 16.0 mW            at most 16.0 mW
+Function                    revisions 01 and 02        revision 02
+Stream budgets              330 ps (base), 417 (ECO)   330 ps
+==========================  =========================  ===========================
+
+Weight store
+------------
+
+The derivative's store (``weight_store_256x64``) keeps the ports of the
+block's (``weight_store``), so the lane, the sequencer and the weight output
+are unchanged. The top level picks the store with the define
+``FPE_WEIGHT_256X64``, and the instance stays ``u_wstore``. The banks are
+``u_bank0`` to ``u_bank7``, each a ``weightbank_256x64`` wrapper whose macro
+instance is ``u_mem``.
+
+Bin ``k`` (0 to 511) of band ``b`` (0 to 3) lies in bank ``k[2:0]`` at word
+``{b[1:0], k[8:3]}``, as the entry ``{P[15:0], WQ[23:0], WI[23:0]}`` in bits
+[63:48], [47:24] and [23:0]. The lane addresses the store by pair, ``j = k >>
+1``, as in the block. Pair ``j`` of band ``b`` is bank pair ``j[1:0]``, whose
+even bin lies in bank ``2·j[1:0]`` and odd bin in bank ``2·j[1:0] + 1``,
+both at word ``{b[1:0], j[7:2]}``. The table below lists the first bins of a
+band.
+
+======  =====  =====  ===================  =========================
+Bin     Pair   Bank   Word                 Block (bank, word, bits)
+======  =====  =====  ===================  =========================
+0       0      0      ``{b, 0}``           0, ``{b, 0}``, [63:0]
+1       0      1      ``{b, 0}``           0, ``{b, 0}``, [127:64]
+2       1      2      ``{b, 0}``           1, ``{b, 0}``, [63:0]
+7       3      7      ``{b, 0}``           3, ``{b, 0}``, [127:64]
+8       4      0      ``{b, 1}``           0, ``{b, 1}``, [63:0]
+511     255    7      ``{b, 63}``          3, ``{b, 63}``, [127:64]
+======  =====  =====  ===================  =========================
+
+Each word of the block's bank ``n`` is thus split into the same word of banks
+``2n`` (bits [63:0]) and ``2n + 1`` (bits [127:64]). The two banks of a bank
+pair share one address and one enable, and the read register takes their two
+words side by side, so the store returns the block's 128-bit pair word in the
+same cycle. The store holds 8 × 256 = 2,048 entries, 512 bins for each of
+four bands.
+
+Access schedule
+---------------
+
+Every access of the block's bank ``n`` becomes one access of both banks of
+bank pair ``n``, in the same cycle. The lane's schedule is the block's and is
+listed below by pass, with ``t`` the cycle in which the lane issues a bin.
+
+============  ==================================  ==================================
+Pass          Reads                               Writes
+============  ==================================  ==================================
+Clear         none                                all eight banks, word ``w`` in
+                                                  cycle ``w``, 256 cycles
+1 (filter)    pair ``j`` when bin ``2j`` issues   none
+2 (error)     none                                none
+3 (power)     pair ``j`` when bin ``2j`` issues   pair ``j`` 9 cycles after its read
+4 (weights)   pair ``j`` when bin ``2j`` issues   pair ``j`` 6 cycles after bin
+                                                  ``2j + 1`` issues
+============  ==================================  ==================================
+
+A single-port bank never gets a read and a write in one cycle, for these
+reasons.
+
+* The clear writes every bank in each of its cycles and issues no read. The
+  framer holds both input streams stalled until it ends, so no update runs
+  meanwhile.
+* Pass 1 reads only, and pass 2 does not touch the store.
+* In pass 3 the lane issues a bin in every cycle, so reads fall on every
+  second cycle and visit bank pairs 0, 1, 2 and 3 in turn, and each bank pair
+  is read every 8 cycles. A write-back comes an odd number of cycles (9) after
+  its read, so it falls in a cycle without any read. A latency that is a
+  multiple of 8 would meet a read of the same bank pair, and any other even
+  latency a read of another one. Only ``LANES = 1`` is built (the top level
+  refuses other values). Two lanes would read a pair every cycle, and the
+  write-back would then have to avoid multiples of 4.
+* In pass 4 the lane issues a bin only when the weight output has a credit.
+  The next read of bank pair ``j[1:0]`` after pair ``j`` is that of pair
+  ``j + 4``, whose bin ``2j + 8`` issues at least 7 issue cycles after bin
+  ``2j + 1``, and so reaches the bank at least 8 cycles after it. Pair ``j``'s
+  write-back reaches it 6 cycles after bin ``2j + 1`` issues. Earlier reads
+  of that bank pair all come before pair ``j``'s own read.
+* The weight stream is fed by pass 4 and takes no access of its own.
+
+The store asserts in simulation that no bank sees a read and a write in the
+same cycle, ``(bank_read & bank_write) == 0`` over the eight banks, on the
+store's decoded requests ahead of the macros' enables. The assertion is
+disabled while the store's reset (the synchronized core reset) is asserted,
+and until that reset has lasted four cycles, so that it judges no state left
+over from before the first reset. The top-level testbench and the lane's unit
+bench run the derivative with the assertion in place. Two bad runs of the
+lane's unit bench show that the checks work: one takes the store's read
+select from the write's bank pair, so that pass 4's overlapping reads and
+write-backs meet on one bank pair, and the assertion stops it; the other uses
+a bank model that drops every write to one word, and the weight stream shows
+the stale bins.
+
+Floorplan
+---------
+
+The macros fill the block's area exactly (eight 16.72 × 42.0 µm banks against
+four 16.72 × 84.0 µm), so the derivative keeps the block's die of 217.89 by
+145.26 µm (31,651 µm², inside the locked 31,000 to 32,600 µm²) and its core,
+bump lattice and pin places. The starting utilization is derived from the
+derivative's own synthesis as listed below.
+
+==============================================  ===================
+Quantity                                        Value
+==============================================  ===================
+Standard cells after synthesis (37,522)         5,411.6 µm²
+Scan twins, 6,627 × 0.0729 µm²                  483.1 µm²
+Tap and end cells, about 5,624 × 0.0292 µm²     164.0 µm²
+Macros                                          8,216.2 µm²
+Total                                           14,274.9 µm²
+Share of the block's core (30,254 µm²)          47.2%
+==============================================  ===================
+
+The next core on the 3:2 grid (15 sites and 2 rows larger) would give 46.8%.
+Both lie in the floorplan check's band of 46.5% to 47.5%, and the block's
+core is kept, so that pins and bumps stay where the block has them.
+
+The weight banks are placed from the data flow as in the block. The lane
+reads and writes the weight store by bank pair, and the lane's field lies
+north of the weight banks and west of them, between set B and W0. Each of the
+block's four weight columns therefore holds one bank pair, the even bin's bank
+on the south edge and the odd bin's bank above it, so that both banks of a
+pair are reached by the same wires from the lane as the block's bank, and the
+two facing columns of each pin channel keep their orientations. Other
+arrangements were weighed as follows.
+
+* A row of eight banks along the south edge needs 8 × 16.72 µm of macro and
+  four pin channels, 182 µm of the core's 213 µm, and pushes the lane,
+  crossings and register file off the south edge near the AHB-Lite pins.
+* Two rows of four banks put the second row's pins into the lane's field
+  without a channel of their own.
+
+========  ============  =========================  ===========
+Macro     x (µm)        y (µm)                     Orientation
+========  ============  =========================  ===========
+A0..A3    14.418        as in the block            MY
+B0..B3    72.792        as in the block            R0
+W0, W1    122.526       1.632 and 45.648           MY
+W2, W3    151.254       1.632 and 45.648           R0
+W4, W5    169.992       1.632 and 45.648           MY
+W6, W7    198.720       1.632 and 45.648           R0
+F         122.526       89.664                     MY
+========  ============  =========================  ===========
+
+The banks of a column stand 44.016 µm apart (42 µm and the 2 µm halo,
+rounded up to the M4 track pitch), so a column is 86.016 µm tall against the
+block's 84 µm. The 2 µm halos of the two banks overlap in the gap between
+them, so no row lies there. F stays above the first column and moves up by
+2.016 µm, and its top edge lies 12 µm under the core's north edge. The pin
+channels stay 12 µm wide. Each lies between two columns and carries the pins
+of four banks (4 × 139 = 556 signal pins) over 86 µm, against 2 × 267 = 534
+over 84 µm in the block, about 2% more pins per µm. The
+soft blockages at the channels' north mouths move up with the column tops.
+Each macro keeps its 2 µm halo and its M4 pins horizontal, and no macro
+stands within two halos of another's pin edge. The pin sides are the base's:
+sample streams west, weight stream on the east half of the north edge,
+AHB-Lite and test pins on the west half of the south edge and ``core_clk``
+at the southwest corner. The floorplan script finds the weight banks by
+query and stacks them when it finds eight. The floorplan check
+(``--revision 256x64``) holds the orientations, the stacking and the
+channels.
+
+Power grid and IR drop
+----------------------
+
+The grid is the block's. The macro grid of M5 straps at twice the core's
+density covers each of the 17 macros, the M8 and M9 mesh runs over the whole
+die, and the block is fed at the same 15 VDD and 12 VSS bumps. The IR
+analysis adds 3 mW for each ``fakeram_256x64``, so the weight store keeps the
+block's 24 mW and the fixed macro power stays 58 mW. The macros' Liberty
+energy per clock edge is that of the 256x128 (1.345 pJ on both edges), and
+their clock is never gated, so the four more banks add 4 × 2 × 1.345 pJ a
+cycle, about 13 mW at 1.2 GHz, and the block's 143 mW at sign-off grows to
+about 156 mW. All of it lies in the weight field, where each column draws
+twice a 256x64's power in place of one 256x128's, up to about 35% more. The
+block's worst drop does not lie there. It lies in the west field beside set A
+(VDD 1.119% at x = 26 µm, VSS 1.225% at x = 12 µm), whose current does not
+change, while the weight field reads at most 0.58% on VDD and 0.61% on VSS.
+With 35% more there, the weight field reaches about 0.8%, and the block's
+worst stays about 1.1% on VDD and 1.2% on VSS, under the 2% limit.
+
+Clock tree
+----------
+
+The tree is the block's: the trunk on M6 and M7 from the southwest corner
+pin to the tap, the balanced distribution below it, the clock gates built
+first, and each SRAM clock pin on a buffer of its own two levels above the
+nearest register leaf. The derivative has 17 SRAM clock pins against 13, so
+four more such buffers, all in the weight columns, which the block's
+distribution already reaches. Insertion is expected at the block's 288 ps at
+SS and skew near its 37 ps, against the limits of 350 ps and 80 ps, with
+every SRAM clock pin counted. Clock-path slew is measured by the clock check
+at every corner and mode.
+
+Path budgets
+------------
+
+The period is the block's 833 ps, and the class budgets of the block apply
+unchanged. The release 1.3 base's sign-off timing by class at SS is given in
+section 1.3 GHz grade (column "Worst, 833 ps"), with its worst at +23.3 ps in
+scaling and normalization. The weight store changes two classes only. The
+address of a bank pair reaches both of its banks, 44 µm apart, in place of
+one, and the odd bin's 64 write data bits and its enables reach the upper
+bank, 44 µm further. That adds about 10 ps of wire to those SRAM inputs,
+which kept +127.7 ps. The odd bin's read data comes from the upper bank,
+44 µm further from the read register, about 10 ps more on a path of the class
+"other units", which kept +167.4 ps. The arithmetic classes do not change, and the derivative is
+expected to close with the block's margin.
+
+Hold at the weight banks' inputs grows with their count. The eight banks have
+592 input pins (64 data, 8 address, enable and write enable each) against 552
+in the block. The 40 more are the second bank's address, enable and write
+enable in each pair. Each needs its 50 ps of hold at every corner, so about 100 more
+hold buffers are expected than the block's 2,121.
+
+Cells and power
+---------------
+
+The derivative's netlist is synthesized at 833 ps, with the registers kept by
+name. Cells are counted at this synthesis. It gives 37,522 cells, 6,627 of
+them registers, and 5,411.6 µm², against 36,825 cells and 5,350.8 µm² for the
+block (1.9% and 1.1% more). The block's revision 02, synthesized by the same
+script at the same effort (the netlist that the metal-only revisions are
+compared with), gives 36,437 cells, so the derivative has 1,085 cells (3.0%)
+more than its own function in the block. The weight store holds 774 cells
+against 773, and 1,059 of the difference lie in the lane (16,836 against
+15,777 cells), whose RTL and constraints are the block's. The synthesis
+result of the lane thus varies by about 6% with the netlist around it. The
+worst path of both syntheses is the fan-out of ``scan_mode`` and the reset,
+which layout buffers, and the lane's difference was not analyzed further.
+With the block's 5,927 cells added in layout (hold and
+repair buffers, clock tree and 622 spares) and the 100 hold buffers above,
+about 43,550 cells are expected against the limit of 44,900. Standard-cell
+power follows the cells, about 15.4 mW against the limit of 16.0 mW (15.07 mW
+in release 1.3). Both margins (1,350 cells and 0.6 mW) are larger than the
+synthesis variation above. The spares follow the rule of release 1.3 (grid clusters,
+control clusters at the control units and gap clusters between macros).
+
