@@ -14,8 +14,12 @@ launched on the rising edge of its clock. The budget is the delay outside the
 block, given to the constraints as input or output delay and measured from the
 mean clock arrival at the port registers. The ECO revision's budget follows in
 parentheses where it differs. The 1.3 GHz grade has the base's ports and
-budgets, with a ``core_clk`` period and a ``core_rst_n`` limit of 769 ps. The ports are listed below in the order of the
-module header.
+budgets, with a ``core_clk`` period and a ``core_rst_n`` limit of 769 ps.
+The 256x64 derivative has the base's ports, budgets and pin edges and
+implements revision 02. Its weight store is organized differently inside
+(eight 256x64 banks), and nothing seen at its ports or registers differs
+from the block's revision 02, cycle for cycle. The ports are listed below in
+the order of the module header.
 
 ==================  ===  =====  ==========  =================  ========================
 Port                Dir  Width  Clock       Edge               Budget
@@ -263,6 +267,8 @@ of the resource named.
    * - Weight-store read and write-back
      - Never on one bank in one cycle. A pair's word is read once and written
        once per pass, and the next read of that word comes in a later pass.
+       In the 256x64 derivative both banks of a bank pair take each access
+       together, so the same holds for each of its eight banks.
    * - Drop and update completion in one core cycle
      - Both are counted and both reach the next status transfer.
    * - ``core_rst_n`` during a sample-stream window

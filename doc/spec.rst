@@ -648,10 +648,11 @@ SRAM is clocked about 25 ps before its neighbours. That takes about 25 ps off
 the delay that each SRAM input needs for its 50 ps of hold, and the SRAM's read
 path, which has room, starts earlier.
 
-The hold estimate's error was measured again in the same way on the release
-1.3 base, whose layout release 1.4 keeps, and on the 1.3 GHz grade as released
-in 1.4, after its threshold recovery. Each layout was timed against its own
-sign-off run and constraints. The figures are listed below in ps. The
+The hold estimate's error was measured again in the same way (``make
+diagnose``) on the release 1.3 base, whose layout release 1.4 keeps, on the
+1.3 GHz grade as released in 1.4, after its threshold recovery, and on the
+first routed layout of the 256x64 derivative (run 029). Each layout was timed
+against its own sign-off run and constraints. The figures are listed below in ps. The
 endpoints are those under 60 ps of sign-off slack, ports and clock gate
 enables included, and the columns under 30 ps give the largest error on the
 endpoints under 30 ps of sign-off slack.
@@ -662,6 +663,7 @@ Layout            Endpoints  D pin   SI pin  SRAM input  Registers  SRAM input  
 ================  =========  ======  ======  ==========  =========  ==========  =======
 Release 1.3 base  12,450     14.1    8.5     13.0        11.5       12.6        +11.1
 1.3 GHz grade     11,962     13.6    12.6    12.9        8.1        12.9        +11.5
+256x64            12,448     11.6    10.2    18.0        8.0        14.8        +5.4
 ================  =========  ======  ======  ==========  =========  ==========  =======
 
 On the grade the margin of 14 ps, and 15 ps at the SRAM inputs, covers every
@@ -669,9 +671,22 @@ endpoint judged. On the release 1.3 base it covers every endpoint but the D
 pin of ``u_lane0.weight_carry[0][25]``, whose error of 14.05 ps is 0.05 ps over
 the margin and which keeps +37.7 ps at sign-off. On the endpoints under 30 ps
 the error stays at least 2 ps below the margin in both layouts, and the ports
-and clock gate enables err by at most 3.9 ps. The margin therefore covers the
-grade in full and the base but for one endpoint that sign-off leaves far from
-zero, and it stays as it is.
+and clock gate enables err by at most 3.9 ps.
+
+In the derivative the registers err by at most 11.6 ps, but four SRAM inputs
+of the weight banks in the two eastern columns (address bit 7 of W6 and W7,
+write data bit 57 of W5 and W7) err by 15.3 to 18.0 ps, up to 3 ps over the 15 ps that the SRAM
+inputs get. Each keeps at least +32.7 ps at sign-off, and on the endpoints
+under 30 ps the SRAM inputs err by at most 14.8 ps, inside the margin. The
+derivative's worst sign-off hold slack, +5.4 ps at the scan input of a
+weight-store read register (``u_wstore.read_data[41]``), is not an error of
+the estimate (3.5 ps there): the flow's repair left that endpoint at +8.9 ps
+by its own estimate, under the margin.
+
+The margin therefore covers the grade in full, the base but for one
+endpoint that sign-off leaves far from zero, and the derivative on every
+endpoint that sign-off leaves under 30 ps. It stays as it is, and sign-off
+judges hold on the extracted parasitics of every layout.
 
 Threshold voltages
 ==================

@@ -75,3 +75,18 @@ aludra_fpe_1300,setup_slack_ns,0.022617
 aludra_fpe_1300,synth_cells,37099
 aludra_fpe_1300,timed_endpoints,29008
 aludra_fpe_1300,wire_length_um,320720
+aludra_fpe_256x64,bench_update_cycles,7928
+aludra_fpe_256x64,cell_area_um2,6522.19
+aludra_fpe_256x64,cell_power_mw,15.1381
+aludra_fpe_256x64,core_area_um2,30254.5
+aludra_fpe_256x64,die_area_um2,31650.7
+aludra_fpe_256x64,excepted_endpoints,808
+aludra_fpe_256x64,exceptions,10
+aludra_fpe_256x64,hold_slack_ns,0.005374
+aludra_fpe_256x64,max_delays_ns,0.833
+aludra_fpe_256x64,period_ns,0.833
+aludra_fpe_256x64,power_mw,156.289
+aludra_fpe_256x64,setup_slack_ns,0.020818
+aludra_fpe_256x64,synth_cells,37522
+aludra_fpe_256x64,timed_endpoints,29088
+aludra_fpe_256x64,wire_length_um,315792
