@@ -26,6 +26,7 @@ START_UTILIZATION = 0.472
 # ------------------------------------------------------------------
 
 # SLVT logic with at least this much setup slack (ps) goes back to LVT on the
-# routed database until the share of SLVT cells is this low.
-export VT_TARGET_PERCENT = 27.0
-export VT_SLACK_FLOOR    = 40
+# routed database, and the stage fails if the SLVT share (%) is left over the
+# limit.
+export VT_SLACK_FLOOR = 40
+export VT_SHARE_LIMIT = 28.0

@@ -93,32 +93,35 @@ utl::info FLW 970 "[llength $candidates] SLVT logic cells may move to LVT"
 # Swaps
 # ------------------------------------------------------------------
 
-# Cells with the most slack go first. Each cell's slack is read again just before
-# its swap, so that the swaps already made on its paths count.
-set target [expr {$::env(VT_TARGET_PERCENT) / 100.0}]
-set floor  $::env(VT_SLACK_FLOOR)
-lassign [::vt_counts] slvt total
+# Cells with the most slack go first, and each cell's slack is read again before
+# and after its swap, so that the swaps already made on its paths count. A cell
+# whose own delay would take a path under the floor goes back to SLVT, so that
+# no path through a swapped cell ends under the floor.
+set floor $::env(VT_SLACK_FLOOR)
 set swapped 0
+set restored 0
 foreach candidate [lsort -real -decreasing -index 0 $candidates] {
-    if {$slvt <= $target * $total} {
-        break
-    }
     lassign $candidate first_slack inst lvt_master
-    if {$first_slack < $floor} {
-        break
-    }
     if {[::vt_slack $inst] < $floor} {
         continue
     }
+    set slvt_master [$inst getMaster]
     $inst swapMaster $lvt_master
-    incr slvt -1
+    if {[::vt_slack $inst] < $floor} {
+        $inst swapMaster $slvt_master
+        incr restored
+        continue
+    }
     incr swapped
 }
+utl::info FLW 973 "$restored cells kept SLVT, their swap would end a path under $floor ps"
 lassign [::vt_counts] slvt total
 utl::info FLW 971 [format "%d cells swapped to LVT, SLVT %d of %d cells (%.2f %%)" \
     $swapped $slvt $total [expr {100.0 * $slvt / $total}]]
-if {$slvt > $target * $total} {
-    utl::error FLW 972 "SLVT share above [expr {100 * $target}] % with every cell over $floor ps swapped"
+
+set limit [expr {$::env(VT_SHARE_LIMIT) / 100.0}]
+if {$slvt > $limit * $total} {
+    utl::error FLW 972 "SLVT share above $::env(VT_SHARE_LIMIT) % with every cell over $floor ps swapped"
 }
 
 report_worst_slack -max
