@@ -1439,12 +1439,20 @@ points more in the four classes above. The repair at 769 ps took SLVT far
 more often than that, also on paths that end with slack, and the routed grade
 held 31.0% (run 025). A stage on a copy of the routed database
 (``flow/vt_recovery.tcl``) therefore swaps SLVT logic cells back to their LVT
-twins, in order of falling setup slack, each cell's slack read again just
-before its swap and none under 40 ps, until 27.0% remain, a point below the
-bar. An LVT cell differs from its SLVT twin only in the implant layers, so
-no cell moves and no wire changes. Clock tree cells and spares are left
-alone. On the grade's layout the stage swaps 1,753 cells and leaves the worst
-setup and hold slack as they were (run 026). The SLVT share is read by
+twins, in order of falling setup slack, down to a slack floor of 40 ps. Each
+cell's slack is read again just before and just after its swap, so that
+earlier swaps on its paths count, and a cell whose swap would leave a path
+through it under the floor goes back to SLVT. No share target stops the
+stage, and it fails if more than 28% SLVT cells remain. An LVT cell differs
+from its SLVT twin only in the implant layers, so no cell moves and no wire
+changes. Clock tree cells and spares are left alone.
+
+On the grade's layout the stage swaps 6,708 of its 13,197 candidates and
+keeps 3,760 as SLVT because of their own delay, which leaves 7,023 SLVT
+cells of 44,364 (15.8%). Its worst setup slack at SS is +22.7 ps and its
+worst hold slack +11.5 ps at FF, as before the stage. At TT the standard
+cells leak 0.136 mW and draw 15.87 mW, against 0.181 mW and 16.05 mW when
+the stage stopped at 27.0% (runs 026 and 028). The SLVT share is read by
 ``make checks`` on the routed layout.
 
 Clock tree
@@ -1495,14 +1503,15 @@ about 270 cells, the spares 52 and the repair at the shorter period about
 buffers are counted in that repair. Standard-cell power scales with the clock
 from 15.07 mW to 16.3 mW, and about 1,300 more cells (3%) and the SLVT
 leakage add about 0.5 mW, for about 16.8 mW against the limit of 18.0 mW.
-The routed grade holds 44,364 placed cells and draws 16.05 mW (run 026).
+The routed grade holds 44,364 placed cells and draws 15.87 mW after the
+threshold recovery (run 028).
 
 The block draws about 143 mW at 833 ps with the specification's macro powers,
 whose fixed part (58 mW) does not scale. With the macros' own power and the
 cells scaled to 769 ps it draws about 151 mW. The static drop of release
 1.3 (VDD 1.119%, VSS 1.225%) scales to about 1.19% and 1.30%, under the 2%
-limit, on the same grid and bumps. The routed grade draws 149.4 mW and reads
-1.248% on VDD and 1.045% on VSS (run 026).
+limit, on the same grid and bumps. The routed grade draws 149.2 mW and reads
+1.247% on VDD and 1.045% on VSS (run 028).
 
 The update takes 7,928 cycles at ``LANES = 1`` in the workload run (the plan's
 count in the key figures is about 8,070), 6.1 µs at 1.3 GHz. The crossings

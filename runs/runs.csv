@@ -26,3 +26,4 @@ run,date,stage,wns_ps,tns_ps,worst_hold_ps,overflow_tracks,drc_markers,area_um2
 025_grade_first_layout,2026-12-26,1.3 GHz grade to GDS + signoff (first placement stopped in the spare script; routed: all but power/ir/goals (power mode) and record; SLVT 31.0% FAIL),22.6,0,11.5,0,0,14911
 026_grade_vt_recovery,2026-12-26,threshold recovery on the routed grade + signoff --record (SIGNOFF PASS; SLVT 27.0%),22.6,0,11.5,0,0,14911
 027_release_1_4,2026-12-26,clean make signoff --release of five builds (SIGNOFF PASS all five; 82 min; 14.2 GB; figures of the grade),22.6,0,11.5,0,0,14911
+028_grade_vt_floor,2026-12-26,threshold recovery to the 40 ps floor on the routed grade + signoff (SIGNOFF PASS; SLVT 15.8%; cell power 15.87 mW),22.7,0,11.5,0,0,14911
