@@ -6,8 +6,10 @@ Aludra-FPE Integration Notes
    :depth: 2
 
 Aludra-FPE is delivered as one hardened ASAP7 block with an outline of
-217.89 × 145.26 µm, in four revisions (section Revisions) and, from release
-1.4 on, a 1.3 GHz grade on the same outline (section 1.3 GHz grade). From release 1.2 on, the footprint
+217.89 × 145.26 µm, in four revisions (section Revisions), from release
+1.4 on a 1.3 GHz grade on the same outline (section 1.3 GHz grade), and from
+release 1.5 on a derivative with 256x64 weight banks, also on the same
+outline (section 256x64 derivative). From release 1.2 on, the footprint
 differs from releases 1.0 and 1.1, whose outline was 220.32 × 146.88 µm: the
 die is 2.43 µm narrower and 1.62 µm lower, and the pins, the supply straps and
 the bump map have moved with it. A top level placed for release 1.1 must be
@@ -458,10 +460,10 @@ Item                                Base (1.2 GHz)            Grade (1.3 GHz)
 Crossing and ``core_rst_n`` limit   833 ps                    769 ps
 Function                            revision 01               revision 02
 Stream budgets                      330 ps                    330 ps
-Standard-cell power, workload       15.07 mW                  16.05 mW
-Block power with the SRAM powers    142.8 mW                  149.4 mW
-Static IR drop, VDD / VSS           1.119% / 1.225%           1.248% / 1.045%
-Placed cells, SLVT share            42,752, 20.5%             44,364, 27.0%
+Standard-cell power, workload       15.07 mW                  15.87 mW
+Block power with the SRAM powers    142.8 mW                  149.2 mW
+Static IR drop, VDD / VSS           1.119% / 1.225%           1.247% / 1.045%
+Placed cells, SLVT share            42,752, 20.5%             44,364, 15.8%
 ==================================  ========================  ========================
 
 A stream port of the grade keeps the same external budget of 330 ps in a
@@ -499,3 +501,77 @@ below its 769 ps period at SS. ``make check-views`` holds the model within
 0.15 ps of the routed block's own timing in every port group. The grade's
 constraints name the 769 ps clock and the 769 ps crossing limit, and its
 ``shift`` constraints are the base's.
+
+256x64 derivative
+=================
+
+Release 1.5 adds a derivative of the block for a chip whose memory list has
+the 256x64 single-port SRAM and not the 256x128. Its weight store is eight
+``fakeram_256x64`` banks, one bin a word, in place of four
+``fakeram_256x128``, so it holds 17 macros. It is a sixth build with its own
+set of views (``build/handoff/256x64``). It implements revision 02 of the
+function (ID 0x4650_4502, saturating UPDATES and DROPS), and its ports,
+registers and cycle counts are those of the metal-only revisions. Its
+outline, pins, pin layers, clock entry, supply straps and bump map are those
+of the base (section Pins and section Power and bumps), so the top level
+takes it in the place of the base with no change of its floorplan. The I/O
+ECO is not part of the derivative, so the weight stream stays on the north
+edge with 330 ps budgets.
+
+Differences from the base
+-------------------------
+
+The differences between the derivative and the base revision are listed
+below. Everything else, including both clocks, scan shift, the port budgets,
+the reset rules and the supplies, is the same.
+
+==================================  ========================  ========================
+Item                                Base                      256x64 derivative
+==================================  ========================  ========================
+Weight banks                        4 × ``fakeram_256x128``   8 × ``fakeram_256x64``
+Function                            revision 01               revision 02
+Standard-cell power, workload       15.07 mW                  15.14 mW
+Block power with the SRAM powers    142.8 mW                  156.3 mW
+Static IR drop, VDD / VSS           1.119% / 1.225%           1.069% / 0.983%
+Placed cells, SLVT share            42,752, 20.5%             43,935, 20.0%
+Worst setup and hold slack, SS/FF   +23.3 ps, +11.1 ps        +20.8 ps, +5.4 ps
+==================================  ========================  ========================
+
+The weight banks stand in the block's four weight columns in the southeast,
+two to a column (the even bank of each pair on the south edge, the odd one
+44.016 µm above it), and the feedback bank stands 2.016 µm higher than in
+the block. No pin or strap moves. The block power rises by 13.5 mW, most of
+it in the four more SRAM clock pins, and the IR drop at the bumps stays
+under the block's. The SRAM figures rest on their typical-only views and on
+the specification's 3 mW a bank for the IR analysis.
+
+Clock insertion
+---------------
+
+The derivative's clock tree is built by the same flow and settings as the
+base's, with 17 SRAM clock pins on it. Its arrivals are listed below, in ps,
+as in section Clock insertion. They differ from the base's by a few ps, so
+a top level balanced for the base takes the derivative with a check of its
+skew only.
+
+==========  ======  ========  =====  ======  ==============
+Clock       Corner  Earliest  Mean   Latest  Reference
+==========  ======  ========  =====  ======  ==============
+core_clk    SS      211.0     243.9  286.0   224.0 / 263.7
+core_clk    TT      160.3     188.6  218.8   174.6 / 202.5
+core_clk    FF      133.3     159.5  183.3   148.0 / 171.0
+fab_clk     SS      43.0      48.6   53.9    44.2 / 52.9
+fab_clk     TT      33.7      38.3   42.5    35.0 / 41.6
+fab_clk     FF      28.8      33.0   36.5    30.2 / 35.7
+==========  ======  ========  =====  ======  ==============
+
+Timing model
+------------
+
+The derivative's model is extracted as the base's (section Timing model),
+with the base's functional constraints. Its minimum period is 819.0 ps for
+``core_clk`` and 587.5 ps for ``fab_clk``. ``make check-views`` holds the
+model within 0.6 ps of the routed block's own timing in every port group.
+The derivative's worst hold slack inside the block is +5.4 ps at FF, against
++11.1 ps in the base, which a top level that times the block flat should
+note.

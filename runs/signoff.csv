@@ -62,7 +62,7 @@ aludra_fpe-metal,timed_endpoints,29008
 aludra_fpe-metal,wire_length_um,320847
 aludra_fpe_1300,bench_update_cycles,7928
 aludra_fpe_1300,cell_area_um2,6531.11
-aludra_fpe_1300,cell_power_mw,16.0496
+aludra_fpe_1300,cell_power_mw,15.8673
 aludra_fpe_1300,core_area_um2,30254.5
 aludra_fpe_1300,die_area_um2,31650.7
 aludra_fpe_1300,excepted_endpoints,808
@@ -70,8 +70,8 @@ aludra_fpe_1300,exceptions,10
 aludra_fpe_1300,hold_slack_ns,0.011463
 aludra_fpe_1300,max_delays_ns,1.602
 aludra_fpe_1300,period_ns,0.769
-aludra_fpe_1300,power_mw,149.425
-aludra_fpe_1300,setup_slack_ns,0.022617
+aludra_fpe_1300,power_mw,149.243
+aludra_fpe_1300,setup_slack_ns,0.022653
 aludra_fpe_1300,synth_cells,37099
 aludra_fpe_1300,timed_endpoints,29008
 aludra_fpe_1300,wire_length_um,320720
