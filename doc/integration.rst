@@ -319,8 +319,9 @@ ideally. The timed inputs have setup and hold arcs. Each output has a late
 and an early clock-to-output arc, and the early one is the group with an
 ``sdf_cond``.
 Both clocks have minimum and maximum clock-tree-path arcs, a minimum pulse
-width and a minimum period (811.4 ps for ``core_clk`` and 679.3 ps for
-``fab_clk`` in both revisions). The set holds no model for TT, FF or
+width and a minimum period (813.5 ps for ``core_clk`` in all four
+revisions, and 686.1 ps for ``fab_clk`` in ``base`` and ``eco`` and 687.3 ps
+in ``metal`` and ``eco-metal``, in the views of run 030). The set holds no model for TT, FF or
 ``shift``, so hold at the fast corner is timed with the netlist and the FF
 parasitics. The SRAMs have typical timing only, which the constraints derate
 by 10%, so the model and every timing figure that rests on the SRAMs are

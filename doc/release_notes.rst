@@ -5,6 +5,109 @@ Aludra-FPE Release Notes
 .. sectnum::
    :depth: 2
 
+Release 1.5
+===========
+
+Release 1.5 of Aludra-FPE is the commit that adds this section. Its sign-off run was made at
+commit 607688b (run 030), and the commits after it change documents, records
+and pictures only. It adds a derivative of the block for a chip whose memory
+list has the 256x64 single-port SRAM and not the 256x128: revision 02 of the
+function at 1.2 GHz, with the weight store in eight ``fakeram_256x64`` banks,
+one bin a word, on the base's die, pins, clock entry, power grid and bumps.
+The grade's threshold recovery now runs to its slack floor. The four 1.2 GHz
+revisions are rebuilt byte for byte as in release 1.4 and signed off again
+in the same call, with the grade and the derivative.
+
+Changes
+-------
+
+The changes of release 1.5 are listed below. The specification gives the
+plan (section 256x64 derivative), the design review its findings D1 to D5,
+and runs 028 to 030 the grade's recovery, the derivative's layouts and the
+release run.
+
+=====================  ==========================================================
+Area                   Change
+=====================  ==========================================================
+RTL                    ``weight_store_256x64`` and ``weightbank_256x64``, picked
+                       at the top level by the define ``FPE_WEIGHT_256X64``; bin
+                       k of band b in bank k[2:0] at word {b, k[8:3]}, the two
+                       banks of a pair accessed together, and an assertion that
+                       no bank sees a read and a write in one cycle. The block's
+                       RTL elaborates as before
+Verification           a model of ``fakeram_256x64`` from the kit's views; the
+                       lane bench runs with both weight stores, with two bad
+                       runs of the eight-bank store (a lost write and a
+                       collision that the assertion must stop)
+Derivative             ``make derivative`` (``DERIVATIVE=256x64``):
+                       ``flow/config_256x64.mk`` that includes the block's
+                       settings; the floorplan script finds the weight banks by
+                       query and stacks each bank pair in one of the block's
+                       four columns; ``designs/rev02_256x64.json``
+Sign-off               ``signoff/aludra_fpe_256x64.toml`` with the locked
+                       derivative limits; the 256x128 bank's entry moved from
+                       the shared settings to a file that the block and the
+                       grade include; ``make signoff``, ``make handoff`` and
+                       ``make check-views`` cover six builds
+Threshold recovery     the grade's stage swaps every SLVT logic cell whose setup
+                       slack, read before and after its swap, stays at 40 ps or
+                       more, and no longer stops at a share: 6,708 cells, SLVT
+                       15.8% (27.0% in release 1.4)
+Checks                 the floorplan check knows the derivative's macro roles
+                       and stacking; the diagnosis counts spare registers with
+                       tied clocks and reads a flow variant's routing layers
+CI                     the derivative through synthesis, placement, the
+                       floorplan check, the equivalence proof and the early
+                       sign-off run, and its configuration's lock and design
+=====================  ==========================================================
+
+Results
+-------
+
+The figures below come from the record runs (run 029 for the derivative,
+run 028's layout for the grade and run 024 for the release 1.3 base, whose
+layouts run 030 rebuilt byte for byte) and from the path reports and checks
+on the same layouts.
+
+=============================================  =======================  =======================  =======================
+Figure                                         Release 1.3, base        1.3 GHz grade            256x64 derivative
+=============================================  =======================  =======================  =======================
+Sign-off verdict, ``--release``                SIGNOFF PASS             SIGNOFF PASS             SIGNOFF PASS
+Core clock                                     833 ps                   769 ps                   833 ps
+Macros                                         13                       13                       17
+Die, start utilization                         31,651 µm², 47.08%       31,651 µm², 47.17%       31,651 µm², 47.28%
+Placed cells (44,000, 47,000 and 44,900)       42,752                   44,364                   43,935
+Standard-cell power (16.0, 18.0 and 16.0 mW)   15.07 mW                 15.87 mW                 15.14 mW
+Setup slack, ``func``, SS / TT / FF (ps)       +23.3 / +232.6 / +288.6  +22.7 / +209.1 / +251.0  +20.8 / +244.9 / +312.4
+Hold slack, SS / TT / FF (ps)                  +30.3 / +18.9 / +11.1    +32.8 / +20.1 / +11.5    +16.6 / +9.5 / +5.4
+Setup slack, ``shift``, SS (ps)                +497.7                   +502.4                   +509.3
+Hold buffers                                   2,121                    1,817                    2,164
+``core_clk`` insertion, skew, SS (ps)          288.2, 37.4              296.7, 42.0              297.4, 40.5
+SLVT share (at most 28%)                       20.5%                    15.8%                    20.0%
+Static IR drop, VDD / VSS                      1.119% / 1.225%          1.247% / 1.045%          1.069% / 0.983%
+Update length (at most 8,300)                  7,928 cycles             7,928 cycles             7,928 cycles
+=============================================  =======================  =======================  =======================
+
+A clean ``make signoff`` of the six builds took 107 minutes on 10 threads and
+about 17.2 GB of build folder (run 030). ``make handoff``, ``make check-views`` and
+``make check-views-bad`` passed for all six in the same checkout, with each
+model within 2.2 ps of its block (0.54 ps for the derivative).
+
+Known limits
+------------
+
+The derivative's hold slack at FF is +5.4 ps, half of the block's, on the
+scan input of a weight-store read register that the flow's repair left
+under its margin; the cause was not analyzed. Four SRAM inputs of its
+eastern weight columns show a hold estimate error of up to 18.0 ps, over
+the 15 ps margin of the SRAM inputs, and keep at least +32.7 ps. Its lane
+synthesized to 6% more cells than the block's with the same RTL, which was
+not analyzed. Its synthesis and a trial placement ran before its plan was
+reviewed. The grade's SLVT share rests on the recovery stage. The limits of
+release 1.4 (typical-only SRAM timing and no SRAM layout, one set of
+extraction rules, a sample of DRC windows, the clock-path slew measured but
+not judged, no MTBF, surviving mutants 5, 8 and 22) hold for all six builds.
+
 Release 1.4
 ===========
 

@@ -28,3 +28,4 @@ run,date,stage,wns_ps,tns_ps,worst_hold_ps,overflow_tracks,drc_markers,area_um2
 027_release_1_4,2026-12-26,clean make signoff --release of five builds (SIGNOFF PASS all five; 82 min; 14.2 GB; figures of the grade),22.6,0,11.5,0,0,14911
 028_grade_vt_floor,2026-12-26,threshold recovery to the 40 ps floor on the routed grade + signoff (SIGNOFF PASS; SLVT 15.8%; cell power 15.87 mW),22.7,0,11.5,0,0,14911
 029_derivative_layout,2026-12-26,256x64 derivative synthesis + trial placement (before review) + layout to GDS + signoff (FAIL record only) + signoff --record (SIGNOFF PASS),20.8,0,5.4,1,0,14903
+030_release_1_5,2026-12-26,clean make signoff --release of six builds (SIGNOFF PASS all six; 107 min; 18.6 GB with the hand-off views; figures of the derivative),20.8,0,5.4,1,0,14903
