@@ -8,7 +8,7 @@ Aludra-FPE Release Notes
 Release 1.5
 ===========
 
-Release 1.5 of Aludra-FPE is the commit that adds this section. Its sign-off run was made at
+Release 1.5 of Aludra-FPE is commit 8556843. Its sign-off run was made at
 commit 607688b (run 030), and the commits after it change documents, records
 and pictures only. It adds a derivative of the block for a chip whose memory
 list has the 256x64 single-port SRAM and not the 256x128: revision 02 of the

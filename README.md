@@ -246,9 +246,10 @@ Open points that no check fails:
 
 ## Releases
 
-Release 1.5 is the commit that adds its
-[release notes](doc/release_notes.rst). Its sign-off run was made at commit 607688b (run 030), and the commits after it
-change documents, records and pictures only. Release 1.4 is commit f87d259,
+Release 1.5 is commit 8556843, with its
+[release notes](doc/release_notes.rst). Its sign-off run was made at commit
+607688b (run 030), and the commits after it change documents, records and
+pictures only. Release 1.4 is commit f87d259,
 release 1.3 commit 62575fd, release 1.2 commit ce48d38,
 release 1.1 commit 0ab9d44 and release 1.0 commit 42a342b. Each stays
 buildable from its commit, and their notes follow those of release 1.5 in
