@@ -794,3 +794,72 @@ layout was taken past placement only after the findings below were answered.
        the lane's synthesis varies by about 6% and that the margins exceed
        it.
      - sign-off ``goals`` (placed cells, power)
+
+Tall derivative of release 1.6
+==============================
+
+The plan of the tall derivative (the section Tall derivative of the
+specification) was reviewed by a reader who had only the requirements, the
+derivative's requirements and the specification, with the kit's LEF files to
+check sizes, pins and tracks. The review came before any floorplan or
+placement of the derivative. The reader recomputed the outline, the macro
+places, the pin map, the channel tracks, the field areas, the clock tree
+distances, the path budgets, the spare grid and the cell and power estimates,
+and found them to hold but for the faults below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 8 30 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - T1
+     - The IR estimate assumed a bump of each rail every 25 µm along the
+       working row. With the block's rule, whole columns on one rail, each
+       rail has a bump every 50 µm, and B3 at the row's east end stands
+       25 to 34 µm beyond the last VDD column (A0 likewise for VSS). A
+       resistive-sheet model scaled to the block puts the drop at 1.45 to
+       2.0% per rail, against the plan's 1.1 to 1.2% and the 2% limit.
+     - high
+     - The rails alternate along the rows as well as the columns on the
+       same 30 sites (VDD where i + j is even), so each end of the row has
+       both rails within 8.5 µm. The same model gives about 1.2 to 1.3%.
+       ``scripts/bump_sources.py --lattice alternating`` writes the
+       sources.
+     - sign-off ``ir`` on the routed layout
+   * - T2
+     - The bump rule was called the block's but is not, and the distance
+       between pads of opposite rails (25 µm, 9 µm between pads) was not
+       stated for the chip.
+     - low
+     - The plan describes the lattice as the derivative's own, and the
+       integration notes give its sites and the 25 µm pitch.
+     - integration notes, section Tall derivative
+   * - T3
+     - The channel sum read "142.02 − 8 × 8.36 − 3 × 4 = 75.14 µm", which
+       is 63.14 µm. The channel width of 15.78 µm was right.
+     - low
+     - Corrected.
+     - floorplan check (macro places)
+   * - T4
+     - The pin ranges ran into the corners and past the core's span (north
+       from x 0, west to y 217, south to x 145), so a north and a west pin
+       could stand about 1 µm apart at the northwest corner.
+     - low
+     - The ranges keep 2 µm from every corner and lie inside the core's
+       span: south x 5 to 140 µm, north 3 to 46 µm, west y 55 to 212 µm.
+     - floorplan check (pin sides)
+   * - T5
+     - Unflipped on the north edge, the weight banks put their address,
+       enables and clock at the closed end of their channels, 78 to 84 µm
+       from the mouth, where the block has them at the mouth. Hold buffers
+       and the SRAM clock buffer would sit at the dead end, and the block's
+       hold-estimate figures at those inputs would not carry over.
+     - low
+     - The weight banks are flipped about the x axis (W0 and W2 R180, W1
+       and W3 MX), which keeps their pins horizontal on the same edge and
+       puts the control pins at the mouth, as in the block.
+     - floorplan check (macro orientation)

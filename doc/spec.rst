@@ -1794,3 +1794,326 @@ in release 1.3). Both margins (1,350 cells and 0.6 mW) are larger than the
 synthesis variation above. The spares follow the rule of release 1.3 (grid clusters,
 control clusters at the control units and gap clusters between macros).
 
+
+Tall derivative
+===============
+
+The tall derivative is the 1.2 GHz block with its 13 SRAMs on an outline of
+2:3, long north-south, for a chip slot between the converter's capture logic
+to the south and the DPD coefficient engine to the north. The sample streams
+arrive on the south edge, the weight stream leaves on the north edge, and
+AHB-Lite, the fabric clock and reset and the scan pins come from the west. It
+implements revision 02 of the function (saturating UPDATES and DROPS, ID
+0x4650_4502) from the released RTL with the define ``FPE_REV_02``, and every
+port, register and stream transfer is that of the block's revision 02. It is
+built with ``make tall`` (``DERIVATIVE=tall``) and signed off with the
+configuration ``signoff/aludra_fpe_tall.toml``. The I/O ECO (east weight
+stream, 417 ps) is not part of the derivative.
+
+Targets
+-------
+
+The tall derivative's targets differ from the 1.2 GHz block's only as listed
+below. Clocks, modes, port budgets, macros and their IR powers, IR drop,
+routing layers, clock tree, SLVT share, update length and the spare rule are
+the block's.
+
+==========================  ===============================  ================================
+Item                        1.2 GHz block                    Tall derivative
+==========================  ===============================  ================================
+Outline, core and die       3:2, long east-west              2:3, long north-south
+Die area                    31,330 to 32,000 µm²             31,000 to 32,600 µm²
+Sample streams              west edge                        south edge
+Weight stream               north edge, east half            north edge
+AHB-Lite, fabric, scan      south edge, west half            west edge
+``core_clk``, reset         southwest corner                 southwest corner
+Placed cells                at most 44,000                   at most 44,900
+Function                    revisions 01 and 02              revision 02
+Stream budgets              330 ps (base), 417 (ECO)         330 ps
+==========================  ===============================  ================================
+
+Outline
+-------
+
+The core is derived from the revision 02 netlist of the block, synthesized by
+the same script (36,437 cells), as listed below.
+
+==============================================  ===================
+Quantity                                        Value
+==============================================  ===================
+Standard cells after synthesis (36,437)         5,315.9 µm²
+Scan twins, 6,627 × 0.0729 µm²                  483.1 µm²
+Tap and end cells, about 5,624 × 0.0292 µm²     164.0 µm²
+Macros                                          8,216.2 µm²
+Total                                           14,179.2 µm²
+Core at 47%                                     30,169 µm²
+==============================================  ===================
+
+A 2:3 core on the 0.054 µm site and 0.27 µm row grid has 10 sites for every
+3 rows, so it grows in steps of 10 sites and 3 rows. The two cores nearest to
+47% are 2,620 sites by 786 rows (141.48 by 212.22 µm, 47.2%) and 2,630 sites
+by 789 rows (142.02 by 213.03 µm, 46.9%). The second is chosen. It is the
+block's core turned by a quarter turn, so the block's margins (2.43 µm and
+1.62 µm, swapped) keep the die at 2:3, 145.26 by 217.89 µm (31,651 µm²,
+inside the locked 31,000 to 32,600 µm²). The floorplan check holds the
+starting utilization to 47% within half a point.
+
+========  =================================  ==========================
+Box       Lower left (µm)                    Upper right (µm)
+========  =================================  ==========================
+Die       0, 0                               145.26, 217.89
+Core      1.62, 2.43                         143.64, 215.46
+========  =================================  ==========================
+
+Arrangement
+-----------
+
+The rows run east-west, and every SRAM keeps its pins on one long, upright
+edge, on M4, so each macro stands upright as in the block (R0, MY, MX or
+R180) and only its place and flip change. The arrangement follows the data from the south edge to
+the north edge.
+
+::
+
+   north      m_wt_ pins (x 3 to 46 um)
+   +---------------------------------------+
+   | output FIFO,     |W0 ->  <- W1 W2 ->  <- W3|
+   | lane             |  |   ch  |  |  |   ch  |  |
+   |                  |  |       |  |  |       |  |
+   +--+               +-------------------------+
+   |  |   lane        | F->  lane, sequencer     |
+ w | regs, crossings  |  |                       |
+ e |     butterflies, twiddles, crossbar        |
+ s |                                            |
+ t |A0->ch<-A1 A2->ch<-A3 B0->ch<-B1 B2->ch<-B3|
+   |     framer, stream input registers        |
+   +---------------------------------------+
+   SW core_clk       south: s_fwd_, s_fb_
+
+* A south strip of 12 µm holds the framer and the stream input registers,
+  beside the stream pins.
+* The eight working banks stand in one row across the core, directly above
+  the strip, in facing pairs: A0 (MY) and A1 (R0), A2 and A3, B0 and B1, B2
+  and B3. Each pair shares a pin channel, and the backs of neighbouring pairs
+  stand two halos (4 µm) apart. A0's back is flush with the core's west edge
+  and B3's with its east edge. The four channels share what the row leaves,
+  142.02 − 8 × 8.36 − 3 × 4 = 63.14 µm, so each is 15.78 µm wide. A channel
+  carries the 2 × 210 signal pins of its pair over 33.6 µm (128 of them are
+  the tied write masks) and opens north into the transform field.
+* The transform engine and the crossbar fill the field above the row. The
+  crossbar reads and writes every working bank through the channel mouths,
+  and the framer's writes to set A reach it from the strip below.
+* The four weight banks stand against the north edge in two facing pairs, W0
+  (R180) and W1 (MX), W2 (R180) and W3 (MX), with the block's 12 µm pin
+  channels, packed against the east edge as in the block. Their channels open
+  south into the lane's field. The flip about the x axis puts each bank's
+  address, enables and clock (the top 6 µm of its pin edge in R0) at the
+  channel's open end, as they are in the block, whose banks stand on the south
+  edge with their channels open to the north.
+* F stands in W0's column directly below W0, facing east (MY), as it stands
+  above W0 in the block.
+* The lane fills the field between the transform field and the weight banks,
+  around F, and the field west of the weight banks. The output FIFO and the
+  weight output sit in the northwest corner, at the weight stream pins. The
+  register file and the crossings sit at the west edge, between the row and
+  the lane, beside the AHB-Lite pins.
+
+The macro places follow from the core and the macro sizes, as listed below as
+lower left corners in die coordinates. Every place lies on the 0.054 µm site
+grid, and every y on the 0.048 µm M4 track pitch, as in the block.
+
+========  =================================  ======================  ===========
+Macro     x (µm)                             y (µm)                  Orientation
+========  =================================  ======================  ===========
+A0, A1    1.620, 25.758                      14.448                  MY, R0
+A2, A3    38.124, 62.262                     14.448                  MY, R0
+B0, B1    74.628, 98.766                     14.448                  MY, R0
+B2, B3    111.132, 135.270                   14.448                  MY, R0
+W0, W1    50.706, 79.434                     131.424                 R180, MX
+W2, W3    98.172, 126.900                    131.424                 R180, MX
+F         50.706                             87.408                  MY
+========  =================================  ======================  ===========
+
+The row spans y 14.45 to 48.05 µm and the weight banks y 131.42 to
+215.42 µm, 0.04 µm under the core's north edge. F stands 44.016 µm below W0
+(42 µm and the halo, on the track pitch). The field between the row and the
+weight banks is 83.4 µm tall, and the field west of the weight banks is
+47.1 µm wide. The free area, halos aside, is shared out about as follows.
+
+============================================  ==========  ==================================
+Field                                         Area        Cells planned
+============================================  ==========  ==================================
+South strip                                   1,420 µm²   framer and stream input registers
+Working-row pin channels                      1,580 µm²   crossbar ends, hold buffers
+Field between the row and the weight banks    10,670 µm²  transform engine, crossbar, lane,
+                                                          sequencer, register file
+Field west of the weight banks                4,050 µm²   lane, output FIFO
+Weight-bank pin channels                      1,350 µm²   weight store, hold buffers
+============================================  ==========  ==================================
+
+Each macro keeps a 2 µm halo and abuts no other macro on its pin edge. Soft
+blockages 6 µm deep keep logic out of the north mouths of the four working
+channels and the south mouths of the two weight channels. The floorplan
+script places the macros by these rules from the core outline and the macro
+sizes, found by query, and chooses the arrangement from the flow's data
+direction setting (``FLOORPLAN_FLOW``). The floorplan check holds the
+derivative to the 2:3 outline, the orientations above, the row, the weight
+banks on the north edge and F below W0. The working banks keep R0 and MY,
+which put their addresses, enables and clocks (the top 2.5 µm of the pin
+edge) at the channels' north mouths, toward the crossbar, and their read
+data at the south end.
+
+Other arrangements were weighed as follows.
+
+* The block's two working-set columns (140.45 µm tall) would leave 63 µm
+  above them, too little for the 84 µm weight banks, which would then stand
+  beside them and leave the lane a strip about 20 µm wide.
+* Set A and set B as two rows of four, one above the other, would put the
+  pins of both rows on upright edges again, so the field between them would
+  need pin channels of its own, and the transform engine would be split
+  across two rows of banks.
+* The weight banks stacked in pairs on the east edge (168 µm tall) would
+  take 45 µm of the width over most of the height.
+
+Pins
+----
+
+The pin sides are settings of the flow (``PINS_STREAMS``, ``PINS_WEIGHTS``,
+``PINS_CONTROL``), each an edge and the part of it that the pins take, and
+the pin script and the floorplan check read them. The pin map is listed
+below.
+
+========  ========================================  =====  ==============================
+Edge      Pins                                      Count  Part of the edge
+========  ========================================  =====  ==============================
+South     ``core_clk``, ``core_rst_n``              2      x 1.2 and 2.4 µm, the corner
+South     ``s_fwd_``, ``s_fb_``                     74     x 5 to 140 µm
+North     ``m_wt_``                                 69     x 3 to 46 µm, west of W0
+West      ``ahb_``, ``scan_``, ``fab_clk``,         124    y 55 to 212 µm, north of the
+          ``fab_rst_n``                                    working row
+East      none                                      0
+========  ========================================  =====  ==============================
+
+The west pins stay off the working row, where A0's back stands flush with the
+core's edge and an M4 pin would have no way in. Every range keeps at least
+2 µm from the die's corners and lies inside the core's span, so no north pin
+meets a west pin at the northwest corner. Horizontal pins are on M4 and
+vertical pins on M5, as in the block. The settings give the edge and the part
+of it as fractions of its length (south 0 to 0.97, north 0.014 to 0.32, west
+0.25 to 0.975), and the south edge keeps its first 5 µm for the corner pins.
+
+Power grid and IR drop
+----------------------
+
+The grid is the block's, whose straps keep their layers' directions: M1 and
+M2 followpins along the rows, M5 straps north-south at 5.4 µm, and the M8
+(east-west) and M9 (north-south) mesh at 5 µm for each rail, with the macro
+grid of M5 straps at twice the density over each macro. On the tall core the
+M5 straps are fewer (26 against 39) and longer (213 µm against 142 µm), but
+each meets an M8 strap every 5 µm, so a strap's length does not add to the
+drop.
+
+The bump sites lie on a grid of 25 µm east-west and 50 µm north-south,
+centred on the core, at (8.51 + 25 i, 6.515 + 50 j) µm in core coordinates
+for i = 0 to 5 and j = 0 to 4. The rails alternate in both directions, VDD
+where i + j is even and VSS where it is odd, so each rail has 15 bumps and
+every row and every column holds both rails. The block's rule, which puts
+whole columns on one rail, would leave the ends of the working row with one
+rail only: B3 at the east end would stand 25 to 34 µm beyond the last VDD
+column, and A0 at the west end as far beyond the last VSS column. Pads of
+opposite rails stand 25 µm apart centre to centre in a row (9 µm between
+16 µm pads), as on the block, and pads of one rail at least 50 µm apart in a
+row and 55.9 µm diagonally. Each pad is cut at the core edge where it reaches
+past it. The sign-off configuration's sources are written from the routed DEF
+by ``scripts/bump_sources.py`` with the alternating lattice, and the
+integration notes list the sites.
+
+The block draws about 143 mW at sign-off with the specification's macro
+powers, about 4.7 W/mm² over the same core area. With 30 bumps each serves
+about 1,010 µm² against 1,120 µm² on the block. The block's worst drop lies
+in the west field beside set A (VDD 1.119%, VSS 1.225%), where the working
+banks and the transform engine draw most. On the tall core these lie along
+the south edge, between the bump rows at y 6.5 and 56.5 µm, and with the
+alternating lattice each end of the row has a bump of either rail within
+8.5 µm east-west. A resistive-sheet model of the mesh, scaled to the block's
+measured drop, gives about 1.2 to 1.3% per rail with the alternating lattice,
+and 1.45 to 2.0% with whole columns on one rail. The drop is therefore
+expected at about 1.3% per rail, under the 2% limit, and is read on the first
+routed layout.
+
+Clock tree
+----------
+
+``core_clk`` enters at the southwest corner, as in the block. The trunk runs
+on M6 and M7 with its non-default rule from the corner to a tap at the sink
+centroid, which the working row, the transform engine and the lane put near
+(70, 95) µm, about 165 µm of Manhattan distance, with one repeater. Below the
+tap the tree is balanced as in the block, the clock gates' branches are built
+first, and each SRAM clock pin hangs on a buffer two levels above the
+nearest register leaf. The farthest sinks (the output registers in the
+northwest and W3's clock pin) lie about 180 µm from the tap, as the block's
+farthest lie 192 µm from its tap. Insertion is expected at the block's 288 ps at SS, 225 ps at TT
+and 191 ps at FF, and skew near its 37 ps, against the limits of 350 ps and
+80 ps with every SRAM clock pin included. ``fab_clk`` drives the 277 flops of
+the crossings and register file, at the west edge next to its pin. Clock-path
+slew is measured at every corner and mode by the clock check.
+
+Path budgets
+------------
+
+The period is the block's 833 ps, and the block's class budgets apply
+unchanged (section 1.3 GHz grade, column "Worst, 833 ps"). The classes
+inside a unit (butterfly, lane multiply, scaling, lane other) do not depend
+on the floorplan. The classes across units change as follows.
+
+* Bank read with its 8:1 select. The working banks span the core's width
+  in one row, so the farthest bank lies about 70 µm from the crossbar's
+  centre plus the 34 µm of the row, about 100 µm, against about 95 µm in the
+  block (half the column's height and the channel). The class kept
+  +375.5 ps.
+* SRAM inputs. The crossbar writes reach the channels over the same
+  distances. F's writes come from the framer in the south strip, about
+  130 µm away against about 160 µm in the block. The class kept +127.7 ps.
+* Stream ports. The stream input registers stand next to the south pins and
+  the output registers next to the north pins, so the input paths (406 ps)
+  and the output paths (436 ps) are short as in the block. ``m_wt_tready``
+  reaches the output FIFO in the northwest corner next to its pin (406 ps).
+  The class kept +130.2 ps.
+* AHB-Lite. The west pins sit beside the register file, and the class keeps
+  its 1,733 ps.
+* Crossings and status. The register file sits at the west edge between the
+  row and the lane, about as far from the sequencer and the lane's status as
+  in the block. The class kept +242.9 ps.
+
+The worst path is expected in scaling and normalization at about the
+block's +23 ps.
+
+Scan and spares
+---------------
+
+The 16 chains are stitched by place as in the block, in stripes that run
+across the data flow and fold back, so that both ends of every chain lie
+near the scan pins. With the scan pins on the west edge, the 15 core chains
+take stripes of equal count from south to north and fold at the east-west
+middle, where the block's fold at the north-south middle. The fabric chain
+holds the ``fab_clk`` flops. The stripe direction follows the scan pins'
+side in the settings.
+
+The spares follow the release 1.3 rule. The grid clusters stand on a grid of
+about 23.7 µm in both directions, 6 columns by 9 rows on the tall core
+against 9 by 6 on the block, and those falling in a macro's keep-out are
+dropped. Five control clusters stand at the sequencer, register file,
+crossings, framer and weight output, and gap clusters are added until every
+register lies within 23 µm of a cluster at global placement (25 µm checked
+after detailed placement).
+
+Cells and power
+---------------
+
+The netlist is the block's revision 02 (36,437 cells, 6,627 registers). The
+block placed 42,752 cells in release 1.3, 622 of them spares. The working
+row and the north-south data flow lengthen the crossbar's and the lane's wires,
+for perhaps 300 more repair buffers, and the spare grid gives about as many
+clusters as the block's. About 43,100 placed cells are expected against the
+limit of 44,900, and about 15.2 mW of standard-cell power against 16.0 mW
+(15.07 mW in release 1.3). The update takes the block's 7,928 cycles.
