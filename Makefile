@@ -16,16 +16,17 @@ RTL         ?= $(sort $(wildcard $(PROJECT_DIR)/rtl/*.sv))
 include $(PROJECT_DIR)/tools/tools.mk
 
 # The 1.3 GHz grade (GRADE=1300) runs the same stages on revision 02 at the grade's
-# clock, and the 256x64 derivative (DERIVATIVE=256x64) on revision 02 with its weight
-# store on eight 256x64 banks. Each is a flow variant with settings and folders of
-# its own, named by FLOW_KIND.
+# clock, the 256x64 derivative (DERIVATIVE=256x64) on revision 02 with its weight
+# store on eight 256x64 banks, and the tall derivative (DERIVATIVE=tall) on revision
+# 02 on a 2:3 outline. Each is a flow variant with settings and folders of its own,
+# named by FLOW_KIND.
 GRADE ?= $(filter 1300,$(VARIANT))
 ifneq ($(filter-out 1300,$(GRADE)),)
 $(error GRADE is '$(GRADE)', not empty or 1300)
 endif
-DERIVATIVE ?= $(filter 256x64,$(VARIANT))
-ifneq ($(filter-out 256x64,$(DERIVATIVE)),)
-$(error DERIVATIVE is '$(DERIVATIVE)', not empty or 256x64)
+DERIVATIVE ?= $(filter 256x64 tall,$(VARIANT))
+ifneq ($(filter-out 256x64 tall,$(DERIVATIVE)),)
+$(error DERIVATIVE is '$(DERIVATIVE)', not empty, 256x64 or tall)
 endif
 ifneq ($(and $(GRADE),$(DERIVATIVE)),)
 $(error GRADE and DERIVATIVE are both set)
@@ -36,12 +37,13 @@ empty :=
 space := $(empty) $(empty)
 comma := ,
 
-.PHONY: all synth synth-rev02 floorplan place cts grt route final signoff eq image layout-image early check-floorplan check-floorplan-bad \
+.PHONY: all synth synth-rev02 floorplan place cts grt route final signoff eq image layout-image early check-floorplan check-floorplan-bad check-floorplan-tall-bad \
         check-spares-bad check-utilization-bad flow-ci clean FORCE
 all: place
 
 # The layout part of the landing checks
-flow-ci: check-floorplan check-floorplan-bad check-spares-bad check-utilization-bad eq early flow-ci-grade flow-ci-derivative
+flow-ci: check-floorplan check-floorplan-bad check-spares-bad check-utilization-bad check-floorplan-tall-bad eq early \
+         flow-ci-grade flow-ci-derivative flow-ci-tall
 
 # ------------------------------------------------------------------
 # Content fingerprints
@@ -65,7 +67,7 @@ LIB_DIR     = $(PLATFORM_DIR)/lib/NLDM
 CELL_GROUPS := AO INVBUF OA SIMPLE SEQ
 SLOW_CELLS   = $(foreach vt,LVT SLVT,$(foreach group,$(CELL_GROUPS),$(wildcard $(LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*))) \
                $(LIB_DIR)/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib
-SRAM_NAMES  := fakeregfile_128x64 $(if $(DERIVATIVE),fakeram_256x64,fakeram_256x128) fakeram7_256x32
+SRAM_NAMES  := fakeregfile_128x64 $(if $(filter 256x64,$(DERIVATIVE)),fakeram_256x64,fakeram_256x128) fakeram7_256x32
 SRAM_LIBS    = $(foreach name,$(SRAM_NAMES),$(LIB_DIR)/$(name).lib)
 LAYOUT_LEFS  = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
                $(foreach vt,L SL R,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
@@ -80,7 +82,7 @@ SYNTH_DIR     := $(BUILD)/synth$(if $(FLOW_KIND),_$(FLOW_KIND))
 NETLIST       := $(SYNTH_DIR)/$(DESIGN).v
 FLOW_SDC      := $(PROJECT_DIR)/constraints/$(DESIGN)$(if $(GRADE),_$(GRADE))_flow.sdc
 FUNC_SDC      := $(PROJECT_DIR)/constraints/$(DESIGN)$(if $(GRADE),_$(GRADE))_func.sdc
-SYNTH_DEFINES := $(strip $(if $(FLOW_KIND),FPE_REV_02) $(if $(DERIVATIVE),FPE_WEIGHT_256X64))
+SYNTH_DEFINES := $(strip $(if $(FLOW_KIND),FPE_REV_02) $(if $(filter 256x64,$(DERIVATIVE)),FPE_WEIGHT_256X64))
 SYNTH_EFFORT  ?= $(if $(GRADE),$(SYNTH_EFFORT_GRADE))
 SDC_SOURCES   := $(sort $(wildcard $(PROJECT_DIR)/constraints/*.sdc))
 
@@ -125,10 +127,12 @@ LAYOUT_DIR := $(BUILD)/layout$(if $(FLOW_KIND),_$(FLOW_KIND))
 RESULTS    := $(LAYOUT_DIR)/results/asap7/$(DESIGN)/$(or $(FLOW_KIND),base)
 REPORTS    := $(LAYOUT_DIR)/reports/asap7/$(DESIGN)/$(or $(FLOW_KIND),base)
 CONFIG     := $(PROJECT_DIR)/flow/config$(if $(FLOW_KIND),_$(FLOW_KIND)).mk
+# A variant's settings include the block's, so both are inputs of every stage.
+SETTINGS   := $(sort $(CONFIG) $(PROJECT_DIR)/flow/config.mk)
 FLOW       = $(LAYOUT_FLOW) DESIGN_CONFIG=$(CONFIG) WORK_HOME=$(LAYOUT_DIR) SYNTH_NETLIST=$(NETLIST)
 
-FLOORPLAN_INPUTS := $(CONFIG) $(addprefix $(PROJECT_DIR)/flow/,macros.tcl pins.tcl scan_swap.tcl pdn.tcl check_layout.tcl)
-PLACE_INPUTS     := $(CONFIG) $(addprefix $(PROJECT_DIR)/flow/,scan_stitch.tcl spares.tcl place_repair.tcl fastroute.tcl export.tcl report_timing.tcl path_classes.tcl)
+FLOORPLAN_INPUTS := $(SETTINGS) $(addprefix $(PROJECT_DIR)/flow/,macros.tcl pins.tcl scan_swap.tcl pdn.tcl check_layout.tcl)
+PLACE_INPUTS     := $(SETTINGS) $(addprefix $(PROJECT_DIR)/flow/,scan_stitch.tcl spares.tcl place_repair.tcl fastroute.tcl export.tcl report_timing.tcl path_classes.tcl)
 
 floorplan: $(RESULTS)/2_floorplan.odb
 place: $(LAYOUT_DIR)/placed.def
@@ -164,9 +168,9 @@ $(LAYOUT_DIR)/placed.def: $(HASH_DIR)/place.sha
 	$(FLOW) run RUN_SCRIPT=$(PROJECT_DIR)/flow/export.tcl RUN_LOG_NAME_STEM=3_export \
 	    EXPORT_ODB=3_place.odb EXPORT_SDC=3_place.sdc EXPORT_PREFIX=$(LAYOUT_DIR)/placed EXPORT_EQUIVALENCE=1
 
-CTS_INPUTS   := $(CONFIG) $(addprefix $(PROJECT_DIR)/flow/,clock_trunk.tcl clock_repair.tcl scan_restitch.tcl) \
+CTS_INPUTS   := $(SETTINGS) $(addprefix $(PROJECT_DIR)/flow/,clock_trunk.tcl clock_repair.tcl scan_restitch.tcl) \
                 $(PROJECT_DIR)/tools/trunk_routing.tcl
-FINAL_INPUTS := $(CONFIG) $(addprefix $(PROJECT_DIR)/flow/,final_rc.tcl export.tcl)
+FINAL_INPUTS := $(SETTINGS) $(addprefix $(PROJECT_DIR)/flow/,final_rc.tcl export.tcl)
 
 cts: $(RESULTS)/4_cts.odb
 grt: $(RESULTS)/5_1_grt.odb
@@ -182,7 +186,7 @@ $(RESULTS)/4_cts.odb: $(HASH_DIR)/cts.sha
 	$(FLOW) do-cts
 
 $(HASH_DIR)/grt.sha: FORCE | $(RESULTS)/4_cts.odb
-	$(call fingerprint,$(RESULTS)/4_cts.odb $(CONFIG) $(PROJECT_DIR)/flow/fastroute.tcl $(PROJECT_DIR)/flow/port_release.tcl,$(LAYOUT_SEED))
+	$(call fingerprint,$(RESULTS)/4_cts.odb $(SETTINGS) $(PROJECT_DIR)/flow/fastroute.tcl $(PROJECT_DIR)/flow/port_release.tcl,$(LAYOUT_SEED))
 
 $(RESULTS)/5_1_grt.odb: $(HASH_DIR)/grt.sha
 	rm -f $(RESULTS)/5_* $(RESULTS)/6_* $(LAYOUT_DIR)/final*
@@ -190,7 +194,7 @@ $(RESULTS)/5_1_grt.odb: $(HASH_DIR)/grt.sha
 	$(FLOW) do-5_1_grt
 
 $(HASH_DIR)/route.sha: FORCE | $(RESULTS)/5_1_grt.odb
-	$(call fingerprint,$(RESULTS)/5_1_grt.odb $(CONFIG) $(PROJECT_DIR)/tools/route_finish.tcl,$(LAYOUT_SEED))
+	$(call fingerprint,$(RESULTS)/5_1_grt.odb $(SETTINGS) $(PROJECT_DIR)/tools/route_finish.tcl,$(LAYOUT_SEED))
 
 $(RESULTS)/5_route.odb: $(HASH_DIR)/route.sha
 	rm -f $(RESULTS)/5_2_* $(RESULTS)/5_3_* $(RESULTS)/5_route* $(RESULTS)/6_* $(LAYOUT_DIR)/final*
@@ -230,6 +234,20 @@ check-spares-bad: $(LAYOUT_DIR)/placed.def
 	@if $(FLOORPLAN_CHECK) --placed $(LAYOUT_DIR)/no_spares.def > $(LAYOUT_DIR)/no_spares.log; then \
 	    echo "the placement without spares passed"; exit 1; fi
 	@grep '^FAIL  spare clusters .*framer missing' $(LAYOUT_DIR)/no_spares.log
+
+# The block's placed layout held to the tall derivative's settings must fail its
+# outline, pin sides, macro orientations and arrangement.
+TALL_BAD_CHECKS := outline|pin sides|macro orientation|macro arrangement
+
+check-floorplan-tall-bad: $(LAYOUT_DIR)/placed.def
+	@if $(PYTHON) $(PROJECT_DIR)/scripts/check_floorplan.py --config $(PROJECT_DIR)/flow/config_tall.mk \
+	        --floorplan $(LAYOUT_DIR)/floorplan.def --lef $(LAYOUT_LEFS) --placed $< --revision tall \
+	        > $(LAYOUT_DIR)/tall_settings_check.log; then \
+	    echo "the block's layout passed the tall derivative's check"; exit 1; fi
+	@test $$(grep -cE '^FAIL  ($(TALL_BAD_CHECKS)) ' $(LAYOUT_DIR)/tall_settings_check.log) -eq 4 || \
+	    { cat $(LAYOUT_DIR)/tall_settings_check.log; echo "the check missed a fault of the block's layout"; exit 1; }
+	@grep -E '^FAIL' $(LAYOUT_DIR)/tall_settings_check.log
+	@echo "The check refused the block's layout under the tall derivative's settings, as it must."
 
 # The same cells in the core of release 1.1 (46.0 %) and in a core 1.5 % smaller
 # each way, 3 % in area (about 48.5 %), must fail the starting utilization.
@@ -326,6 +344,8 @@ ci-function: check-counters check-counters-bad check-units check-units-bad
 	    -j $(NUM_CORES) --out build/signoff/ci-1300-lock
 	cd $(PROJECT_DIR) && signoff run $(DERIVATIVE_SIGNOFF_CONFIG) --only lock,design \
 	    -j $(NUM_CORES) --out build/signoff/ci-256x64-lock
+	cd $(PROJECT_DIR) && signoff run $(TALL_SIGNOFF_CONFIG) --only lock,design \
+	    -j $(NUM_CORES) --out build/signoff/ci-tall-lock
 
 # ------------------------------------------------------------------
 # 1.3 GHz grade
@@ -393,6 +413,22 @@ flow-ci-derivative:
 	$(MAKE) --no-print-directory DERIVATIVE=256x64 check-floorplan eq early
 
 # ------------------------------------------------------------------
+# Tall derivative
+# ------------------------------------------------------------------
+
+TALL_SIGNOFF_CONFIG := signoff/$(DESIGN)_tall.toml
+
+.PHONY: tall tall-place flow-ci-tall
+tall:
+	$(MAKE) --no-print-directory DERIVATIVE=tall final
+
+tall-place:
+	$(MAKE) --no-print-directory DERIVATIVE=tall place
+
+flow-ci-tall:
+	$(MAKE) --no-print-directory DERIVATIVE=tall check-floorplan eq early
+
+# ------------------------------------------------------------------
 # Sign-off
 # ------------------------------------------------------------------
 
@@ -403,18 +439,19 @@ flow-ci-derivative:
 # against the base, and each metal-only revision the comparison of its layout
 # with its start. Every step runs to the end, the verdicts are kept in one
 # excerpt, and the target fails unless every one passed.
-REVISIONS       := base eco metal eco-metal 1300 256x64
+REVISIONS       := base eco metal eco-metal 1300 256x64 tall
 METAL_REVISIONS := metal eco-metal
 SIGNOFF_FLAGS   ?= --release
 SIGNOFF_EXCERPT := $(BUILD)/signoff_excerpt.txt
 signoff-dir      = build/signoff/$(DESIGN)-$(1)
 
-signoff: $(LAYOUT_DIR)/final.gds $(ECO_DIR)/final.gds $(METAL_GDS) $(NETLIST_REV02) grade derivative
+signoff: $(LAYOUT_DIR)/final.gds $(ECO_DIR)/final.gds $(METAL_GDS) $(NETLIST_REV02) grade derivative tall
 	rm -f $(SIGNOFF_EXCERPT)
 	for revision in $(REVISIONS); do \
 	    config="$(SIGNOFF_CONFIG) -D variant=$$revision"; \
 	    [ $$revision = 1300 ] && config=$(GRADE_SIGNOFF_CONFIG); \
 	    [ $$revision = 256x64 ] && config=$(DERIVATIVE_SIGNOFF_CONFIG); \
+	    [ $$revision = tall ] && config=$(TALL_SIGNOFF_CONFIG); \
 	    cd $(PROJECT_DIR) && signoff run $$config $(SIGNOFF_FLAGS) -j $(NUM_CORES) \
 	        --out $(call signoff-dir,$$revision) > $(BUILD)/signoff_$$revision.log 2>&1; \
 	    echo "signoff exit $$?" >> $(BUILD)/signoff_$$revision.log; \

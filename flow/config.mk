@@ -54,6 +54,15 @@ export SYNTH_NETLIST_FILES = $(SYNTH_NETLIST)
 # margins of 45 sites and 6 rows keep the die at 3:2.
 export CORE_AREA = 2.430 1.620 215.460 143.640
 export DIE_AREA  = 0 0 217.890 145.260
+export FLOORPLAN_ASPECT = 3:2
+
+# Data from the west edge to the east, which sets the macro arrangement
+export FLOORPLAN_FLOW = west-to-east
+
+# Pin sides: an edge and the part of it, from and to, as fractions of its length
+export PINS_STREAMS = left 0 1
+export PINS_WEIGHTS = top 0.5 1
+export PINS_CONTROL = bottom 0 0.5
 
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
 export MACRO_PLACE_HALO    = 2 2

@@ -32,8 +32,9 @@ proc ::restitch_inputs {inst} {
     return $inputs
 }
 
+# The repair may put a clock-class inverter (CKINVDC) on a scan path too.
 proc ::restitch_is_buffer {inst} {
-    regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]
+    regexp {^(BUF|HB|INV|CKINVDC)} [[$inst getMaster] getName]
 }
 
 proc ::restitch_xy {inst} {

@@ -91,14 +91,24 @@ proc ::prune {net} {
     }
 }
 
-# Up one half of a stripe and down the other, so that both ends lie near the
-# south edge, where the scan ports are.
-proc ::serpentine {insts} {
-    set by_x [lsort -real -index 1 [lmap inst $insts { list $inst [lindex [$inst getLocation] 0] [lindex [$inst getLocation] 1] }]]
-    set half [expr {[llength $by_x] / 2}]
-    set up   [lsort -integer -index 2 [lrange $by_x 0 [expr {$half - 1}]]]
-    set down [lsort -integer -decreasing -index 2 [lrange $by_x $half end]]
-    return [lmap entry [concat $up $down] { lindex $entry 0 }]
+# Out along one half of a stripe and back along the other, so that both ends lie
+# near the edge of the scan ports. Stripes are cut across the x axis (index 0) when
+# the ports are on the south edge, and across the y axis (index 1) when they are on
+# the west edge.
+proc ::serpentine {insts across} {
+    set along [expr {1 - $across}]
+    set by_place [lsort -real -index [expr {1 + $across}] \
+        [lmap inst $insts { list $inst [lindex [$inst getLocation] 0] [lindex [$inst getLocation] 1] }]]
+    set half [expr {[llength $by_place] / 2}]
+    set out  [lsort -integer -index [expr {1 + $along}] [lrange $by_place 0 [expr {$half - 1}]]]
+    set back [lsort -integer -decreasing -index [expr {1 + $along}] [lrange $by_place $half end]]
+    return [lmap entry [concat $out $back] { lindex $entry 0 }]
+}
+
+switch -- [lindex $::env(PINS_CONTROL) 0] {
+    bottom  { set across 0 }
+    left    { set across 1 }
+    default { error "scan ports on the [lindex $::env(PINS_CONTROL) 0] edge, not the south or west edge" }
 }
 
 # ------------------------------------------------------------------
@@ -171,10 +181,10 @@ utl::info FLW 903 "[llength $receivers] registers take data across domains and e
 # Chain order
 # ------------------------------------------------------------------
 
-# Core registers go to fifteen vertical stripes of equal count, west to east.
+# Core registers go to fifteen stripes of equal count, west to east or south to north.
 set stripes [expr {$chain_count - 1}]
-set core_by_x [lsort -integer -index 1 [lmap inst $core_registers { list $inst [lindex [$inst getLocation] 0] }]]
-set total [llength $core_by_x]
+set core_by_place [lsort -integer -index 1 [lmap inst $core_registers { list $inst [lindex [$inst getLocation] $across] }]]
+set total [llength $core_by_place]
 set chain_index 0
 for {set stripe 0} {$stripe < $stripes} {incr stripe} {
     if {$chain_index == $fab_chain} {
@@ -182,10 +192,10 @@ for {set stripe 0} {$stripe < $stripes} {incr stripe} {
     }
     set first [expr {$stripe * $total / $stripes}]
     set last  [expr {($stripe + 1) * $total / $stripes - 1}]
-    set chain($chain_index) [::serpentine [lmap entry [lrange $core_by_x $first $last] { lindex $entry 0 }]]
+    set chain($chain_index) [::serpentine [lmap entry [lrange $core_by_place $first $last] { lindex $entry 0 }] $across]
     incr chain_index
 }
-set chain($fab_chain) [::serpentine $fab_registers]
+set chain($fab_chain) [::serpentine $fab_registers $across]
 
 # No chain may end on such a register: the nearest other one takes its place.
 for {set index 0} {$index < $chain_count} {incr index} {

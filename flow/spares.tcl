@@ -15,8 +15,7 @@ set core_ury [expr {[$core yMax] / double($dbu)}]
 set grid_cells {NAND2x1 NAND3x1 NOR2x1 NOR3x1 AOI21x1 OAI21x1 AOI22x1 XNOR2x1 INVx1 INVx3 BUFx2 BUFx4}
 set control_cells [concat $grid_cells {NAND2x1 NOR2x1 OAI22x1 XOR2x1 INVx1 INVx1 TIEHIx1}]
 set control_flops {SDFHx1 SDFHx1}
-set grid_columns 9
-set grid_rows    6
+set grid_pitch 23.7
 set control_units {seq regs cdc framer wout}
 
 # Registers farther than this from every cluster get a gap cluster of their own;
@@ -93,8 +92,10 @@ proc ::spare_free_point {x y} {
     error "no free place for a spare cluster near ($start_x, $start_y)"
 }
 
-# Cluster places
+# Cluster places, on a grid of about the same pitch both ways whatever the outline
 set clusters {}
+set grid_columns [expr {max(1, round(($core_urx - $core_llx) / $grid_pitch))}]
+set grid_rows    [expr {max(1, round(($core_ury - $core_lly) / $grid_pitch))}]
 set pitch_x [expr {($core_urx - $core_llx) / $grid_columns}]
 set pitch_y [expr {($core_ury - $core_lly) / $grid_rows}]
 for {set column 0} {$column < $grid_columns} {incr column} {
@@ -169,7 +170,44 @@ while {1} {
     set open_registers [lsearch -all -inline -not -exact $open_registers $farthest]
     incr gap
 }
-lassign [::spare_farthest $registers $clusters] worst farthest
+# A register that global placement left over a macro moves to one of its sides when
+# legalized, possibly the far one if the near side is another macro's back. Such a
+# register, still out of reach, gets a cluster at the nearest free point east or west.
+proc ::spare_side_point {x y} {
+    set best {}
+    foreach side {west east} {
+        set point_x $x
+        for {set step 0} {$step < 6} {incr step} {
+            set box [::spare_blocked $point_x $y]
+            if {$box eq {}} {
+                if {$best eq {} || abs($point_x - $x) < abs([lindex $best 0] - $x)} {
+                    set best [list $point_x $y]
+                }
+                break
+            }
+            lassign $box x0 y0 x1 y1
+            set point_x [expr {$side eq "west" ? $x0 - 0.1 : $x1 + 0.1}]
+            lassign $::spare_core left right
+            if {$point_x < $left || $point_x > $right} {
+                break
+            }
+        }
+    }
+    return $best
+}
+
+while {1} {
+    lassign [::spare_farthest $registers $clusters] worst farthest
+    if {$worst <= $reach} {
+        break
+    }
+    set point [::spare_side_point {*}$farthest]
+    if {$point eq {} || hypot([lindex $point 0] - [lindex $farthest 0], [lindex $point 1] - [lindex $farthest 1]) > $reach} {
+        break
+    }
+    lappend clusters [list [format "gap%d" $gap] {*}$point $grid_cells {}]
+    incr gap
+}
 puts [format "largest distance from a register to a spare cluster: %.1f um, at (%.1f, %.1f) um" $worst {*}$farthest]
 
 # Cells, ties and places

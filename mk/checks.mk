@@ -18,7 +18,7 @@ checks-bad: check-scan-bad check-four-state-bad check-clock-bad check-slvt-bad c
 # shift constraints; the ECO and its metal-only change have functional
 # constraints of their own.
 VARIANT  ?= base
-VARIANTS := base eco metal eco-metal 1300 256x64
+VARIANTS := base eco metal eco-metal 1300 256x64 tall
 ifeq ($(filter $(VARIANT),$(VARIANTS)),)
 $(error VARIANT is '$(VARIANT)', not one of $(VARIANTS))
 endif
@@ -35,6 +35,8 @@ CHECK_LAYOUT_1300      := $(BUILD)/vt_1300
 FUNC_SDC_1300          := $(PROJECT_DIR)/constraints/$(DESIGN)_1300_func.sdc
 CHECK_LAYOUT_256x64    := $(BUILD)/layout_256x64
 FUNC_SDC_256x64        := $(FUNC_SDC_base)
+CHECK_LAYOUT_tall      := $(BUILD)/layout_tall
+FUNC_SDC_tall          := $(FUNC_SDC_base)
 
 CHECK_NETLIST   := $(CHECK_LAYOUT_$(VARIANT))/final.v
 CHECK_DEF       := $(CHECK_LAYOUT_$(VARIANT))/final.def
@@ -258,6 +260,7 @@ FLOORPLAN_BAD_PIN_metal     := m_wt_tvalid right
 FLOORPLAN_BAD_PIN_eco-metal := m_wt_tvalid top
 FLOORPLAN_BAD_PIN_1300      := m_wt_tvalid right
 FLOORPLAN_BAD_PIN_256x64    := m_wt_tvalid right
+FLOORPLAN_BAD_PIN_tall      := m_wt_tvalid right
 
 check-floorplan-final: check-layout-files
 	$(FINAL_FLOORPLAN_CHECK) --placed $(CHECK_DEF) > $(CHECK_DIR)/floorplan.txt; \

@@ -4,12 +4,12 @@
 
 # A routed layout and the sign-off run that read it. Every input is a file, never a
 # target, so that the diagnosis starts no layout stage or sign-off run.
-DIAG_NETLIST ?= $(BUILD)/layout/final.v
-DIAG_DEF     ?= $(BUILD)/layout/final.def
-DIAG_RUN     ?= $(PROJECT_DIR)/build/signoff/$(DESIGN)-base
-DIAG_DIR     ?= $(BUILD)/diagnosis
-DIAG_SDC     ?= $(PROJECT_DIR)/constraints/$(DESIGN)_func.sdc
-DIAG_LIMITS  ?= $(PROJECT_DIR)/signoff/$(DESIGN).limits.toml
+DIAG_NETLIST ?= $(CHECK_LAYOUT_$(VARIANT))/final.v
+DIAG_DEF     ?= $(CHECK_LAYOUT_$(VARIANT))/final.def
+DIAG_RUN     ?= $(PROJECT_DIR)/$(call signoff-dir,$(VARIANT))
+DIAG_DIR     ?= $(BUILD)/diagnosis/$(VARIANT)
+DIAG_SDC     ?= $(FUNC_SDC_$(VARIANT))
+DIAG_LIMITS  ?= $(PROJECT_DIR)/signoff/$(DESIGN)$(if $(FLOW_KIND),_$(FLOW_KIND)).limits.toml
 
 DIAG_STA      = $(DIAG_RUN)/timing/func/FF/sta.tcl
 DIAG_ENDS     = $(DIAG_RUN)/timing/func/FF/sta.tsv

@@ -2,7 +2,7 @@
 # handoff.mk  Hand-off views of each layout revision
 # ------------------------------------------------------------------
 
-HANDOFF_REVISIONS ?= base eco metal eco-metal 1300 256x64
+HANDOFF_REVISIONS ?= base eco metal eco-metal 1300 256x64 tall
 HANDOFF_DIR       := $(BUILD)/handoff
 HANDOFF_WORK      := $(HANDOFF_DIR)/work
 HANDOFF_SHIFT_SDC := $(PROJECT_DIR)/constraints/$(DESIGN)_shift.sdc
@@ -28,8 +28,10 @@ eco-metal_RECORDS  = $(addprefix $(BUILD)/eco-metal/,spare_use.txt splice_check.
 1300_FUNC_SDC      = $(PROJECT_DIR)/constraints/$(DESIGN)_1300_func.sdc
 256x64_LAYOUT      = $(BUILD)/layout_256x64/final
 256x64_FUNC_SDC    = $(base_FUNC_SDC)
+tall_LAYOUT        = $(BUILD)/layout_tall/final
+tall_FUNC_SDC      = $(base_FUNC_SDC)
 
-.PHONY: handoff $(foreach rev,base eco metal eco-metal 1300 256x64,handoff-$(rev) check-views-$(rev) check-views-bad-$(rev)) \
+.PHONY: handoff $(foreach rev,base eco metal eco-metal 1300 256x64 tall,handoff-$(rev) check-views-$(rev) check-views-bad-$(rev)) \
         check-views check-views-bad handoff-views-256x64 check-views-256x64-own check-views-bad-256x64-own
 
 handoff: $(addprefix handoff-,$(HANDOFF_REVISIONS))
@@ -127,6 +129,10 @@ handoff-256x64:
 handoff-views-256x64:
 	$(call handoff-views,256x64)
 
+# The tall derivative has the block's macros, so it needs no make of its own.
+handoff-tall:
+	$(call handoff-views,tall)
+
 # ------------------------------------------------------------------
 # Checks
 # ------------------------------------------------------------------
@@ -153,17 +159,20 @@ $(call view-check,$(1)) > $(HANDOFF_WORK)/$(1)/check_views.txt; status=$$?; \
     cat $(HANDOFF_WORK)/$(1)/check_views.txt; exit $$status
 endef
 
-# The check must refuse an abstract whose s_fwd_tvalid has moved to the east
-# edge, and a model that has lost the arcs from core_clk to m_wt_tvalid.
+# The check must refuse an abstract whose s_fwd_tvalid has moved to the opposite
+# edge (east, or north on the tall derivative, whose streams enter from the south),
+# and a model that has lost the arcs from core_clk to m_wt_tvalid.
+BAD_PIN_EDGE      = $(if $(filter tall,$(1)),north,east)
+
 # $(call check-views-bad-run,REV)
 define check-views-bad-run
 mkdir -p $(HANDOFF_WORK)/$(1)/bad
-$(PYTHON) $(PROJECT_DIR)/scripts/check_views.py --move-pin s_fwd_tvalid east \
+$(PYTHON) $(PROJECT_DIR)/scripts/check_views.py --move-pin s_fwd_tvalid $(call BAD_PIN_EDGE,$(1)) \
     $(HANDOFF_DIR)/$(1)/$(DESIGN).lef $(HANDOFF_WORK)/$(1)/bad/$(DESIGN).lef
 if $(call view-check,$(1),--lef $(HANDOFF_WORK)/$(1)/bad/$(DESIGN).lef) > $(HANDOFF_WORK)/$(1)/bad/moved_pin.txt; then \
     cat $(HANDOFF_WORK)/$(1)/bad/moved_pin.txt; echo "the moved pin passed"; exit 1; fi
 grep -E '^(FAIL abstract: s_fwd_tvalid|RESULT)' $(HANDOFF_WORK)/$(1)/bad/moved_pin.txt
-grep -q '^FAIL abstract: s_fwd_tvalid is on the east edge' $(HANDOFF_WORK)/$(1)/bad/moved_pin.txt
+grep -q '^FAIL abstract: s_fwd_tvalid is on the $(call BAD_PIN_EDGE,$(1)) edge' $(HANDOFF_WORK)/$(1)/bad/moved_pin.txt
 $(PYTHON) $(PROJECT_DIR)/scripts/check_views.py --drop-arc m_wt_tvalid core_clk \
     $(HANDOFF_DIR)/$(1)/$(DESIGN)_SS.lib $(HANDOFF_WORK)/$(1)/bad/$(DESIGN)_SS.lib
 if $(call view-check,$(1),--model $(HANDOFF_WORK)/$(1)/bad/$(DESIGN)_SS.lib) > $(HANDOFF_WORK)/$(1)/bad/dropped_arc.txt; then \
@@ -172,10 +181,10 @@ grep -E '^(m_wt_\* outputs|FAIL model|RESULT)' $(HANDOFF_WORK)/$(1)/bad/dropped_
 grep -q '^FAIL model: m_wt_\* outputs setup' $(HANDOFF_WORK)/$(1)/bad/dropped_arc.txt
 endef
 
-check-views-base check-views-eco check-views-metal check-views-eco-metal check-views-1300: check-views-%:
+check-views-base check-views-eco check-views-metal check-views-eco-metal check-views-1300 check-views-tall: check-views-%:
 	$(call check-views-run,$*)
 
-check-views-bad-base check-views-bad-eco check-views-bad-metal check-views-bad-eco-metal check-views-bad-1300: check-views-bad-%:
+check-views-bad-base check-views-bad-eco check-views-bad-metal check-views-bad-eco-metal check-views-bad-1300 check-views-bad-tall: check-views-bad-%:
 	$(call check-views-bad-run,$*)
 
 check-views-256x64-own:

@@ -14,8 +14,10 @@ PICTURE_GRADE_DEF  := $(BUILD)/vt_1300/final.def
 PICTURE_GRADE      := $(PROJECT_DIR)/doc/$(DESIGN)_1300_units.png
 PICTURE_DERIVATIVE_DEF := $(BUILD)/layout_256x64/final.def
 PICTURE_DERIVATIVE     := $(PROJECT_DIR)/doc/$(DESIGN)_256x64_units.png
+PICTURE_TALL_DEF       := $(BUILD)/layout_tall/final.def
+PICTURE_TALL           := $(PROJECT_DIR)/doc/$(DESIGN)_tall_units.png
 
-.PHONY: readme-image metal-image grade-image derivative-image
+.PHONY: readme-image metal-image grade-image derivative-image tall-image
 
 # ------------------------------------------------------------------
 # Unit maps
@@ -42,6 +44,11 @@ derivative-image:
 
 $(PICTURE_DERIVATIVE): $(PICTURE_DERIVATIVE_DEF) $(PICTURE_SCRIPT)
 	$(PYTHON) $(PICTURE_SCRIPT) --title "$(DESIGN)  256x64 derivative" --lef $(LAYOUT_LEFS) --out $@ $<
+
+tall-image: $(PICTURE_TALL)
+
+$(PICTURE_TALL): $(PICTURE_TALL_DEF) $(PICTURE_SCRIPT)
+	$(PYTHON) $(PICTURE_SCRIPT) --title "$(DESIGN)  tall derivative" --lef $(LAYOUT_LEFS) --out $@ $<
 
 # ------------------------------------------------------------------
 # Changed nets of revision metal

@@ -7,8 +7,11 @@
 Each rail has its own 50 um lattice of bumps, and the two lattices are offset by
 25 um east-west, so both share the same rows. The columns of both rails and the
 rows are centred on the core: VDD stands at (mx + 50 i, my + 50 j) and VSS at
-(mx + 25 + 50 i, my + 50 j) in core coordinates. A bump is fed over its 16 um pad, cut at the core edge, through
-points along every M9 strap of its rail that crosses the pad.
+(mx + 25 + 50 i, my + 50 j) in core coordinates. With --lattice alternating, the
+rails alternate along the rows too, VDD at (mx + 25 i, my + 50 j) where i + j is
+even and VSS where it is odd (the tall derivative). A bump is fed over its 16 um
+pad, cut at the core edge, through points along every M9 strap of its rail that
+crosses the pad.
 """
 
 import argparse
@@ -73,10 +76,21 @@ def margins(core):
     return [round((width - column * int(width // column)) / 2, 3), round((height - row * int(height // row)) / 2, 3)]
 
 
-def bumps(net, core):
+def bumps(net, core, lattice="columns"):
     x0, y0, x1, y1 = core
     margin_x, margin_y = margins(core)
     found = []
+    if lattice == "alternating":
+        parity = 0 if net == "VDD" else 1
+        i = 0
+        while x0 + margin_x + PITCH / 2 * i <= x1:
+            j = 0
+            while y0 + margin_y + PITCH * j <= y1:
+                if (i + j) % 2 == parity:
+                    found.append((x0 + margin_x + PITCH / 2 * i, y0 + margin_y + PITCH * j))
+                j += 1
+            i += 1
+        return found
     i = 0
     while x0 + margin_x + RAILS[net] + PITCH * i <= x1:
         j = 0
@@ -87,10 +101,10 @@ def bumps(net, core):
     return found
 
 
-def points(net, core, straps):
+def points(net, core, straps, lattice="columns"):
     x0, y0, x1, y1 = core
     found = []
-    for bump_x, bump_y in bumps(net, core):
+    for bump_x, bump_y in bumps(net, core, lattice):
         left, right = max(bump_x - PAD / 2, x0), min(bump_x + PAD / 2, x1)
         bottom, top = max(bump_y - PAD / 2, y0), min(bump_y + PAD / 2, y1)
         for centre, width, strap_bottom, strap_top in sorted(set(straps[net])):
@@ -107,14 +121,21 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("def_file")
     parser.add_argument("--config", required=True, help="flow config.mk with CORE_AREA")
+    parser.add_argument("--lattice", choices=["columns", "alternating"], default="columns")
+    parser.add_argument("--sites", action="store_true", help="print the bump centres, not the feed points")
     args = parser.parse_args()
 
     _, _, straps = read_def(args.def_file)
     core = core_box(args.config)
+    if args.sites:
+        for net in RAILS:
+            for x, y in bumps(net, core, args.lattice):
+                print(f"{net} {x:.3f} {y:.3f}")
+        return
     for net in RAILS:
         if not straps[net]:
             sys.exit(f"no {LAYER} straps of {net} in {args.def_file}")
-        found = points(net, core, straps)
+        found = points(net, core, straps, args.lattice)
         body = ",\n    ".join(f'["{LAYER}", {x:.3f}, {y:.3f}]' for x, y in found)
         print(f"sources.{net} = [\n    {body},\n]")
 

@@ -13,8 +13,9 @@ The pin sides are those of the base revision unless --revision eco or eco-metal
 is given, in which the weight stream leaves on the east edge, north of weight
 bank W3. In the metal-only revisions, spares may be reconnected from their ties.
 With --revision 256x64 the weight store is eight 256x64 banks, stacked two to a
-column. The
-other forms write bad input that the check must refuse: a copy of a DEF with
+column. The outline's aspect, the data direction and the pin sides come from the
+flow settings, so the tall derivative's settings hold a layout to its 2:3 outline,
+its row of working banks and its pin sides. The other forms write bad input that the check must refuse: a copy of a DEF with
 one pin moved to another edge, a copy of the flow settings with another core
 outline, and a copy of a DEF without one spare cluster.
 """
@@ -28,7 +29,6 @@ import sys
 
 START_UTILIZATION = 0.47
 UTILIZATION_TOLERANCE = 0.005
-OUTLINE_RATIO = 1.5
 RATIO_TOLERANCE = 0.005
 HALO = 2.0
 BANK_PITCH = 35.616
@@ -49,13 +49,13 @@ MACRO_ROLES = [
     (r"u_wstore[./]u_bank([13])[./].*u_mem$", "fakeram_256x128", "N", "weights"),
     (r"u_fbbank[./].*u_mem$", "fakeram7_256x32", "FN", "feedback"),
 ]
-PIN_SIDES = [
-    (r"s_(fwd|fb)_", "left", None),
-    (r"m_wt_", "top", "east half"),
-    (r"ahb_|fab_clk$|fab_rst_n$|scan_", "bottom", "west half"),
-    (r"core_clk$|core_rst_n$", "bottom", "corner"),
+PIN_GROUPS = [
+    ("PINS_STREAMS", r"s_(fwd|fb)_"),
+    ("PINS_WEIGHTS", r"m_wt_"),
+    ("PINS_CONTROL", r"ahb_|fab_clk$|fab_rst_n$|scan_"),
 ]
-ECO_PIN_SIDES = [(r"m_wt_", "right", "north of W3")] + [entry for entry in PIN_SIDES if entry[0] != r"m_wt_"]
+CORNER_PINS = (r"core_clk$|core_rst_n$", "bottom", "corner")
+ECO_WEIGHT_PINS = (r"m_wt_", "right", "north of W3")
 W3 = (r"u_wstore[./]u_bank3[./].*u_mem$", "fakeram_256x128")
 
 # The 256x64 derivative stacks the two banks of each bank pair in one column, the
@@ -66,6 +66,19 @@ DERIVATIVE_ROLES = [role for role in MACRO_ROLES if role[3] != "weights"] + [
     (r"u_wstore[./]u_bank([2367])[./].*u_mem$", "fakeram_256x64", "N", "weights"),
 ]
 STACK_PITCH = 44.016
+
+# The tall derivative stands its eight working banks in one row of facing pairs,
+# A0 (MY) and A1 (R0) to B2 (MY) and B3 (R0), its weight banks on the north edge
+# flipped about the x axis (R180 and MX), and F in W0's column below it.
+TALL_ROLES = [
+    (r"u_wset_a[./]u_bank([02])[./].*u_mem$", "fakeregfile_128x64", "FN", "set A"),
+    (r"u_wset_a[./]u_bank([13])[./].*u_mem$", "fakeregfile_128x64", "N", "set A"),
+    (r"u_wset_b[./]u_bank([02])[./].*u_mem$", "fakeregfile_128x64", "FN", "set B"),
+    (r"u_wset_b[./]u_bank([13])[./].*u_mem$", "fakeregfile_128x64", "N", "set B"),
+    (r"u_wstore[./]u_bank([02])[./].*u_mem$", "fakeram_256x128", "S", "weights"),
+    (r"u_wstore[./]u_bank([13])[./].*u_mem$", "fakeram_256x128", "FS", "weights"),
+    (r"u_fbbank[./].*u_mem$", "fakeram7_256x32", "FN", "feedback"),
+]
 HORIZONTAL_FLIPS = {"FN", "S"}
 
 
@@ -203,11 +216,18 @@ def grow(box, margin):
     return [box[0] - margin, box[1] - margin, box[2] + margin, box[3] + margin]
 
 
-def check_outline(report, placed, core):
+def check_outline(report, placed, core, aspect):
+    try:
+        across, up = (float(value) for value in aspect.split(":"))
+    except ValueError:
+        report.check("outline", False, f"no planned aspect in the settings (FLOORPLAN_ASPECT '{aspect}')")
+        return
+    target = across / up
     width, height = placed.die[2] - placed.die[0], placed.die[3] - placed.die[1]
-    ratio = width / height
-    report.check("outline", width > height and abs(ratio - OUTLINE_RATIO) <= RATIO_TOLERANCE * OUTLINE_RATIO,
-                 f"die {width:.3f} x {height:.3f} um, {ratio:.4f} : 1")
+    core_width, core_height = core[2] - core[0], core[3] - core[1]
+    ratios = [width / height, core_width / core_height]
+    report.check("outline", all(abs(ratio - target) <= RATIO_TOLERANCE * target for ratio in ratios),
+                 f"die {width:.3f} x {height:.3f} um, {ratios[0]:.4f} : 1, core {ratios[1]:.4f} : 1, planned {aspect}")
     rows = [min(row[0] for row in placed.rows), min(row[1] for row in placed.rows),
             max(row[2] for row in placed.rows), max(row[1] for row in placed.rows) + 0.27]
     inside = rows[0] >= core[0] - 1e-6 and rows[1] >= core[1] - 1e-6 and rows[2] <= core[2] + 1e-6 and rows[3] <= core[3] + 1e-6
@@ -244,10 +264,11 @@ def macro_roles(placed, table=MACRO_ROLES):
     return found
 
 
-def check_macros(report, placed, masters, core, derivative=False):
+def check_macros(report, placed, masters, core, derivative=False, flow="west-to-east"):
     macros = {name: item for name, item in placed.components.items()
               if masters.get(item["master"], {}).get("class") == "BLOCK"}
-    roles = macro_roles(placed, DERIVATIVE_ROLES if derivative else MACRO_ROLES)
+    tall = flow == "south-to-north"
+    roles = macro_roles(placed, DERIVATIVE_ROLES if derivative else TALL_ROLES if tall else MACRO_ROLES)
     counts = {role: len(entries) for role, entries in roles.items()}
     weights = 8 if derivative else 4
     report.check("macro count", len(macros) == 9 + weights
@@ -265,6 +286,11 @@ def check_macros(report, placed, masters, core, derivative=False):
                        and core[1] - 1e-6 <= bounding_box(item, masters)[1] and bounding_box(item, masters)[3] <= core[3] + 1e-6)]
     report.check("macro placement", not loose and not outside,
                  f"not fixed: {loose or 'none'}; outside the core: {outside or 'none'}")
+
+    if tall:
+        check_tall_arrangement(report, roles, masters, core)
+        check_macro_keep_out(report, placed, masters, macros)
+        return
 
     faults = []
     for role in ("set A", "set B"):
@@ -289,7 +315,32 @@ def check_macros(report, placed, masters, core, derivative=False):
     weight_place = "odd weight banks stacked on the even ones" if derivative else "weights"
     report.check("macro arrangement", not faults,
                  "; ".join(faults) or f"columns at a {BANK_PITCH} um pitch, {weight_place} on the south edge")
+    check_macro_keep_out(report, placed, masters, macros)
 
+
+def check_tall_arrangement(report, roles, masters, core):
+    faults = []
+    row = sorted(roles.get("set A", [])) + sorted(roles.get("set B", []))
+    ys = {round(item["y"], 3) for _, _, item, _ in row}
+    xs = [item["x"] for _, _, item, _ in row]
+    if len(row) != 8 or len(ys) != 1 or xs != sorted(xs):
+        faults.append(f"working banks not in one row A0 to B3 west to east: y {sorted(ys)}")
+    weights = {index: item for index, _, item, _ in roles.get("weights", [])}
+    for index, item in sorted(weights.items()):
+        if not 0 <= core[3] - bounding_box(item, masters)[3] < TRACK_PITCH:
+            faults.append(f"weight bank {index} is off the north edge of the core")
+    if row and weights and not bounding_box(row[0][2], masters)[3] < min(item["y"] for item in weights.values()):
+        faults.append("the working row is not south of the weight banks")
+    feedback = [item for _, _, item, _ in roles.get("feedback", [])]
+    if feedback and 0 in weights:
+        below, above = feedback[0], weights[0]
+        if abs(below["x"] - above["x"]) > 1e-6 or not 0 <= above["y"] - bounding_box(below, masters)[3] - HALO < TRACK_PITCH:
+            faults.append("F is not directly below W0")
+    report.check("macro arrangement", not faults,
+                 "; ".join(faults) or "working banks in one row, weights on the north edge, F below W0")
+
+
+def check_macro_keep_out(report, placed, masters, macros):
     halos = [name for name, item in macros.items() if not item["halo"] or min(item["halo"]) < HALO - 1e-6]
     report.check("macro halos", not halos, f"missing or under {HALO} um: {halos or 'none'}")
 
@@ -324,14 +375,26 @@ def weight_bank_top(placed, masters):
     return bounding_box(found[0], masters)[3]
 
 
-def check_pins(report, placed, masters, revision):
+def pin_sides(settings):
+    sides = []
+    for key, pattern in PIN_GROUPS:
+        words = settings.get(key, "").split()
+        if len(words) != 3 or words[0] not in ("left", "right", "bottom", "top"):
+            return None
+        sides.append((pattern, words[0], (float(words[1]), float(words[2]))))
+    return sides + [CORNER_PINS]
+
+
+def check_pins(report, placed, masters, revision, settings):
     x0, y0, x1, y1 = placed.die
-    middle = (x0 + x1) / 2
     faults = []
-    sides = PIN_SIDES
+    sides = pin_sides(settings)
+    if sides is None:
+        report.check("pin sides", False, f"no edge and part in the settings {', '.join(key for key, _ in PIN_GROUPS)}")
+        return
     w3_top = None
     if revision == "eco":
-        sides = ECO_PIN_SIDES
+        sides = [ECO_WEIGHT_PINS] + [entry for entry in sides if entry[0] != ECO_WEIGHT_PINS[0]]
         w3_top = weight_bank_top(placed, masters)
         if w3_top is None:
             report.check("pin sides", False, f"no single placed {W3[1]} instance matches {W3[0]}, so W3 is not found")
@@ -347,12 +410,11 @@ def check_pins(report, placed, masters, revision):
                 faults.append(f"{name} unplaced")
                 break
             edge = {"left": abs(x - x0), "right": abs(x - x1), "bottom": abs(y - y0), "top": abs(y - y1)}
+            along, length = (x - x0, x1 - x0) if side in ("bottom", "top") else (y - y0, y1 - y0)
             if min(edge, key=edge.get) != side or edge[side] > 1.0:
                 faults.append(f"{name} at ({x:.2f}, {y:.2f}) is off the {side} edge")
-            elif part == "east half" and x < middle:
-                faults.append(f"{name} at x {x:.2f} is west of the middle")
-            elif part == "west half" and x > middle:
-                faults.append(f"{name} at x {x:.2f} is east of the middle")
+            elif isinstance(part, tuple) and not part[0] * length - 1.0 <= along <= part[1] * length + 1.0:
+                faults.append(f"{name} at ({x:.2f}, {y:.2f}) is outside {part[0]:g} to {part[1]:g} of the {side} edge")
             elif part == "corner" and x - x0 > CORNER_REACH:
                 faults.append(f"{name} at x {x:.2f} is over {CORNER_REACH} um from the south-west corner")
             elif part == "north of W3" and y <= w3_top:
@@ -652,7 +714,7 @@ def main():
     parser.add_argument("--floorplan")
     parser.add_argument("--placed")
     parser.add_argument("--lef", nargs="+", default=[])
-    parser.add_argument("--revision", choices=["base", "eco", "metal", "eco-metal", "1300", "256x64"], default="base")
+    parser.add_argument("--revision", choices=["base", "eco", "metal", "eco-metal", "1300", "256x64", "tall"], default="base")
     parser.add_argument("--move-pin", nargs=4, metavar=("PORT", "SIDE", "IN", "OUT"))
     parser.add_argument("--resize-core", nargs=6, metavar=("X0", "Y0", "X1", "Y1", "IN", "OUT"))
     parser.add_argument("--drop-spares", nargs=3, metavar=("CLUSTER", "IN", "OUT"))
@@ -678,13 +740,13 @@ def main():
         sys.exit(f"no LEF for {unknown[:5]}")
 
     report = Report()
-    check_outline(report, placed, core)
+    check_outline(report, placed, core, settings.get("FLOORPLAN_ASPECT", ""))
     # A flow variant on the block's die may give its own starting utilization.
     target = float(settings.get("START_UTILIZATION", START_UTILIZATION))
     check_utilization(report, floorplan, placed, masters, core, target)
-    check_macros(report, placed, masters, core, args.revision == "256x64")
+    check_macros(report, placed, masters, core, args.revision == "256x64", settings.get("FLOORPLAN_FLOW", ""))
     check_blockages(report, placed, core)
-    check_pins(report, placed, masters, "eco" if args.revision.startswith("eco") else "base")
+    check_pins(report, placed, masters, "eco" if args.revision.startswith("eco") else "base", settings)
     check_layers(report, placed, settings)
     check_scan(report, placed, masters)
     check_spares(report, placed, masters, args.revision.endswith("metal"))

@@ -1,0 +1,26 @@
+# ------------------------------------------------------------------
+# config_tall.mk  Layout flow settings of the tall derivative
+# ------------------------------------------------------------------
+
+include $(dir $(lastword $(MAKEFILE_LIST)))config.mk
+
+export FLOW_VARIANT = tall
+
+# ------------------------------------------------------------------
+# Floorplan
+# ------------------------------------------------------------------
+
+# The block's core of 3945 sites by 526 rows turned by a quarter: 2630 sites by 789
+# rows (142.020 x 213.030 um), with the block's margins swapped, 2:3 core and die.
+export CORE_AREA = 1.620 2.430 143.640 215.460
+export DIE_AREA  = 0 0 145.260 217.890
+export FLOORPLAN_ASPECT = 2:3
+
+export FLOORPLAN_FLOW = south-to-north
+
+# Streams on the south edge, the weight stream on the north edge west of the weight
+# banks, AHB-Lite, fabric and scan pins on the west edge north of the working row,
+# each at least 2 um from the corners
+export PINS_STREAMS = bottom 0 0.97
+export PINS_WEIGHTS = top 0.014 0.32
+export PINS_CONTROL = left 0.25 0.975
