@@ -186,7 +186,8 @@ $(RESULTS)/4_cts.odb: $(HASH_DIR)/cts.sha
 	$(FLOW) do-cts
 
 $(HASH_DIR)/grt.sha: FORCE | $(RESULTS)/4_cts.odb
-	$(call fingerprint,$(RESULTS)/4_cts.odb $(SETTINGS) $(PROJECT_DIR)/flow/fastroute.tcl $(PROJECT_DIR)/flow/port_release.tcl,$(LAYOUT_SEED))
+	$(call fingerprint,$(RESULTS)/4_cts.odb $(SETTINGS) $(PROJECT_DIR)/flow/fastroute.tcl $(PROJECT_DIR)/flow/port_release.tcl \
+	    $(PROJECT_DIR)/flow/route_budgets.tcl,$(LAYOUT_SEED))
 
 $(RESULTS)/5_1_grt.odb: $(HASH_DIR)/grt.sha
 	rm -f $(RESULTS)/5_* $(RESULTS)/6_* $(LAYOUT_DIR)/final*

@@ -22,6 +22,15 @@ export LAYOUT_SDC = $(PROJECT_DIR)/constraints/aludra_fpe_1300_flow.sdc
 START_UTILIZATION = 0.472
 
 # ------------------------------------------------------------------
+# Routing
+# ------------------------------------------------------------------
+
+# The repair after global routing reads the port budgets again on its own
+# estimate. The block's base keeps the route stage that its ECO and metal-only
+# revisions were made on.
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route_budgets.tcl
+
+# ------------------------------------------------------------------
 # Threshold recovery
 # ------------------------------------------------------------------
 

@@ -24,3 +24,12 @@ export FLOORPLAN_FLOW = south-to-north
 export PINS_STREAMS = bottom 0 0.97
 export PINS_WEIGHTS = top 0.014 0.32
 export PINS_CONTROL = left 0.25 0.975
+
+# ------------------------------------------------------------------
+# Routing
+# ------------------------------------------------------------------
+
+# The repair after global routing reads the port budgets again on its own
+# estimate. The block's base keeps the route stage that its ECO and metal-only
+# revisions were made on.
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route_budgets.tcl
