@@ -43,7 +43,25 @@ all: place
 
 # The layout part of the landing checks
 flow-ci: check-floorplan check-floorplan-bad check-spares-bad check-utilization-bad check-floorplan-tall-bad eq early \
-         flow-ci-grade flow-ci-derivative flow-ci-tall
+         flow-ci-variants
+
+# The grade and both derivatives have folders of their own, so their flows run
+# side by side; each log is shown when it ends, and any failure fails the target.
+FLOW_CI_VARIANTS := flow-ci-grade flow-ci-derivative flow-ci-tall
+
+.PHONY: flow-ci-variants
+flow-ci-variants:
+	@mkdir -p $(BUILD)
+	@for target in $(FLOW_CI_VARIANTS); do \
+	    $(MAKE) --no-print-directory $$target > $(BUILD)/$$target.log 2>&1 & echo $$! > $(BUILD)/$$target.pid; \
+	done; \
+	failed=0; \
+	for target in $(FLOW_CI_VARIANTS); do \
+	    wait $$(cat $(BUILD)/$$target.pid); status=$$?; \
+	    echo "=== $$target (exit $$status)"; tail -40 $(BUILD)/$$target.log; \
+	    [ $$status -eq 0 ] || failed=1; \
+	done; \
+	exit $$failed
 
 # ------------------------------------------------------------------
 # Content fingerprints
