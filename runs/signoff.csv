@@ -61,32 +61,47 @@ aludra_fpe-metal,synth_cells,36437
 aludra_fpe-metal,timed_endpoints,29008
 aludra_fpe-metal,wire_length_um,320847
 aludra_fpe_1300,bench_update_cycles,7928
-aludra_fpe_1300,cell_area_um2,6531.11
-aludra_fpe_1300,cell_power_mw,15.8673
+aludra_fpe_1300,cell_area_um2,6531.14
+aludra_fpe_1300,cell_power_mw,15.8661
 aludra_fpe_1300,core_area_um2,30254.5
 aludra_fpe_1300,die_area_um2,31650.7
 aludra_fpe_1300,excepted_endpoints,808
 aludra_fpe_1300,exceptions,10
-aludra_fpe_1300,hold_slack_ns,0.011463
+aludra_fpe_1300,hold_slack_ns,0.012281
 aludra_fpe_1300,max_delays_ns,1.602
 aludra_fpe_1300,period_ns,0.769
-aludra_fpe_1300,power_mw,149.243
-aludra_fpe_1300,setup_slack_ns,0.022653
+aludra_fpe_1300,power_mw,149.244
+aludra_fpe_1300,setup_slack_ns,0.022664
 aludra_fpe_1300,synth_cells,37099
 aludra_fpe_1300,timed_endpoints,29008
-aludra_fpe_1300,wire_length_um,320720
+aludra_fpe_1300,wire_length_um,320736
 aludra_fpe_256x64,bench_update_cycles,7928
-aludra_fpe_256x64,cell_area_um2,6522.19
-aludra_fpe_256x64,cell_power_mw,15.1381
+aludra_fpe_256x64,cell_area_um2,6529.67
+aludra_fpe_256x64,cell_power_mw,15.1508
 aludra_fpe_256x64,core_area_um2,30254.5
 aludra_fpe_256x64,die_area_um2,31650.7
 aludra_fpe_256x64,excepted_endpoints,808
 aludra_fpe_256x64,exceptions,10
-aludra_fpe_256x64,hold_slack_ns,0.005374
+aludra_fpe_256x64,hold_slack_ns,0.009202
 aludra_fpe_256x64,max_delays_ns,0.833
 aludra_fpe_256x64,period_ns,0.833
-aludra_fpe_256x64,power_mw,156.289
-aludra_fpe_256x64,setup_slack_ns,0.020818
+aludra_fpe_256x64,power_mw,156.303
+aludra_fpe_256x64,setup_slack_ns,0.025009
 aludra_fpe_256x64,synth_cells,37522
 aludra_fpe_256x64,timed_endpoints,29088
-aludra_fpe_256x64,wire_length_um,315792
+aludra_fpe_256x64,wire_length_um,315711
+aludra_fpe_tall,bench_update_cycles,7928
+aludra_fpe_tall,cell_area_um2,6495.22
+aludra_fpe_tall,cell_power_mw,15.4438
+aludra_fpe_tall,core_area_um2,30254.5
+aludra_fpe_tall,die_area_um2,31650.7
+aludra_fpe_tall,excepted_endpoints,808
+aludra_fpe_tall,exceptions,10
+aludra_fpe_tall,hold_slack_ns,0.010258
+aludra_fpe_tall,max_delays_ns,0.833
+aludra_fpe_tall,period_ns,0.833
+aludra_fpe_tall,power_mw,143.122
+aludra_fpe_tall,setup_slack_ns,0.024816
+aludra_fpe_tall,synth_cells,36437
+aludra_fpe_tall,timed_endpoints,29008
+aludra_fpe_tall,wire_length_um,331245
