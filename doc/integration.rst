@@ -463,8 +463,8 @@ Function                            revision 01               revision 02
 Stream budgets                      330 ps                    330 ps
 Standard-cell power, workload       15.07 mW                  15.87 mW
 Block power with the SRAM powers    142.8 mW                  149.2 mW
-Static IR drop, VDD / VSS           1.119% / 1.225%           1.247% / 1.045%
-Placed cells, SLVT share            42,752, 20.5%             44,364, 15.8%
+Static IR drop, VDD / VSS           1.119% / 1.225%           1.246% / 1.044%
+Placed cells, SLVT share            42,752, 20.5%             44,364, 15.9%
 ==================================  ========================  ========================
 
 A stream port of the grade keeps the same external budget of 330 ps in a
@@ -484,22 +484,23 @@ takes the grade with a check of its skew only.
 ==========  ======  ========  =====  ======  ==============
 Clock       Corner  Earliest  Mean   Latest  Reference
 ==========  ======  ========  =====  ======  ==============
-core_clk    SS      207.4     241.0  284.0   222.1 / 260.0
-core_clk    TT      162.0     186.2  215.2   170.8 / 201.6
-core_clk    FF      137.1     157.3  182.2   144.8 / 169.8
-fab_clk     SS      47.2      52.4   57.6    48.0 / 56.8
-fab_clk     TT      37.2      41.1   45.3    37.8 / 44.5
-fab_clk     FF      31.8      35.1   38.7    32.4 / 37.8
+core_clk    SS      208.1     241.8  285.2   221.0 / 262.6
+core_clk    TT      162.6     186.8  216.1   171.8 / 201.9
+core_clk    FF      137.7     157.9  183.0   145.3 / 170.4
+fab_clk     SS      47.1      52.3   57.5    48.0 / 56.7
+fab_clk     TT      37.1      41.1   45.2    37.8 / 44.3
+fab_clk     FF      31.7      35.1   38.6    32.4 / 37.8
 ==========  ======  ========  =====  ======  ==============
 
 Timing model
 ------------
 
 The grade's model is extracted as the base's (section Timing model), with
-the grade's functional constraints. Its minimum period is 749.8 ps for
-``core_clk`` and 696.1 ps for ``fab_clk``, so the grade keeps about 19 ps
-below its 769 ps period at SS. ``make check-views`` holds the model within
-0.15 ps of the routed block's own timing in every port group. The grade's
+the grade's functional constraints. Its minimum period is 749.7 ps for
+``core_clk`` and 700.1 ps for ``fab_clk`` (release 1.6, whose route stage
+reads the port budgets again), so the grade keeps about 19 ps below its
+769 ps period at SS. ``make check-views`` holds the model within
+0.58 ps of the routed block's own timing in every port group. The grade's
 constraints name the 769 ps clock and the 769 ps crossing limit, and its
 ``shift`` constraints are the base's.
 
@@ -531,11 +532,11 @@ Item                                Base                      256x64 derivative
 ==================================  ========================  ========================
 Weight banks                        4 × ``fakeram_256x128``   8 × ``fakeram_256x64``
 Function                            revision 01               revision 02
-Standard-cell power, workload       15.07 mW                  15.14 mW
+Standard-cell power, workload       15.07 mW                  15.15 mW
 Block power with the SRAM powers    142.8 mW                  156.3 mW
-Static IR drop, VDD / VSS           1.119% / 1.225%           1.069% / 0.983%
-Placed cells, SLVT share            42,752, 20.5%             43,935, 20.0%
-Worst setup and hold slack, SS/FF   +23.3 ps, +11.1 ps        +20.8 ps, +5.4 ps
+Static IR drop, VDD / VSS           1.119% / 1.225%           1.050% / 0.986%
+Placed cells                        42,752                    43,982
+Worst setup and hold slack, SS/FF   +23.3 ps, +11.1 ps        +25.0 ps, +9.2 ps
 ==================================  ========================  ========================
 
 The weight banks stand in the block's four weight columns in the southeast,
@@ -558,21 +559,151 @@ skew only.
 ==========  ======  ========  =====  ======  ==============
 Clock       Corner  Earliest  Mean   Latest  Reference
 ==========  ======  ========  =====  ======  ==============
-core_clk    SS      211.0     243.9  286.0   224.0 / 263.7
-core_clk    TT      160.3     188.6  218.8   174.6 / 202.5
-core_clk    FF      133.3     159.5  183.3   148.0 / 171.0
+core_clk    SS      211.5     244.3  285.7   224.2 / 264.4
+core_clk    TT      160.7     188.9  218.7   173.8 / 204.0
+core_clk    FF      133.6     159.8  183.9   147.7 / 171.9
 fab_clk     SS      43.0      48.6   53.9    44.2 / 52.9
 fab_clk     TT      33.7      38.3   42.5    35.0 / 41.6
-fab_clk     FF      28.8      33.0   36.5    30.2 / 35.7
+fab_clk     FF      28.8      33.0   36.5    30.3 / 35.6
 ==========  ======  ========  =====  ======  ==============
 
 Timing model
 ------------
 
 The derivative's model is extracted as the base's (section Timing model),
-with the base's functional constraints. Its minimum period is 819.0 ps for
-``core_clk`` and 587.5 ps for ``fab_clk``. ``make check-views`` holds the
-model within 0.6 ps of the routed block's own timing in every port group.
-The derivative's worst hold slack inside the block is +5.4 ps at FF, against
-+11.1 ps in the base, which a top level that times the block flat should
-note.
+with the base's functional constraints. Its minimum period is 813.6 ps for
+``core_clk`` and 587.6 ps for ``fab_clk`` (release 1.6). ``make check-views`` holds the
+model within 0.5 ps of the routed block's own timing in every port group.
+The derivative's worst hold slack inside the block is +9.2 ps at FF in
+release 1.6 (+5.4 ps in release 1.5), against +11.1 ps in the base, which a
+top level that times the block flat should note.
+
+Tall derivative
+===============
+
+Release 1.6 adds a derivative of the block for a chip slot between the
+converter's capture logic to the south and the DPD coefficient engine to the
+north. It is a seventh build with its own set of views
+(``build/handoff/tall``). It holds the block's 13 macros and implements
+revision 02 of the function (ID 0x4650_4502, saturating UPDATES and DROPS),
+so its ports, registers and cycle counts are those of the metal-only
+revisions. Its outline is a 2:3 rectangle, long north-south, and its pins,
+supply straps and bumps are its own, so the top level places it in a slot
+of its own shape. The I/O ECO is not part of the derivative, and every
+stream keeps its 330 ps budget.
+
+Differences from the base
+-------------------------
+
+The differences between the derivative and the base revision are listed
+below. Both clocks, scan shift, the port budgets, the reset rules, the
+supplies and the pin layers by edge direction are the same.
+
+==================================  ========================  ========================
+Item                                Base                      Tall derivative
+==================================  ========================  ========================
+Die                                 217.89 × 145.26 µm        145.26 × 217.89 µm
+Core, lower left to upper right     2.43, 1.62 to             1.62, 2.43 to
+                                    215.46, 143.64 µm         143.64, 215.46 µm
+Sample streams                      west edge                 south edge
+Weight stream                       north edge, east half     north edge, west third
+AHB-Lite, fabric clock, scan        south edge, west half     west edge
+Bumps, VDD / VSS                    15 / 12                   15 / 15
+Function                            revision 01               revision 02
+Standard-cell power, workload       15.07 mW                  15.44 mW
+Block power with the SRAM powers    142.8 mW                  143.1 mW
+Static IR drop, VDD / VSS           1.119% / 1.225%           1.297% / 1.436%
+Placed cells                        42,752                    43,570
+Worst setup and hold slack, SS/FF   +23.3 ps, +11.1 ps        +24.8 ps, +10.3 ps
+==================================  ========================  ========================
+
+Pins
+----
+
+The pin sides are listed below in die coordinates. Pins on the north and
+south edges are on M5 and pins on the west edge on M4, as in the block. The
+abstract holds each pin's place.
+
+========  ========================================  =====  ======================
+Edge      Pins                                      Count  Span
+========  ========================================  =====  ======================
+South     ``core_clk``, ``core_rst_n``              2      x 1.2 and 2.4 µm
+South     ``s_fwd_*``, ``s_fb_*``                   74     x 5 to 140 µm
+North     ``m_wt_*``                                69     x 3 to 46 µm
+West      ``ahb_*``, ``scan_*``, ``fab_clk``,       122    y 55 to 212 µm
+          ``fab_rst_n``
+========  ========================================  =====  ======================
+
+Macros
+------
+
+The macros stand as listed below (lower left corners in die coordinates).
+The working banks form one row across the core above a 12 µm strip at the
+south edge, and the weight banks stand on the north edge, flipped about the
+x axis. Each macro has a 2 µm halo and blocks M1 to M4. Signals cross the
+working row and the weight banks on M5 to M7.
+
+========  ==================================  ==========  ===========
+Macro     x (µm)                              y (µm)      Orientation
+========  ==================================  ==========  ===========
+A0..A3    1.620, 25.758, 37.908, 62.046       14.448      MY, R0
+B0..B3    74.196, 98.334, 110.484, 134.622    14.448      MY, R0
+W0..W3    50.706, 79.434, 98.172, 126.900     131.448     R180, MX
+F         50.706                              87.408      MY
+========  ==================================  ==========  ===========
+
+Power and bumps
+---------------
+
+The grid is the block's (section Power and bumps), with M8 and M9 straps
+2 µm wide at 5 µm for each rail over the whole die. The bumps stand on a
+grid of 25 µm east-west and 50 µm north-south, centred on the core, and the
+rails alternate in both directions, as listed below in die coordinates. Pads
+of opposite rails stand 25 µm apart centre to centre in a row (9 µm between
+16 µm pads), and pads of one rail at least 50 µm apart in a row and 55.9 µm
+diagonally. The sign-off IR analysis feeds each bump over its 16 µm pad on
+the M9 straps of its rail, cut at the core edge.
+
+=========  ========  ========  ========  ========  ========  ========
+y (µm)     x 10.13   x 35.13   x 60.13   x 85.13   x 110.13  x 135.13
+=========  ========  ========  ========  ========  ========  ========
+208.945    VDD       VSS       VDD       VSS       VDD       VSS
+158.945    VSS       VDD       VSS       VDD       VSS       VDD
+108.945    VDD       VSS       VDD       VSS       VDD       VSS
+58.945     VSS       VDD       VSS       VDD       VSS       VDD
+8.945      VDD       VSS       VDD       VSS       VDD       VSS
+=========  ========  ========  ========  ========  ========  ========
+
+With the specification's macro powers the block draws 143.1 mW, and the
+static drop reaches 1.297% on VDD and 1.436% on VSS at the top edge of the
+working row, against the 2% that the block may use.
+
+Clock insertion
+---------------
+
+``core_clk`` enters at the southwest corner as in the block, and the trunk
+runs to a tap near (63, 102) µm. The arrivals are listed below, in ps, as in
+section Clock insertion. The earliest and mean arrivals lie 5 to 9 ps later
+than the base's and the latest 20 to 21 ps later, so a top level that clocks
+the derivative balances it with these figures.
+
+==========  ======  ========  =====  ======  ==============
+Clock       Corner  Earliest  Mean   Latest  Reference
+==========  ======  ========  =====  ======  ==============
+core_clk    SS      215.3     246.3  293.8   226.5 / 266.0
+core_clk    TT      167.2     191.5  234.5   176.9 / 206.1
+core_clk    FF      141.3     162.9  204.2   150.4 / 175.3
+fab_clk     SS      46.3      51.6   57.0    46.8 / 56.3
+fab_clk     TT      37.0      41.2   45.4    37.6 / 44.8
+fab_clk     FF      32.1      35.8   39.4    32.8 / 38.7
+==========  ======  ========  =====  ======  ==============
+
+Timing model
+------------
+
+The derivative's model is extracted as the base's (section Timing model),
+with the base's functional constraints. Its minimum period is 814.2 ps for
+``core_clk`` and 583.0 ps for ``fab_clk``. ``make check-views`` holds the
+model within 0.31 ps of the routed block's own timing in every port group.
+Its worst hold slack inside the block is +10.3 ps at FF, at the scan input
+of ``u_lane0.u_cmul.part_ri[2][22]`` from ``scan_in[13]``.

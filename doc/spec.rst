@@ -688,6 +688,85 @@ endpoint that sign-off leaves far from zero, and the derivative on every
 endpoint that sign-off leaves under 30 ps. It stays as it is, and sign-off
 judges hold on the extracted parasitics of every layout.
 
+SRAM inputs of the weight banks
+-------------------------------
+
+The four SRAM inputs of the 256x64 derivative of release 1.5 that erred by
+15.3 to 18.0 ps (address bit 7 of W6 and W7, write data bit 57 of W5 and W7)
+lose the error in their data paths, not in the clock. The global-route
+estimate takes the platform's capacitance per layer, which on the long nets
+of the weight field is about 1.4 times the extracted capacitance at the
+routed length. On the 44 µm M3 wire that carries address bit 7 down the east
+pin channel to W6 and W7, with no neighbours, it is 2.1 times (8.0 against
+3.9 fF). These paths drive three such nets in series from weak cells (an
+INVx1, an AO332x2 and a BUFx2 on the write data), so the estimate adds 13 to
+17 ps of data delay, while the clock tree arrives about 20 ps later in the
+estimate at both ends and nets 1 to 3 ps, as at every SRAM input. The same
+wires give these paths their delay: the worst path to each of the four needs
+68 to 72 ps of data delay for its 50 ps of hold and takes 101 to 120 ps,
+none of them holds a hold buffer, and their estimates of 49 to 65 ps lie far
+above the 15 ps where the repair stops, so the repair never acted on them.
+Each keeps +32.7 ps or more at sign-off, and the SRAM inputs whose estimate
+lies under 35 ps err by at most 9.5 ps. Such an endpoint can come near zero
+only if a layout puts it within the repair's reach, which no layout here has
+done, so the SRAM margin stays at 15 ps and the diagnosis is run on every
+new layout.
+
+The measurement was repeated on the layouts of release 1.6 (``make diagnose
+VARIANT=...`` against each build's sign-off record run), as listed below in
+ps. The columns are those of the table above.
+
+================  =========  ======  ======  ==========  =========  ==========  =======
+Layout            Endpoints  D pin   SI pin  SRAM input  Registers  SRAM input  Worst
+                                                         under 30   under 30    slack
+================  =========  ======  ======  ==========  =========  ==========  =======
+1.3 GHz grade     11,934     15.0    12.5    13.3        10.3       11.1        +12.3
+256x64            12,460     12.8    12.6    16.4        12.6       16.4        +9.2
+Tall              12,115     11.0    14.3    20.2        14.3       11.9        +10.3
+================  =========  ======  ======  ==========  =========  ==========  =======
+
+In the tall derivative three write-data inputs of the weight banks err by
+more than 15 ps (bit 32 of W3 by 20.2 ps, bit 32 of W0 by 15.9 ps and bit 21
+of W3 by 15.3 ps), by the same mechanism on the long write-data nets down
+the weight channels, and keep +34.1, +39.6 and +44.5 ps. One scan input of
+the transform engine (``u_fft.u_butterfly0.product_ii_high[22]``) errs by
+14.3 ps, 0.3 ps over the margin, and keeps +26.7 ps. In the re-laid 256x64
+derivative address bit 5 of W6 errs by 16.4 ps and keeps +28.4 ps, and in
+the grade the D pin of ``u_lane0.u_normalize.leading2[0]`` errs by 15.0 ps
+and keeps +53.7 ps. None of these was within the repair's reach (estimates
+of 41 to 69 ps), so none is left near zero, and the worst sign-off hold
+slack of each layout lies on an endpoint whose error is inside the margin.
+
+Port budgets at the repair
+--------------------------
+
+The port budgets count from the register nearest the mean clock arrival,
+which the constraints pick when they are read (``-reference_pin``). The flow
+read them once, after the clock tree on the placement estimate, and the
+repair after global routing kept that pick. On the global-route estimate of
+the 256x64 derivative of release 1.5 the picked register clocked 8.0 ps later
+than the one then nearest the mean, so the repair saw every path from an
+input port with 8 ps of hold slack that it did not have. The scan input of
+``u_wstore.read_data[41]``, fed from ``scan_in[13]`` through the port buffer
+alone, read +17.6 ps to the repair, which therefore added nothing, and
++9.6 ps with the constraints read again on the same estimate. Sign-off gave
++5.4 ps, an estimate error of 4.2 ps, inside the scan inputs' usual error.
+The repair had met its target by its own reckoning, and no message of the
+repair or limit of buffers, area or utilization was involved.
+
+Re-timed in this way after their last repair, the release 1.5 layouts leave
+no endpoint under 14 ps in the base, four AHB-Lite inputs of the grade at
+13.3 to 13.8 ps, and 20 port-launched endpoints of the 256x64 derivative
+down to 9.6 ps. In the grade and both derivatives the repair after global
+routing therefore reads the constraints again on its own estimate before it
+runs (``flow/route_budgets.tcl``). The base keeps the route stage on which
+its ECO and its two metal-only revisions were made, because its repair
+already meets the target at every endpoint with the budgets read again, so
+those four layouts stay as released. After the change the repair after
+global routing ends at 14.0 ps or more by its own estimate in the grade,
+the 256x64 derivative and the tall derivative, with the budgets as read at
+that point.
+
 Threshold voltages
 ==================
 
@@ -1785,7 +1864,29 @@ against 773, and 1,059 of the difference lie in the lane (16,836 against
 15,777 cells), whose RTL and constraints are the block's. The synthesis
 result of the lane thus varies by about 6% with the netlist around it. The
 worst path of both syntheses is the fan-out of ``scan_mode`` and the reset,
-which layout buffers, and the lane's difference was not analyzed further.
+which layout buffers.
+
+The lane's difference lies in its complex multiplier (``u_lane0.u_cmul``),
+which holds 933 of the 1,059 cells, and each other lane unit differs by 50
+cells or fewer. The lane's 2,648 registers are the same in both netlists, by
+name and polarity. The multiplier's twelve partial products and the operand
+logic they share take 541 cells more, and its low sums 390 more, because the
+derivative's synthesis builds the sums for the two signs of ``conjugate`` as
+separate adders where the block's shares one carry network. In the
+derivative the operand selects on ``pass_gradient`` share one inverted copy
+of it, and the synthesis estimate puts the products' inputs 56 ps later (386
+against 330 ps), so they are built faster and larger. Synthesis makes this
+choice for the whole flat netlist, and it does not follow the paths to the
+weight store: holding the 279 nets between the lane and the store unchanged
+leaves both results as they are, while keeping the boundary of any one of
+five other units (the weight store, transform engine, crossbar, sequencer or
+status crossing) gives lanes of 16,689 to 17,210 cells in both designs. Each
+synthesis is reproducible, and seeds 1 to 7 give lanes of 16,104 to 16,336
+cells for revision 02 and 17,051 to 17,588 for the derivative. The block's
+smaller lane is therefore the exception, and the derivative's count (86.5 µm²
+more, 861 LVT and 198 SLVT cells) is taken as the expected one. These
+figures come from synthesis alone, with no layout of the experiments.
+
 With the block's 5,927 cells added in layout (hold and
 repair buffers, clock tree and 622 spares) and the 100 hold buffers above,
 about 43,550 cells are expected against the limit of 44,900. Standard-cell
@@ -1895,9 +1996,13 @@ the north edge.
 * The eight working banks stand in one row across the core, directly above
   the strip, in facing pairs: A0 (MY) and A1 (R0), A2 and A3, B0 and B1, B2
   and B3. Each pair shares a pin channel, and the backs of neighbouring pairs
-  stand two halos (4 µm) apart. A0's back is flush with the core's west edge
-  and B3's with its east edge. The four channels share what the row leaves,
-  142.02 − 8 × 8.36 − 3 × 4 = 63.14 µm, so each is 15.78 µm wide. A channel
+  stand about two halos apart. A0's back is flush with the core's west edge.
+  The four channels share what the row leaves, 142.02 − 8 × 8.36 − 3 × 4 =
+  63.14 µm, so each is 15.78 µm wide. The pairs then repeat on a step of
+  0.432 µm (8 sites and 9 M5 tracks), so that every pair stands on the same
+  phase of the site grid and the M5 track pitch as the first. This leaves
+  3.79 µm between backs and 0.66 µm between B3 and the core's east edge. A
+  channel
   carries the 2 × 210 signal pins of its pair over 33.6 µm (128 of them are
   the tied write masks) and opens north into the transform field.
 * The transform engine and the crossbar fill the field above the row. The
@@ -1920,23 +2025,27 @@ the north edge.
 
 The macro places follow from the core and the macro sizes, as listed below as
 lower left corners in die coordinates. Every place lies on the 0.054 µm site
-grid, and every y on the 0.048 µm M4 track pitch, as in the block.
+grid, and every y on the 0.048 µm M4 track pitch as in the block, but for the
+flipped weight banks.
 
 ========  =================================  ======================  ===========
 Macro     x (µm)                             y (µm)                  Orientation
 ========  =================================  ======================  ===========
 A0, A1    1.620, 25.758                      14.448                  MY, R0
-A2, A3    38.124, 62.262                     14.448                  MY, R0
-B0, B1    74.628, 98.766                     14.448                  MY, R0
-B2, B3    111.132, 135.270                   14.448                  MY, R0
-W0, W1    50.706, 79.434                     131.424                 R180, MX
-W2, W3    98.172, 126.900                    131.424                 R180, MX
+A2, A3    37.908, 62.046                     14.448                  MY, R0
+B0, B1    74.196, 98.334                     14.448                  MY, R0
+B2, B3    110.484, 134.622                   14.448                  MY, R0
+W0, W1    50.706, 79.434                     131.448                 R180, MX
+W2, W3    98.172, 126.900                    131.448                 R180, MX
 F         50.706                             87.408                  MY
 ========  =================================  ======================  ===========
 
-The row spans y 14.45 to 48.05 µm and the weight banks y 131.42 to
-215.42 µm, 0.04 µm under the core's north edge. F stands 44.016 µm below W0
-(42 µm and the halo, on the track pitch). The field between the row and the
+The row spans y 14.45 to 48.05 µm and the weight banks y 131.45 to
+215.45 µm, 0.012 µm under the core's north edge. A bank flipped about the
+x axis has its pins 0.036 µm past the track pitch where an upright one has
+them 0.012 µm past it, so the weight banks stand half a pitch (0.024 µm) off
+the pitch that the other macros keep. F stands 2.04 µm below W0, on the
+pitch. The field between the row and the
 weight banks is 83.4 µm tall, and the field west of the weight banks is
 47.1 µm wide. The free area, halos aside, is shared out about as follows.
 
@@ -1989,7 +2098,7 @@ Edge      Pins                                      Count  Part of the edge
 South     ``core_clk``, ``core_rst_n``              2      x 1.2 and 2.4 µm, the corner
 South     ``s_fwd_``, ``s_fb_``                     74     x 5 to 140 µm
 North     ``m_wt_``                                 69     x 3 to 46 µm, west of W0
-West      ``ahb_``, ``scan_``, ``fab_clk``,         124    y 55 to 212 µm, north of the
+West      ``ahb_``, ``scan_``, ``fab_clk``,         122    y 55 to 212 µm, north of the
           ``fab_rst_n``                                    working row
 East      none                                      0
 ========  ========================================  =====  ==============================
@@ -2117,3 +2226,37 @@ for perhaps 300 more repair buffers, and the spare grid gives about as many
 clusters as the block's. About 43,100 placed cells are expected against the
 limit of 44,900, and about 15.2 mW of standard-cell power against 16.0 mW
 (15.07 mW in release 1.3). The update takes the block's 7,928 cycles.
+
+Results
+-------
+
+The routed tall derivative (run 031) met every target, as listed below
+against the release 1.3 base. Timing is sign-off's, with extracted
+parasitics and 5% OCV, and power is at TT in ``func`` on the workload run.
+
+==========================================  =========================  =========================
+Figure                                      Release 1.3 base           Tall derivative
+==========================================  =========================  =========================
+Die                                         217.89 × 145.26 µm         145.26 × 217.89 µm
+Starting and placed utilization             47.08% / 48.1%             46.90% / 48.3%
+Placed cells (limit 44,900)                 42,752                     43,570
+Standard-cell power (limit 16.0 mW)         15.07 mW                   15.44 mW
+Setup, ``func``, SS / TT / FF (ps)          +23.3 / +232.6 / +288.6    +24.8 / +238.0 / +315.4
+Hold, SS / TT / FF (ps), both modes         +30.3 / +18.9 / +11.1      +30.5 / +20.3 / +10.3
+Static IR drop, VDD / VSS                   1.119% / 1.225%            1.297% / 1.436%
+``core_clk`` insertion, SS (ps)             288.2                      306.5
+Skew, SS / TT / FF (ps)                     37.4 / 31.4 / 28.9         45.1 / 39.6 / 41.3
+SLVT share (limit 28%)                      20.5%                      24.2%
+==========================================  =========================  =========================
+
+The worst paths are those of the block's arithmetic classes (scaling and
+normalization +24.8 ps, butterflies +27.4 ps, lane multiply +32.5 ps at SS).
+The working row and the north-south flow lengthen the crossbar's and the
+weight store's wires, so the crossbar keeps +126.8 ps (+116.6 ps in the
+block) and the SRAM inputs +100.0 ps (+127.7 ps). The stream ports on the
+south edge keep +235.5 ps or more, the weight stream's outputs +323.1 ps and
+``m_wt_tready`` +180.4 ps. The IR drop lies at the top edge of the working
+row (y 46 µm), halfway between two bump rows, where the plan's alternating
+lattice puts the drop at 1.2 to 1.3%. The tree holds 2,758 hold buffers
+against the block's 2,121, most of them on logic paths (1,421) and at the
+SRAM inputs (533).
