@@ -5,6 +5,116 @@ Aludra-FPE Release Notes
 .. sectnum::
    :depth: 2
 
+Release 1.6
+===========
+
+Release 1.6 of Aludra-FPE is the commit that adds these notes. Its sign-off
+run was made at commit 2a6e442 (run 033), and the commits after it change
+documents, records, pictures and a tool log excerpt only. It adds a derivative of the block on a tall outline, for
+a chip slot between the converter's capture logic to the south and the DPD
+coefficient engine to the north: revision 02 of the function at 1.2 GHz,
+with the block's 13 macros, on a 2:3 die long north-south, with the sample
+streams on the south edge, the weight stream on the north edge and AHB-Lite,
+the fabric clock and reset and the scan pins on the west edge. The route
+stage of the grade and both derivatives now reads the port budgets again
+before its repair, so the grade and the 256x64 derivative were laid out
+again; the four 1.2 GHz revisions come out byte for byte as in release 1.5.
+All seven builds are signed off in one call.
+
+Changes
+-------
+
+The changes of release 1.6 are listed below. The specification gives the
+plan (section Tall derivative) and the hold findings (section Hold fixing),
+the design review the findings T1 to T5, and runs 031 to 033 the tall
+derivative's layouts, the grade's and 256x64 derivative's new layouts and
+the release run.
+
+=====================  ==========================================================
+Area                   Change
+=====================  ==========================================================
+Tall derivative        ``make tall`` (``DERIVATIVE=tall``): ``flow/config_tall.mk``
+                       that includes the block's settings with a 2:3 core of
+                       2630 sites by 789 rows, the data flow ``south-to-north``
+                       and its pin sides; ``designs/rev02_tall.json``
+Settings               the outline's aspect, the data direction and each
+                       interface's edge and part of it are settings, which the
+                       floorplan, pin and scan scripts and the floorplan check
+                       read; the block's values give its layouts as before
+Floorplan              one row of working banks in facing pairs on a common
+                       site and M5 track phase, the weight banks flipped on the
+                       north edge half a track pitch off, F below W0, channel
+                       mouths kept free
+Scan and spares        stripes cut across the scan pins' edge; the spare grid
+                       keeps its pitch on any outline, a register left over a
+                       macro gets a cluster on the macro's free side, and the
+                       restitch follows clock-class inverters on scan paths
+Route stage            ``flow/route_budgets.tcl`` reads the port budgets again
+                       before the repair after global routing, in the grade and
+                       both derivatives; the base keeps the stage of its ECO and
+                       metal-only revisions
+Sign-off               ``signoff/aludra_fpe_tall.toml`` with the locked limits and
+                       the derivative's alternating bump lattice; the block's
+                       bumps moved from the shared settings to a file of their
+                       own; ``make signoff``, ``make handoff`` and ``make
+                       check-views`` cover seven builds
+Checks                 ``make check-floorplan-tall-bad`` holds the block's layout
+                       to the tall settings, which must fail; the diagnosis
+                       takes each build's own layout, run and limits
+CI                     the tall derivative through synthesis, placement, the
+                       floorplan check, the equivalence proof and the early
+                       sign-off run, and its lock and design; the three variant
+                       flows run side by side
+=====================  ==========================================================
+
+Results
+-------
+
+The figures below come from the record runs of the tall derivative (run
+031), the grade and the 256x64 derivative (run 032), which run 033 rebuilt
+byte for byte, and from the path reports and checks on the same layouts. The
+release 1.3 base is as in release 1.5.
+
+The main figures of the four builds that differ are listed below.
+
+=====================================  =====================  =====================  ====================  =====================
+Figure                                 Release 1.3, base      1.3 GHz grade          256x64 derivative     Tall derivative
+=====================================  =====================  =====================  ====================  =====================
+Sign-off verdict, ``--release``        SIGNOFF PASS           SIGNOFF PASS           SIGNOFF PASS          SIGNOFF PASS
+Core clock                             833 ps                 769 ps                 833 ps                833 ps
+Die                                    217.89 × 145.26 µm     as the base            as the base           145.26 × 217.89 µm
+Macros                                 13                     13                     17                    13
+Start utilization                      47.08%                 47.17%                 47.28%                46.90%
+Placed cells (limit)                   42,752 (44,000)        44,364 (47,000)        43,982 (44,900)       43,570 (44,900)
+Standard-cell power (limit)            15.07 mW (16.0)        15.87 mW (18.0)        15.15 mW (16.0)       15.44 mW (16.0)
+Setup, ``func``, SS (ps)               +23.3                  +22.7                  +25.0                 +24.8
+Hold, SS / TT / FF (ps)                +30.3 / +18.9 / +11.1  +32.8 / +20.0 / +12.3  +22.6 / +14.3 / +9.2  +30.5 / +20.3 / +10.3
+Setup, ``shift``, SS (ps)              +497.7                 +502.0                 +507.5                +495.2
+Hold buffers                           2,121                  1,817                  2,241                 2,758
+``core_clk`` insertion, skew, SS (ps)  288.2, 37.4            298.1, 42.5            298.5, 40.1           306.5, 45.1
+SLVT share (at most 28%)               20.5%                  15.9%                  20.5%                 24.2%
+Static IR drop, VDD / VSS              1.119% / 1.225%        1.246% / 1.044%        1.050% / 0.986%       1.297% / 1.436%
+Update length (at most 8,300)          7,928 cycles           7,928 cycles           7,928 cycles          7,928 cycles
+=====================================  =====================  =====================  ====================  =====================
+
+A clean ``make signoff`` of the seven builds took 132 minutes on 10 threads
+and about 20.2 GB of build folder (run 033), with the lock compared.
+``make handoff``, ``make check-views`` and ``make check-views-bad`` passed
+for all seven in the same checkout, with each model within 2.2 ps of its
+block (0.31 ps for the tall derivative).
+
+Known limits
+------------
+
+The tall derivative's largest clock-path slew is 116 ps at SS, at the input
+of W3's SRAM clock buffer, whose driving net also feeds B3's at the far end
+of the core; the constraints set no limit, so it is measured and not judged.
+Its hold estimate errs by up to 20.2 ps at three weight-bank inputs, which
+keep at least +34.1 ps. The base keeps the route stage that reads the port
+budgets once. The limits of release 1.5 (typical-only SRAM timing and no SRAM
+layout, one set of extraction rules, a sample of DRC windows, no MTBF,
+surviving mutants 5, 8 and 22) hold for all seven builds.
+
 Release 1.5
 ===========
 

@@ -18,7 +18,10 @@ die, pins and bumps, for a 5.2 GS/s converter clock divided by four. A
 sixth, the 256x64 derivative, lays out revision 02 at 1.2 GHz with its
 weight store in eight 256x64 SRAMs instead of four 256x128, 17 macros on
 the base's die, pins and bumps, for a chip whose memory list lacks the
-256x128.
+256x128. A seventh, the tall derivative, lays out revision 02 at 1.2 GHz
+with the block's 13 SRAMs on a 2:3 die of 145.26 x 217.89 um, long
+north-south, with the sample streams on the south edge, the weight stream
+on the north edge and AHB-Lite and the test pins on the west edge.
 
 ![Unit map of the routed base layout: SRAMs, cells by unit, spare clusters and the clock trunk](doc/aludra_fpe_units.png)
 
@@ -31,30 +34,32 @@ in [doc/aludra_fpe_metal_nets.png](doc/aludra_fpe_metal_nets.png)
 derivative are in [doc/aludra_fpe_1300_units.png](doc/aludra_fpe_1300_units.png)
 (`make grade-image`) and
 [doc/aludra_fpe_256x64_units.png](doc/aludra_fpe_256x64_units.png)
-(`make derivative-image`).
+(`make derivative-image`), and that of the tall derivative below (`make
+tall-image`).
 
 ## Status
 
-Release 1.5 adds the 256x64 derivative, runs the grade's threshold recovery
-to its slack floor, and builds the four 1.2 GHz revisions of release 1.3
-again, unchanged. A clean checkout of commit 607688b built with `make signoff
-NUM_CORES=10` (run 030) gave **SIGNOFF PASS** with `--release` for all six
-builds in one call, with every locked goal and the metal-only revisions'
-goals met, and the project's own checks (scan shift through every chain,
-four-state, clock insertion and skew at every corner and mode with the
-clock-path slew measured there too, SLVT share, floorplan with the outline,
-keep-outs, macro orientation, pin sides, spare reach and starting
-utilization), the path reports, the ECO's equivalence proof and the
-comparison of each metal-only layout with its start all passed. The call
-took 107 minutes on 10 threads and left 18.6 GB in the build folder,
-1.4 GB of it the hand-off views made in the same clone, so a clean sign-off
-needs at least 19 GB of free disk. Every netlist and
-DEF came out byte for byte as in the working build whose record runs wrote
-runs/signoff.csv: the four 1.2 GHz layouts and the grade's layout before
-its recovery stage as in release 1.4, the grade's after the stage as in
-run 028, and the derivative's as in run 029. The tables below give the
-figures of those record runs and of `make report-paths` on the same
-layouts. Nothing is pending.
+Release 1.6 adds the tall derivative, reads the port budgets again before
+the repair after global routing in the grade and both derivatives, and
+builds the four 1.2 GHz revisions of release 1.5 again, unchanged. A clean
+checkout of commit 2a6e442 beside the locked limits, built with `make
+signoff NUM_CORES=10` (run 033), gave **SIGNOFF PASS** with `--release` for
+all seven builds in one call, with the lock compared, every locked goal and
+the metal-only revisions' goals met, and the project's own checks (scan
+shift through every chain, four-state, clock insertion and skew at every
+corner and mode with the clock-path slew measured there too, SLVT share,
+floorplan with each build's own outline, keep-outs, macro orientation, pin
+sides, spare reach and starting utilization), the path reports, the ECO's
+equivalence proof and the comparison of each metal-only layout with its
+start all passed. The call took 132 minutes on 10 threads and left
+21.8 GB in the build folder, 1.6 GB of it the hand-off views made in
+the same clone, so a clean sign-off needs at least 22 GB of free disk.
+Every netlist and DEF came out byte for byte as in the working build whose
+record runs wrote runs/signoff.csv: the four 1.2 GHz layouts as in release
+1.5, the grade's and the 256x64 derivative's as in run 032, and the tall
+derivative's as in run 031. The tables below give the figures of those
+record runs and of `make report-paths` on the same layouts. Nothing is
+pending.
 
 ### 1.2 GHz revisions
 
@@ -92,29 +97,29 @@ the figures above come from their sign-off in run 027.
 
 ### 1.3 GHz grade
 
-The grade's figures come from its record run after the recovery to the
-floor (`build/runs/r15-1300-rec`, made at commit 4498a82 on the layout of run 028, which run 030
-rebuilt byte for byte), from `make checks VARIANT=1300` and from `make
-report-paths VARIANT=1300`.
+The grade's figures come from its record run (`build/runs/r16-1300-rec`,
+on the layout of run 032, laid out again with the route stage that reads the
+port budgets again, which run 033 rebuilt byte for byte), from `make checks
+VARIANT=1300` and from `make report-paths VARIANT=1300`.
 
 | Target | Limit | 1.3 GHz grade | Source |
 |---|---|---|---|
-| Sign-off verdict, `--release` | SIGNOFF PASS | SIGNOFF PASS | run 030 |
+| Sign-off verdict, `--release` | SIGNOFF PASS | SIGNOFF PASS | run 033 |
 | Die area, release 1.3 base's die and floorplan | 31,330 to 32,000 um2 | 31,651 um2, 47.17% start | sign-off goals, `check-floorplan` |
 | Placed standard cells, spares included | 47,000 | 44,364 (674 spares) | sign-off goals |
 | Standard-cell power, workload run at TT | 18.0 mW | 15.87 mW (16.05 before the recovery to the floor) | sign-off goals |
-| Core clock setup, SS, 5% OCV, 25 ps uncertainty | 769 ps | +22.7 ps (TT +209.1, FF +251.0) | sign-off slack |
-| Hold, 8 ps uncertainty, every corner and mode | 0 ps | +11.5 ps (FF) | sign-off slack |
-| Shift mode setup (10 ns), SS / TT / FF | 0 ps | +502.4 / +586.6 / +626.7 ps | sign-off slack |
-| Sample stream inputs | 330 ps | +192.5 ps | `make report-paths` |
+| Core clock setup, SS, 5% OCV, 25 ps uncertainty | 769 ps | +22.7 ps (TT +207.6, FF +250.7) | sign-off slack |
+| Hold, 8 ps uncertainty, every corner and mode | 0 ps | +12.3 ps (FF; +11.5 ps in release 1.5) | sign-off slack |
+| Shift mode setup (10 ns), SS / TT / FF | 0 ps | +502.0 / +584.7 / +625.9 ps | sign-off slack |
+| Sample stream inputs | 330 ps | +192.4 ps | `make report-paths` |
 | `m_wt_tready` to output enable and FIFO pop | 330 ps | +120.2 ps | `make report-paths` |
 | Weight stream outputs | 330 ps | +227.6 ps (north) | `make report-paths` |
 | UPDATES and DROPS counter bits, SS | 769 ps | +84.1, +121.9 ps | `make report-paths` |
-| `core_clk` insertion delay | 350 ps | 296.7 ps SS, 224.1 TT, 189.9 FF | `make checks` |
-| `core_clk` skew, SRAM clock pins included | 80 ps | 42.0 ps SS, 26.6 TT, 24.5 FF | `make checks` |
-| Clock-pin slew at TT | 60 ps | 30.8 ps | sign-off clocks |
-| SLVT share | 28% of cells | 15.8% (31.0% before the recovery stage) | `make checks` |
-| Static IR drop per rail | 2% | VDD 1.247%, VSS 1.045% | sign-off ir |
+| `core_clk` insertion delay | 350 ps | 298.1 ps SS, 225.1 TT, 190.5 FF | `make checks` |
+| `core_clk` skew, SRAM clock pins included | 80 ps | 42.5 ps SS, 26.8 TT, 24.4 FF | `make checks` |
+| Clock-pin slew at TT | 60 ps | 30.7 ps | sign-off clocks |
+| SLVT share | 28% of cells | 15.9% (31.0% before the recovery stage) | `make checks` |
+| Static IR drop per rail | 2% | VDD 1.246%, VSS 1.044% | sign-off ir |
 | Signal layers | M1 to M7 | M2 to M7 | sign-off routing, `check-floorplan` |
 | Update length | 8,300 cycles | 7,928 (`LANES = 1`) | testbench workload run |
 | DRC, LVS | clean | clean | sign-off drc, lvs |
@@ -124,38 +129,38 @@ report-paths VARIANT=1300`.
 The grade is built by `make grade`: synthesis of revision 02 at 769 ps, the
 block's layout flow with `flow/config_1300.mk`, and a stage on a copy of the
 routed database (`flow/vt_recovery.tcl`) that swaps SLVT logic cells back to
-LVT down to a setup slack floor of 40 ps, 6,708 cells, changing only implant
+LVT down to a setup slack floor of 40 ps, 6,659 cells, changing only implant
 layers. The specification (section 1.3 GHz grade) gives the plan and the
 path budgets by class, the design review the findings G1 to G12, runs 025,
-026 and 028 the layouts and the recovery, and the integration notes (section
+026, 028 and 032 the layouts and the recovery, and the integration notes (section
 1.3 GHz grade) what a top level sees. No ECO of timing was needed.
 
 ### 256x64 derivative
 
-The derivative's figures come from its record run (`build/runs/r15-256x64-rec`
-on the layout of run 029, made at commit fd42dcb, which run 030 rebuilt byte
-for byte), from `make checks VARIANT=256x64` and from `make report-paths
-VARIANT=256x64`.
+The derivative's figures come from its record run (`build/runs/r16-256x64-rec`
+on the layout of run 032, laid out again with the route stage that reads the
+port budgets again, which run 033 rebuilt byte for byte), from `make checks
+VARIANT=256x64` and from `make report-paths VARIANT=256x64`.
 
 | Target | Limit | 256x64 derivative | Source |
 |---|---|---|---|
-| Sign-off verdict, `--release` | SIGNOFF PASS | SIGNOFF PASS | run 030 |
+| Sign-off verdict, `--release` | SIGNOFF PASS | SIGNOFF PASS | run 033 |
 | Die area, 3:2 at 46.5% to 47.5% start | 31,000 to 32,600 um2 | 31,651 um2, 47.28% start | sign-off goals, `check-floorplan` |
 | Macros | 17 | 8 x 128x64, 8 x 256x64, 1 x 256x32 | `check-floorplan` |
-| Placed standard cells, spares included | 44,900 | 43,935 (648 spares in 46 clusters) | sign-off goals, `check-floorplan` |
-| Standard-cell power, workload run at TT | 16.0 mW | 15.14 mW | sign-off goals |
-| Core clock setup, SS, 5% OCV, 25 ps uncertainty | 833 ps | +20.8 ps (TT +244.9, FF +312.4) | sign-off slack |
-| Hold, 8 ps uncertainty, every corner and mode | 0 ps | +5.4 ps (FF; SS +16.6, TT +9.5) | sign-off slack |
-| Shift mode setup (10 ns), SS / TT / FF | 0 ps | +509.3 / +587.0 / +628.3 ps | sign-off slack |
-| Sample stream inputs | 330 ps | +263.9 ps | `make report-paths` |
-| `m_wt_tready` to output enable and FIFO pop | 330 ps | +189.3 ps | `make report-paths` |
-| Weight stream outputs | 330 ps | +287.1 ps (north) | `make report-paths` |
-| UPDATES and DROPS counter bits, SS | 833 ps | +170.6, +216.0 ps | `make report-paths` |
-| `core_clk` insertion delay | 350 ps | 297.4 ps SS, 227.2 TT, 190.7 FF | `make checks` |
-| `core_clk` skew, all 17 SRAM clock pins included | 80 ps | 40.5 ps SS, 33.0 TT, 30.2 FF | `make checks` |
+| Placed standard cells, spares included | 44,900 | 43,982 (648 spares in 46 clusters) | sign-off goals, `check-floorplan` |
+| Standard-cell power, workload run at TT | 16.0 mW | 15.15 mW | sign-off goals |
+| Core clock setup, SS, 5% OCV, 25 ps uncertainty | 833 ps | +25.0 ps (TT +225.6, FF +278.9) | sign-off slack |
+| Hold, 8 ps uncertainty, every corner and mode | 0 ps | +9.2 ps (FF; SS +22.6, TT +14.3; +5.4 ps in release 1.5) | sign-off slack |
+| Shift mode setup (10 ns), SS / TT / FF | 0 ps | +507.5 / +586.3 / +627.5 ps | sign-off slack |
+| Sample stream inputs | 330 ps | +256.2 ps | `make report-paths` |
+| `m_wt_tready` to output enable and FIFO pop | 330 ps | +122.6 ps | `make report-paths` |
+| Weight stream outputs | 330 ps | +288.2 ps (north) | `make report-paths` |
+| UPDATES and DROPS counter bits, SS | 833 ps | +170.0, +215.6 ps | `make report-paths` |
+| `core_clk` insertion delay | 350 ps | 298.5 ps SS, 228.3 TT, 191.7 FF | `make checks` |
+| `core_clk` skew, all 17 SRAM clock pins included | 80 ps | 40.1 ps SS, 33.4 TT, 30.6 FF | `make checks` |
 | Clock-pin slew at TT | 60 ps | 33.8 ps | sign-off clocks |
-| SLVT share | 28% of cells | 20.0% | `make checks` |
-| Static IR drop per rail, 3 mW for each 256x64 | 2% | VDD 1.069%, VSS 0.983% | sign-off ir |
+| SLVT share | 28% of cells | 20.5% | `make checks` |
+| Static IR drop per rail, 3 mW for each 256x64 | 2% | VDD 1.050%, VSS 0.986% | sign-off ir |
 | Signal layers | M1 to M7 | M2 to M7 | sign-off routing, `check-floorplan` |
 | Update length | 8,300 cycles | 7,928 (`LANES = 1`) | testbench workload run |
 | DRC, LVS | clean | clean | sign-off drc, lvs |
@@ -175,6 +180,55 @@ review the findings D1 to D5, run 029 the layout, and the integration notes
 (section 256x64 derivative) what a top level sees. The first routed layout
 met every target, so no ECO of timing was needed.
 
+### Tall derivative
+
+The tall derivative's figures come from its record run (`build/runs/r16-tall-rec`
+on the layout of run 031, which run 033 rebuilt byte for byte), from `make checks VARIANT=tall` and from `make report-paths
+VARIANT=tall`.
+
+![Unit map of the routed tall derivative](doc/aludra_fpe_tall_units.png)
+
+| Target | Limit | Tall derivative | Source |
+|---|---|---|---|
+| Sign-off verdict, `--release` | SIGNOFF PASS | SIGNOFF PASS | run 033 |
+| Die area, 2:3 core and die at 46.5% to 47.5% start | 31,000 to 32,600 um2 | 31,651 um2 (145.26 x 217.89 um), 46.90% start | sign-off goals, `check-floorplan` |
+| Macros | the block's 13 | one row of 8 x 128x64, 4 x 256x128 on the north edge, 1 x 256x32 | `check-floorplan` |
+| Pin sides | streams south, weight stream north, AHB-Lite and test west, clock at the southwest corner | as planned, 269 pins | `check-floorplan` |
+| Placed standard cells, spares included | 44,900 | 43,570 (609 spares in 43 clusters) | sign-off goals, `check-floorplan` |
+| Standard-cell power, workload run at TT | 16.0 mW | 15.44 mW | sign-off goals |
+| Core clock setup, SS, 5% OCV, 25 ps uncertainty | 833 ps | +24.8 ps (TT +238.0, FF +315.4) | sign-off slack |
+| Hold, 8 ps uncertainty, every corner and mode | 0 ps | +10.3 ps (FF; SS +30.5, TT +20.3) | sign-off slack |
+| Shift mode setup (10 ns), SS / TT / FF | 0 ps | +495.2 / +578.8 / +621.0 ps | sign-off slack |
+| Sample stream inputs (south) | 330 ps | +235.5 ps (`s_fb_` +254.1 ps) | `make report-paths` |
+| `m_wt_tready` to output enable and FIFO pop (north) | 330 ps | +180.4 ps | `make report-paths` |
+| Weight stream outputs (north) | 330 ps | +323.1 ps | `make report-paths` |
+| AHB-Lite inputs and outputs (west) | 1.5 ns | +1,183.6 ps, +1,594.8 ps | `make check-views` (block timing at SS) |
+| UPDATES and DROPS counter bits, SS | 833 ps | +146.1, +176.1 ps | `make report-paths` |
+| `core_clk` insertion delay | 350 ps | 306.5 ps SS, 243.5 TT, 211.1 FF | `make checks` |
+| `core_clk` skew, all 21 SRAM clock pins included | 80 ps | 45.1 ps SS, 39.6 TT, 41.3 FF | `make checks` |
+| Clock-pin slew at TT | 60 ps | 34.1 ps | sign-off clocks |
+| SLVT share | 28% of cells | 24.2% | `make checks` |
+| Static IR drop per rail, with its own bump lattice | 2% | VDD 1.297%, VSS 1.436% | sign-off ir |
+| Signal layers | M1 to M7 | M2 to M7 | sign-off routing, `check-floorplan` |
+| Update length | 8,300 cycles | 7,928 (`LANES = 1`) | testbench workload run |
+| DRC, LVS | clean | clean | sign-off drc, lvs |
+| Coverage, mutants | 90%, 85% / 70% | passed, survivors 5, 8 and 22 | sign-off coverage, mutants |
+| Equivalence | proved | with revision 02's RTL | sign-off equiv, rtl; `make flow-ci-tall` |
+
+The tall derivative is built by `make tall`: synthesis of revision 02 (the
+block's revision 02 netlist) and the block's layout flow with
+`flow/config_tall.mk`, whose settings give the 2:3 core, the data flow from
+south to north and the pin sides, which the floorplan, pin and scan scripts
+and the floorplan check read. The eight working banks stand in one row of
+facing pairs above a 12 um strip at the south edge, the weight banks on the
+north edge flipped about the x axis so that their control pins face the
+channel mouths, and F below W0. The bumps alternate rails along rows and
+columns. The specification (section Tall derivative) gives the plan and the
+results, the design review the findings T1 to T5, run 031 the layouts, and
+the integration notes (section Tall derivative) the outline, pins, macros,
+bumps, clock insertion and timing model. The first signed-off layout met
+every target, so no ECO of timing was needed.
+
 The spares are 30 grid clusters, 5 control clusters at the control units
 and 9 gap clusters, 622 cells in all, placed just before detailed placement;
 every register lies within 22.8 um of a cluster. Revision 02 reconnects 14
@@ -185,19 +239,35 @@ the metal-only change.
 
 Open points that no check fails:
 
-- The derivative's hold slack is +5.4 ps at FF, against +11.1 ps in the
-  block. Its worst endpoint, the scan input of a weight-store read register,
-  was left by the flow's repair at +8.9 ps by its own estimate, under the
-  14 ps margin; why the repair stopped there was not analyzed.
-- Four SRAM inputs of the derivative's eastern weight columns show a hold
-  estimate error of up to 18.0 ps, over the 15 ps margin of the SRAM inputs;
-  each keeps at least +32.7 ps at sign-off.
-- The derivative's lane synthesized to 16,836 cells against 15,777 in the
-  block's revision 02, with the same RTL and constraints; the cause was not
-  analyzed. Its global route left one edge one track over its adjusted
-  capacity, with free tracks, and routed clean.
-- A synthesis and trial placement of the derivative ran before its plan was
-  reviewed (run 029), as the grade's first layout had before its review.
+- The block's base keeps the route stage that reads the port budgets once,
+  after the clock tree, because its ECO and metal-only revisions were made
+  on it and its repair meets the target at every endpoint with the budgets
+  read again (run 032). The grade and both derivatives read them again
+  before the repair after global routing.
+- The hold estimate errs by more than the margin at a few endpoints that the
+  repair never reached: up to 20.2 ps at three weight-bank write-data inputs
+  of the tall derivative (each keeps at least +34.1 ps), 16.4 ps at one
+  address input of the 256x64 derivative (+28.4 ps) and 15.0 ps at one D
+  pin of the grade (+53.7 ps). The cause, the platform's wire capacitance
+  on long nets of the weight field, is in the specification (section Hold
+  fixing); the margin was not changed.
+- The 256x64 derivative's setup at TT and FF fell by 19 to 34 ps when it
+  was laid out again in run 032, while SS rose by 4.2 ps; this was not
+  analyzed.
+- The tall derivative's largest clock-path slew is 116.3 ps at SS, at the
+  input of W3's SRAM clock buffer, whose driving net also feeds B3's at the
+  other end of the core. The flow's setup estimate after its clock tree read
+  -68.4 ps at four butterfly endpoints on both sides of the working row,
+  which the repair after global routing recovered (+14.98 ps).
+- The tall derivative holds 2,758 hold buffers against the block's 2,121
+  (1,421 on logic paths and 533 at SRAM inputs); the difference was not
+  analyzed by endpoint.
+- The 256x64 derivative's lane synthesizes 6% larger than the block's; the
+  cause (a flat-netlist choice in the complex multiplier) is in the
+  specification, and the block's smaller lane is taken as the exception.
+- A synthesis and trial placement of the 256x64 derivative ran before its
+  plan was reviewed (run 029), as the grade's first layout had before its
+  review. The tall derivative's plan was reviewed before any floorplan.
 - The grade's SLVT share (15.8%) rests on the recovery stage on its routed
   database. The repair at 769 ps took SLVT also on paths that end with
   slack, and the routed grade held 31.0% before the stage.
@@ -205,9 +275,9 @@ Open points that no check fails:
   needs fewer was not analyzed by endpoint class.
 - The clock check measures the clock-path slew at every corner and mode but
   has no limit to judge it by, since the SDC sets none; sign-off judges the
-  clock pins at TT (30.8 ps in the grade, 34.2 ps in the block, 33.8 ps in
-  the derivative). An SRAM clock buffer's output reads about 97 ps at SS in
-  every build.
+  clock pins at TT (30.7 ps in the grade, 34.2 ps in the block, 33.8 ps in
+  the 256x64 derivative, 34.1 ps in the tall derivative). An SRAM clock
+  buffer's output reads about 97 ps at SS in every build.
 - The kit gives no metastability data, so no MTBF is given for the
   synchronizers, which lose 64 ps of resolution time in the grade.
 - The plan of the grade was reviewed after its first trial layout (run 025),
@@ -224,10 +294,10 @@ Open points that no check fails:
   the register file's cluster without AOI21, NAND3 or NOR2 (559 of 573
   spare gates and flops remain).
 - The hold margin (14 ps, SRAM inputs 1 ps more) was measured again on the
-  release 1.3 base, the grade and the derivative (specification, section
-  Hold fixing). It covers every endpoint that sign-off leaves under 30 ps in
-  all three, but one D pin of the base errs by 14.05 ps (it keeps +37.7 ps)
-  and four SRAM inputs of the derivative by up to 18.0 ps.
+  release 1.3 base and the release 1.5 and 1.6 layouts of the grade and the
+  derivatives (specification, section Hold fixing). Among the endpoints that
+  sign-off leaves under 30 ps, one SRAM input of the 256x64 derivative errs
+  by 16.4 ps and one scan input of the tall derivative by 14.3 ps.
 - The DRC deck judges a sample of the die's windows at each run; the draws
   run so far found no marker, but some windows were never checked.
 - The SRAM timing views exist at the typical corner only, so every path
@@ -235,8 +305,8 @@ Open points that no check fails:
   the GDS holds references to empty cells that the integrator must fill, and
   DRC and LVS took them as black boxes.
 - The SS and FF parasitics come from one set of extraction rules.
-- Three mutants survive (5, 8 and 22; 23 for 22 in the derivative's
-  numbering), in both revisions of the function and in the derivative.
+- Three mutants survive (5, 8 and 22; 23 for 22 in the 256x64 derivative's
+  numbering), in both revisions of the function and in the derivatives.
   Each is argued in the testbench notes (section Mutants) to change no
   port; mutant 8 is proved equivalent, while the equivalence jobs of 5 and
   22 end without an answer.
@@ -246,13 +316,14 @@ Open points that no check fails:
 
 ## Releases
 
-Release 1.5 is commit 8556843, with its
+Release 1.6 is the commit that adds its
 [release notes](doc/release_notes.rst). Its sign-off run was made at commit
-607688b (run 030), and the commits after it change documents, records and
-pictures only. Release 1.4 is commit f87d259,
+2a6e442 (run 033), and the commits after it change documents, records,
+pictures and a tool log excerpt only. Release 1.5 is commit 8556843,
+release 1.4 commit f87d259,
 release 1.3 commit 62575fd, release 1.2 commit ce48d38,
 release 1.1 commit 0ab9d44 and release 1.0 commit 42a342b. Each stays
-buildable from its commit, and their notes follow those of release 1.5 in
+buildable from its commit, and their notes follow those of release 1.6 in
 the same file. Release 1.0's README gave "about 6,000 hold
 buffers", the figure of run 001, where its layout held 3,799.
 
@@ -266,17 +337,19 @@ which runs the reference model's tests, the unit testbench of the status
 counters in both revisions, the six unit testbenches with their bad-input
 runs, the sign-off command's lock, design, bench, coverage and mutant checks
 on the default design and on revision 02, the lock and design of the other
-configurations, and, for the block, the 1.3 GHz grade and the 256x64
-derivative, the flow through placement with the floorplan and spare checks,
-the equivalence proof of the placed netlist and the early sign-off run on
-the placed database (about 15 minutes on 4 cores).
+configurations, and, for the block, the 1.3 GHz grade, the 256x64
+derivative and the tall derivative, the flow through placement with the
+floorplan and spare checks (the block's layout held to the tall settings
+must fail), the equivalence proof of the placed netlist and the early
+sign-off run on the placed database; the three variants run side by side
+(about 15 minutes on 4 cores each).
 
-`make signoff` rebuilds the four revisions, the grade and the derivative
+`make signoff` rebuilds the four revisions, the grade and both derivatives
 from a clean checkout to GDS and runs, for each, the whole sign-off with the
 release bars, the project's own checks and the path report, then the
 equivalence proof of the ECO's routed netlist against the base's and the
-comparison of each metal-only layout with its start (107 minutes on 10
-threads and about 17.2 GB of build folder in run 030). A stage reruns only when the content of its
+comparison of each metal-only layout with its start (132 minutes on 10
+threads and about 20.2 GB of build folder in run 033). A stage reruns only when the content of its
 inputs changes. Other targets:
 
 | Target | Result |
@@ -292,15 +365,19 @@ inputs changes. Other targets:
 | `make derivative` | the 256x64 derivative: revision 02 with the eight-bank weight store, laid out to GDS in `build/layout_256x64` |
 | `make DERIVATIVE=256x64 place` (or `synth`, `final`, `eq`, `early`) | one stage of the derivative, as for the block |
 | `make flow-ci-derivative` | the derivative's placement, floorplan check, equivalence proof and early sign-off run |
+| `make tall` | the tall derivative: revision 02 on the 2:3 outline, laid out to GDS in `build/layout_tall` |
+| `make DERIVATIVE=tall place` (or `synth`, `final`, `eq`, `early`) | one stage of the tall derivative, as for the block |
+| `make flow-ci-tall` | the tall derivative's placement, floorplan check, equivalence proof and early sign-off run |
+| `make check-floorplan-tall-bad` | the block's placed layout held to the tall derivative's settings, which must fail its outline, pin sides, orientations and arrangement |
 | `make check-counters` | the unit testbench of UPDATES and DROPS in both revisions |
 | `make check-units`, `make check-units-bad` | the six unit testbenches, the crossing bench in both revisions and at 769 ps, the lane bench with both weight stores; each runner refusing a bad input, and the derivative's store assertion firing on a collision |
-| `make handoff` | the views of the four revisions, the grade and the derivative in `build/handoff/REVISION` (`1300` for the grade, `256x64` for the derivative): GDS, abstract LEF, routed netlist, SS timing model, SPEF at SS and FF, SDC of both modes, clock insertion table; the ECO set also holds the script and its proof's log, and the metal-only sets the spare-use report and the changed nets |
+| `make handoff` | the views of the four revisions, the grade and both derivatives in `build/handoff/REVISION` (`1300` for the grade, `256x64` and `tall` for the derivatives): GDS, abstract LEF, routed netlist, SS timing model, SPEF at SS and FF, SDC of both modes, clock insertion table; the ECO set also holds the script and its proof's log, and the metal-only sets the spare-use report and the changed nets |
 | `make check-views` | holds each LEF to its DEF and each timing model to the block's own timing within 5 ps |
 | `make eco-equivalence` | the ECO's routed netlist against the base's |
-| `make report-paths VARIANT=base` | worst setup and hold paths, setup endpoints by path class, the stream port paths at 330 and 417 ps (330 ps alone for `VARIANT=1300` and `VARIANT=256x64`), the paths into the registers that revision 02 changes, and every clock gate's enable in both modes |
-| `make diagnose` | hold buffers by endpoint class, power by unit and group, registers behind a gate, busy cycles and the error of the flow's hold estimate, from a layout and its sign-off run |
-| `make checks VARIANT=eco` | the own checks on one revision (`VARIANT=1300` for the grade, `VARIANT=256x64` for the derivative) |
-| `make grade-image`, `make derivative-image` | the unit maps of the grade and the derivative |
+| `make report-paths VARIANT=base` | worst setup and hold paths, setup endpoints by path class, the stream port paths at 330 and 417 ps (330 ps alone for `VARIANT=1300`, `VARIANT=256x64` and `VARIANT=tall`), the paths into the registers that revision 02 changes, and every clock gate's enable in both modes |
+| `make diagnose VARIANT=tall` | hold buffers by endpoint class, power by unit and group, registers behind a gate, busy cycles and the error of the flow's hold estimate, from the build's layout and its sign-off run (`DIAG_RUN` names another run) |
+| `make checks VARIANT=eco` | the own checks on one revision (`VARIANT=1300` for the grade, `VARIANT=256x64` and `VARIANT=tall` for the derivatives) |
+| `make grade-image`, `make derivative-image`, `make tall-image` | the unit maps of the grade and the derivatives |
 
 The project needs the installed sign-off command `signoff`, OpenROAD and
 OpenROAD-flow-scripts (`$FLOW_HOME`) with the ASAP7 platform, Verilator,
@@ -321,9 +398,9 @@ built is committed.
 | `constraints/` | SDC by mode and interface |
 | `flow/` | flow settings and hook scripts (floorplan, grid, scan, clock tree, repair, routing, views) |
 | `eco/` | the ECO script, the ECO revision's constraints and the metal-only change's routing scripts |
-| `designs/` | the design files of revision 02, the 1.3 GHz grade and the 256x64 derivative |
+| `designs/` | the design files of revision 02, the 1.3 GHz grade and both derivatives |
 | `scripts/` | the project's own checks, reports and generators |
-| `signoff/` | sign-off configurations of the four revisions, the grade and the derivative, their shared settings, and the locked limits of the block, the grade and the derivative |
+| `signoff/` | sign-off configurations of the four revisions, the grade and both derivatives, their shared settings and bump feeds, and the locked limits of the block, the grade and the derivatives |
 | `doc/` | specification, interface, integration notes, design review, release notes |
 | `runs/` | the run table and a record of each run that decided something |
 | `tools/` | everything that names the team's synthesis, layout, simulation and equivalence tools |
