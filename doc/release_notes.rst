@@ -8,7 +8,7 @@ Aludra-FPE Release Notes
 Release 1.6
 ===========
 
-Release 1.6 of Aludra-FPE is the commit that adds these notes. Its sign-off
+Release 1.6 of Aludra-FPE is commit a507707. Its sign-off
 run was made at commit 2a6e442 (run 033), and the commits after it change
 documents, records, pictures and a tool log excerpt only. It adds a derivative of the block on a tall outline, for
 a chip slot between the converter's capture logic to the south and the DPD

@@ -316,7 +316,7 @@ Open points that no check fails:
 
 ## Releases
 
-Release 1.6 is the commit that adds its
+Release 1.6 is commit a507707, with its
 [release notes](doc/release_notes.rst). Its sign-off run was made at commit
 2a6e442 (run 033), and the commits after it change documents, records,
 pictures and a tool log excerpt only. Release 1.5 is commit 8556843,
