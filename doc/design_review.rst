@@ -863,3 +863,84 @@ and found them to hold but for the faults below.
        and W3 MX), which keeps their pins horizontal on the same edge and
        puts the control pins at the mouth, as in the block.
      - floorplan check (macro orientation)
+
+Two-lane grade of release 1.7
+=============================
+
+The plan of the two-lane grade (the section Two-lane grade of the
+specification) was reviewed by a reader who had only the requirements, the
+specification and the grade's locked limits. The review came before any RTL
+of the second lane and before any floorplan of the grade. The reader worked
+the bank hash through passes 1 and 3 for both lanes, the single-port schedule
+of the weight banks with the pass 4 alternation and the clear, the crossbar's
+ports and guard flags, the cycle table, the outline and die, the pin map, the
+clock distances, the bump lattice, the path budgets and the cell and power
+estimates, and found them to hold but for the faults below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 8 30 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - L1
+     - The block's bump rule centred on the grade's core (offsets 3.33 and
+       2.22 µm) puts 12 of 20 VDD pads and 3 of 15 VSS pads up to 4.2 µm
+       past the die edge, so the plan's 35 bumps and its area per bump
+       rest on pads that can't be built.
+     - medium
+     - The lattice is centred on the range of centres whose whole pad lies
+       on the die: 9 columns from x = 15.83 µm and 3 rows from y = 27.22 µm,
+       15 VDD and 12 VSS bumps. The sources script refuses a lattice with a
+       pad off the die, and is seen to refuse the core-centred one.
+     - ``check-bumps-2lane-bad``, sign-off ``ir``
+   * - L2
+     - The register stage at the lane's inputs was to be added if placement
+       left less than 5% of the period, a rule that the block's own lane
+       multiply class (+35.5 ps) already fails, and its effect on the lane
+       latencies, the weight-store schedule and the cycle table was not
+       stated.
+     - medium
+     - The rule is stated as the placed timing at SS missing by more than
+       about 5% of the period (42 ps). The stage, if added, covers the
+       crossbar's and the weight store's operands alike, gated by
+       ``PAIRED``, and the plan states what it moves (one cycle on every
+       lane latency, 4 cycles an update, the write-back 10 cycles after the
+       read).
+     - the grade's first placement (run record)
+   * - L3
+     - The plan said the block writes back 8 cycles after the read, where
+       the block's access schedule gives 9, and sized the ring of 8 for a
+       latency that it did not derive from the read register.
+     - medium
+     - The schedule is given in the block's terms: with two lanes both bins
+       issue in the cycle before the read, their powers are ready 8 cycles
+       after it, and a one-cycle hold keeps the block's 9. The ring depth
+       is derived from the load edge (``t + 3``) and the write-back cycle
+       (``t + 10``), and an assertion checks that no ring entry is loaded
+       again before its write-back.
+     - lane unit bench at ``LANES = 2`` with the store's assertion and the
+       ring assertion; ``check-unit-bin-lane-2lane-collision-bad``
+   * - L4
+     - The power estimate left out that the shorter update raises the
+       workload's rate by 6.9% with the same transform work, about 0.8 mW,
+       so the margin to 19.0 mW is about 0.8 mW and not 1.6 mW.
+     - low
+     - The estimate is 18.2 mW, and power is read at the first placement.
+     - sign-off ``power`` on the workload run
+   * - L5
+     - Lane 1 never runs pass 2, so its second write port, and the ninth
+       input of every write select, would be built and never used.
+     - low
+     - The top level ties lane 1's second write enable to zero, and
+       synthesis removes its select inputs.
+     - synthesis counts of the crossbar by unit
+   * - L6
+     - The spare estimate counted 80 more spares, where the 70 grid sites
+       of the larger core leave about 44 clusters, about 200 more spares.
+     - low
+     - Derived from the grid, about 61,200 placed cells.
+     - the first placement (run record)

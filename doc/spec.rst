@@ -2260,3 +2260,397 @@ row (y 46 µm), halfway between two bump rows, where the plan's alternating
 lattice puts the drop at 1.2 to 1.3%. The tree holds 2,758 hold buffers
 against the block's 2,121, most of them on logic paths (1,421) and at the
 SRAM inputs (533).
+
+Two-lane grade
+==============
+
+The two-lane grade is the 1.2 GHz block built with ``LANES = 2``, for a chip
+that must track faster-changing feedback paths. It implements revision 02 of
+the function (saturating UPDATES and DROPS, ID 0x4650_4502), and every port,
+register and stream transfer is that of the block's revision 02, bit-exact
+with the model. Only the update's cycle count changes. It is built from the
+block's RTL with the defines ``FPE_REV_02`` and ``FPE_LANES_2`` (``make
+2lane``, ``VARIANT=2lane``) and signed off with the configuration
+``signoff/aludra_fpe_2lane.toml``. The I/O ECO (east weight stream, 417 ps) is
+not part of the grade.
+
+Targets
+-------
+
+The grade's targets differ from the 1.2 GHz block's only as listed below.
+Clocks, modes, port budgets, pin sides, macros and their IR powers, IR drop,
+routing layers, clock tree limits, SLVT share and the spare rule are the
+block's.
+
+==========================  ===============================  ================================
+Item                        1.2 GHz block                    Two-lane grade
+==========================  ===============================  ================================
+Bin lanes                   1                                2
+Update length               at most 8,300 cycles             at most 7,500 cycles
+Die area                    31,330 to 32,000 µm²             36,000 to 40,500 µm²
+Placed cells                at most 44,000                   at most 68,000
+Standard-cell power         at most 16.0 mW                  at most 19.0 mW
+Planned size                60,000 cells                     120,000 cells
+Function                    revisions 01 and 02              revision 02
+Stream budgets              330 ps (base), 417 (ECO)         330 ps
+==========================  ===============================  ================================
+
+Lanes
+-----
+
+The second lane is a second instance of ``bin_lane`` (``u_lane1``) with every
+unit of the first: the complex multiplier shared by the filter product and the
+gradient, the squares, the power smoother with its floor, the normalizer and
+scaler, the alignment shifts and the weight accumulation. Two module
+parameters set its role, ``PAIRED`` (1 when two lanes are built) and ``LANE``
+(0 or 1). With ``PAIRED = 0`` every added term folds to a constant and the lane
+is exactly the block's.
+
+The lanes share the bins of a band by parity. Lane ``L`` takes the bins ``k``
+with ``k[0] = L``, so the two bins of pair ``j`` (``k = 2j`` and ``2j + 1``),
+which share one weight word, go to the two lanes. The table below lists the
+passes.
+
+==============  ===================  =====================================  ==========
+Pass            Lanes                Bins in each cycle                     Issue
+==============  ===================  =====================================  ==========
+Clear           lane 0               one weight word of each bank           256 cycles
+1 (filter)      both                 pair ``j``, bin ``2j + L`` in lane L   256 cycles
+2 (error)       lane 0               one sample ``n``                       256 cycles
+3 (gradient)    both                 pair ``j``, bin ``2j + L`` in lane L   256 cycles
+4 (weights)     both, alternating    bin ``k`` in lane ``k[0]``             512 cycles
+==============  ===================  =====================================  ==========
+
+Pass 2 stays on lane 0, because the single-port feedback bank gives one
+sample a cycle. Pass 4 stays at one bin a cycle, because the weight stream
+carries one bin a beat. Its bins still alternate between the lanes, so each
+lane's accumulator forms the new weights of its own bins. In pass 4 both
+lanes count every bin in step, on the same credit, and a lane issues only the
+bins of its parity, so the order, timing and credits of the weight stream are
+the block's.
+
+Passes 1 and 3
+--------------
+
+In passes 1 and 3 both lanes start together and count pairs, ``j = 0..255``,
+one a cycle, so each pass issues in 256 cycles instead of 512. Lane ``L`` reads
+its operands at ``bitrev9(2j + L)`` and writes its result there, as in the
+block. The two addresses differ only in bit 8, whose column in the bank hash
+is 01, so the two lanes always address different banks of a set in one cycle.
+Passes 1 and 3 thus put at most the requests below on the working banks in
+one cycle, each bank with one read port and one write port.
+
+===========  ==========================  ==========================  ===================
+Pass         Reads of set A              Reads of set B              Writes of set B
+===========  ==========================  ==========================  ===================
+1            ``X``, 2 banks              none                        ``Y``, 2 banks
+3            ``X``, 2 banks              ``E``, 2 banks              gradient, 2 banks
+===========  ==========================  ==========================  ===================
+
+A write reaches set B 6 (pass 1) or 16 (pass 3) cycles after the read of its
+bin, at the same word, so a read and a write of one word never fall in one
+cycle. The crossbar's checks that no bank sees two reads or two writes in a
+cycle hold for both lanes' ports.
+
+The weight store is read by lane 0 alone, one pair word a cycle, and both lanes
+take their halves of the same read data (even bin in bits [63:0], odd bin in
+[127:64]). In pass 3 the pair's word is written back whole, with the new
+power of each bin from its lane and the unchanged weights. Reads visit the
+banks in the order 0, 1, 2, 3 in every cycle, so each bank is read every 4
+cycles. A write-back ``d`` cycles after its pair's read meets, in its own
+cycle, the read of pair ``j + d``, which lies in the same bank when ``d`` is a
+multiple of 4.
+
+The block reads pair ``j`` in the cycle after bin ``2j`` issues and writes it
+back 9 cycles after that read, when the odd bin's new power leaves the power
+chain, 9 cycles after bin ``2j + 1`` issues. With two lanes both bins of the
+pair issue in the cycle before the read, so both new powers are ready 8
+cycles after the read, and a write-back then would meet the read of pair
+``j + 8`` in the same bank. Each lane therefore holds its new power one cycle
+in a register, and the write-back keeps the block's 9 cycles after the read,
+which always meets a read of the next bank.
+
+Each lane keeps its bin's unchanged weights from its read until the
+write-back in a ring whose entries load without a data select, as the block's
+ring does. An entry is loaded at the edge that ends cycle ``t + 3``, when the
+read data reach the lane, and read for the write-back in cycle ``t + 10``.
+The next pair to use that entry loads it ``R`` pairs later, at the edge that
+ends cycle ``t + 3 + R``, so the ring needs ``R >= 8`` entries, against the
+block's 4, where a pair comes every second cycle. The lane asserts that no
+entry is loaded again before its write-back. The schedule of the weight store
+is listed below.
+
+============  ======================================  ======================================
+Pass          Reads (lane 0)                          Writes
+============  ======================================  ======================================
+Clear         none                                    all four banks, word ``w`` in cycle
+                                                      ``w`` (lane 0)
+1             pair ``j`` in cycle ``t + 1``           none
+3             pair ``j`` in cycle ``t + 1``           pair ``j`` in cycle ``t + 10``
+4             pair ``j`` when bin ``2j`` issues       pair ``j`` 6 cycles after bin
+                                                      ``2j + 1`` issues (lane 1)
+============  ======================================  ======================================
+
+Here ``t`` is the cycle in which both lanes issue pair ``j``. Pass 4 keeps the
+block's schedule, because its bins issue in the block's order and cycles. The
+even half of a pass 4 write-back comes from lane 0, which holds its bin's new
+weight and power until the odd bin's result leaves lane 1, as the block's lane
+holds its even bin.
+
+The bank-pair store of the 256x64 derivative would meet the same rule, but
+only the block's store is built with two lanes.
+
+Crossbar
+--------
+
+The crossbar keeps its structure with ``LANES = 2``: 8 read ports (the
+butterflies' 4 and the lanes' 4) and 9 write ports (4, 4 and the framer's).
+Each read port has its own 8:1 AND-OR select into its read register, and each
+bank's address and write data are AND-OR selects over the ports that hit it.
+Lane ``L``'s ports are ``2L`` (port 0 of the lane) and ``2L + 1`` (port 1).
+Lane 1 never runs pass 2, the only pass that writes through a lane's second
+port, so the top level ties that port's enable to zero and synthesis removes
+its select inputs. Eight write ports are then in use. The guard flags see
+both lanes' writes, and a clear with writes of both lanes in its cycle keeps
+both writes' flags. Every bank's read data now loads 8 select registers
+against 6, and each bank address and write select has 8 inputs against 6.
+
+Sequencer and top level
+-----------------------
+
+The sequencer's program is the block's. It starts lane 1 with lane 0 in
+passes 1, 3 and 4, and lane 0 alone in the clear and in pass 2. A pass ends on
+lane 0's done, and both lanes end their passes in the same cycle. Lane 0 drives
+the weight store's read, the feedback bank, the error power and the weight
+output's credits. The top level merges the two lanes' results as listed below.
+
+=====================  =====================================================
+Signal                 Source
+=====================  =====================================================
+Weight-store read      lane 0
+Weight-store write     lane 0 or lane 1, whichever requests it; bits
+                       [127:64] from lane 1 when it writes, [63:0] from lane 0
+Weight output push     lane 0 or lane 1, whichever pushes
+Guard clear of set B   either lane
+Error power            lane 0
+=====================  =====================================================
+
+The top level accepts ``LANES`` of 1 and 2 and refuses any other value. Its
+default is 1, and 2 with the define ``FPE_LANES_2``, which the grade's design
+file and build set.
+
+Assertions
+----------
+
+The RTL checks the rules above in simulation, at both lane counts.
+
+* Weight store: no bank sees a read and a write in one cycle (the block's
+  assertion, on the decoded requests).
+* Crossbar: no bank sees two reads or two writes in one cycle (the block's).
+* Top level: with two lanes, the lanes are busy together in passes 1, 3
+  and 4, end in the same cycle, and never push to the weight output in the
+  same cycle; a weight-store write of both lanes has one index.
+* Weight output: a bin issues only with a credit (the block's).
+* Lane, with two lanes: no entry of the pass 3 ring is loaded again before
+  its write-back has read it.
+
+A bad run of the lane's unit bench at ``LANES = 2`` moves the pass 3
+write-back to 8 cycles after the read, and the store's assertion must stop it.
+
+Update length
+-------------
+
+With two lanes passes 1 and 3 each issue 256 pairs instead of 512 bins, and
+every other step keeps its length. The block's workload run measures 7,928
+cycles, so the grade's update is expected as listed below.
+
+==========================================  ==========
+Step                                        Cycles
+==========================================  ==========
+Block's measured update                     7,928
+Pass 1, 256 cycles fewer                    −256
+Pass 3, 256 cycles fewer                    −256
+Pass 3 write-back, inside the drain         0
+Two-lane update                             7,416
+Specification's bound                       7,500
+==========================================  ==========
+
+The margin is 84 cycles (1.1%). Each extra cycle of transform drain still
+costs 45 cycles, so the drain must stay as it is.
+
+Outline
+-------
+
+The core is derived from the grade's first synthesis at 47% starting
+utilization, as for the block. The estimate below stands until that synthesis,
+which sets the core. The second lane adds about 15,000 cells and 2,200 µm²
+(the block's lane holds 15,777 cells and 2,312 µm², less its error power and
+feedback path, which lane 1 does not use), and the crossbar's two more ports
+about 1,000 cells and 160 µm².
+
+==============================================  ===================
+Quantity                                        Estimate
+==============================================  ===================
+Standard cells after synthesis (about 52,400)   about 7,680 µm²
+Scan twins, about 9,250 × 0.0729 µm²            about 674 µm²
+Tap and end cells, about 6,700 × 0.0292 µm²     about 196 µm²
+Macros                                          8,216.2 µm²
+Total                                           about 16,770 µm²
+Core at 47%                                     about 35,680 µm²
+==============================================  ===================
+
+A 3:2 core grows in steps of 2 rows and 15 sites. The estimate gives about
+4,290 sites by 572 rows (231.66 by 154.44 µm), and the block's margins of
+2.43 µm and 1.62 µm give a die of about 236.52 by 157.68 µm (37,295 µm²,
+inside the locked 36,000 to 40,500 µm²). The floorplan check holds the
+grade's own core, outline at 3:2 and the starting utilization at 47% within
+half a point.
+
+Arrangement
+-----------
+
+The grade keeps the block's arrangement along the west-to-east data flow, by
+the same floorplan rules on the larger core: set A 12 µm from the west edge
+facing east (MY), set B facing west (R0) across a channel of 46 µm that holds
+the transform engine and the crossbar, the four weight banks in facing pairs
+on the south edge packed against the east edge (W0 and W2 MY, W1 and W3 R0)
+with 12 µm pin channels, and F above W0 facing east (MY). The working-set
+columns (140.45 µm) are centred on the taller core, leaving about 7 µm at each
+end. The lanes take the field between set B and W0, which grows from about
+37 µm to about 56 µm wide, and the field north of the weight banks, which
+grows from about 58 µm to about 70 µm tall.
+
+::
+
+   north                                   m_wt_ pins, east half of the north edge
+   +---------------------------------------------------------------------------+
+   |  |A3|              |B3|                        |F |  output FIFO,         |
+   |fr|  | butterflies, |  |  lane 1                |  |  lane 1, lane 0       |
+   |am|A2| twiddles,    |B2|                        +---------------------------|
+   |er|  | crossbar     |  |  lane 0                | W0 -> <- W1   W2 -> <- W3  |
+   |  |A1|              |B1|                        |                            |
+   |  |A0|              |B0|  crossings, registers  |                            |
+   +---------------------------------------------------------------------------+
+   SW core_clk    south: ahb_, fab_clk, fab_rst_n, scan_
+
+Placement finds the lanes' places. Both lanes read set B's words and set A's
+through the crossbar's registers in the channel, and the weight store's read
+register next to the weight banks, so both gather in the field east of set B
+and north of the weight banks. Each macro keeps its 2 µm halo, and the
+block's soft blockages at the weight channels' mouths and the ends of the
+butterfly channel stay. The macro places follow from the core and the queried
+macro sizes, and the floorplan check holds the grade to them.
+
+The crossbar's buses now reach two lanes as well as two butterflies. The
+lanes' 4 read ports take 4 × 48 data bits out of the channel, as the block's 2
+took 96, over set B's column on M5 and above. Each lane's channel crossing
+is about 20 µm wider than the block's, for about 5 ps of wire.
+
+Pins and power grid
+-------------------
+
+The pin map is the block's, with the settings' fractions on the larger edges:
+``s_fwd_`` and ``s_fb_`` on the west edge, ``m_wt_`` on the east half of the
+north edge, AHB-Lite, ``fab_clk``, ``fab_rst_n`` and scan on the west half of
+the south edge, and ``core_clk`` and ``core_rst_n`` at the southwest corner.
+
+The grid is the block's. The bumps stand as on the block, in columns 25 µm
+apart with the rails alternating by column (VDD, VSS, VDD, ...) and in rows
+50 µm apart. On the block the lattice is centred on the core, but on the
+grade's core (231.66 by 154.44 µm) that leaves offsets of 3.33 µm and
+2.22 µm, and the 16 µm pads of the outer columns and rows would reach up to
+4.2 µm past the die. The grade's lattice is therefore centred on the range of
+centres whose whole pad lies on the die (x 5.57 to 226.09 µm and y 6.38 to
+148.06 µm in core coordinates), which gives 9 columns from x = 15.83 µm and
+3 rows from y = 27.22 µm, 15 VDD and 12 VSS bumps as on the block. The
+script that writes the sign-off configuration's sources refuses a lattice
+with any pad off the die, and the integration notes list the sites.
+
+The grade draws about 147 mW with the specification's macro powers, about
+4.1 W/mm² over the core against the block's 4.7 W/mm². Each bump serves about
+1,325 µm² against the block's 1,120 µm², and each VDD bump about 9.8 mW
+against 9.5 mW. The block's worst drop (1.119% and 1.225%, release 1.3) lies
+in the west field beside set A, where the grade's outer column stands 9 µm
+further in than the block's, so the drop is expected at about 1.2 to 1.4% per
+rail against the 2% limit.
+
+Clock tree
+----------
+
+The tree is the block's. ``core_clk`` enters at the southwest corner, the
+trunk runs on M6 and M7 to a tap near the sink centroid (about x = 115 µm,
+y = 75 µm on the larger core), and the tree below it is balanced with the
+clock gates' branches built first and each SRAM clock pin on a buffer two
+levels above the nearest register leaf. The second lane adds about 2,600
+registers behind its own clock gates, with its own pipeline gate, so the
+largest gated branch is lane 1's pipeline, as large as lane 0's. The farthest
+sinks (the northeast output flops and W3) lie about 375 µm from the corner
+against 350 µm, which adds about 15 ps of trunk and distribution. Insertion is
+expected at about 305 ps at SS and skew at about 45 ps with every SRAM clock
+pin included, against the limits of 350 ps and 80 ps. Clock-path slew is
+measured by the clock check at every corner and mode.
+
+Path budgets
+------------
+
+The period is the block's 833 ps, and the block's class budgets apply
+(section 1.3 GHz grade, column "Worst, 833 ps"). The classes inside a lane
+(lane multiply, scaling, lane other) are the block's in each lane. The classes
+across units change as follows.
+
+* Bank read with its 8:1 select. Each bank output loads 8 select registers
+  against 6, about 5 ps more. The class kept +375.5 ps.
+* Crossbar. The bank address and write selects have 8 inputs against 6,
+  one more AND-OR level, about 20 ps. The class kept +116.6 ps.
+* Crossbar register to lane. The lanes' operands leave the crossbar registers
+  in the channel and enter the lane's first multiplier stage, inside the class
+  "lane complex multiply", which kept +35.5 ps. Lane 1 lies up to about 60 µm
+  further east than the block's lane, about 30 ps more of wire with
+  repeaters. This is the grade's tightest crossing and is read first at
+  placement. If the placed timing at SS misses by more than about 5% of the
+  period (42 ps), the RTL gets a register stage at both lanes' operand inputs,
+  the crossbar's and the weight store's alike, gated by ``PAIRED`` so that the
+  block is unchanged. Every lane latency then grows by one cycle, the update by
+  4 cycles (to about 7,420), and the pass 3 write-back by one cycle (10 after
+  the read, which meets the read of the bank after next), and this section's
+  schedule is restated with it.
+* Weight store to lanes. The read register drives 128 bits to both lanes,
+  twice the load, about 10 ps more on the class "other units" (+167.4 ps).
+  The pass 3 write-back from lane 1 reaches the banks over about the lane
+  field's width, inside the SRAM inputs' +127.7 ps.
+* Stream ports and AHB-Lite. The pins and the port registers keep their
+  places and budgets, with the block's margins.
+
+The worst path is expected in scaling and normalization at about the block's
++23 ps.
+
+Scan and spares
+---------------
+
+The 16 chains are the block's, stitched by place, with about 580 registers
+each against 414, so the shift of 100 MHz keeps its margin. The spares follow
+the release 1.3 rule: grid clusters on about 23.7 µm, 10 columns by 7 rows on
+the larger core, those in a macro's keep-out dropped, five control clusters
+and gap clusters until every register lies within 23 µm of a cluster. The
+block kept 30 of its 54 grid sites, and the grade's 70 sites leave about 44,
+with the block's 14 spares to a cluster about 200 more spares than the
+block's 622.
+
+Cells and power
+---------------
+
+About 52,400 cells are expected at synthesis, 9,250 of them registers. The
+block placed 5,927 cells more than it synthesized (hold and repair buffers,
+clock tree and 622 spares). The grade adds hold buffers at the second lane's
+and the crossbar's longer paths, perhaps 600, and about 200 more spares, so
+about 61,200 placed cells are expected against the limit of 68,000.
+
+The block's standard-cell power is 15.07 mW (release 1.3). The lane took
+2.06 mW of release 1.1's power by unit, and lane 0 runs in every pass. Lane 1
+runs in passes 1, 3 and 4, about 1,060 of the 7,416 cycles of an update, and
+its clock gates stop it otherwise, so it adds about 2 mW with its clock
+leaves, and the crossbar's ports about 0.3 mW. The workload run keeps the
+block's transforms (6,210 cycles an update) in an update of 7,416 cycles
+against 7,928, so the rest of the block works 6.9% more of the time, about
+0.8 mW more. About 18.2 mW is expected against the limit of 19.0 mW. The
+margin of 0.8 mW is small, so power is read at the first placement.
