@@ -3,7 +3,11 @@
 // ------------------------------------------------------------------
 
 module aludra_fpe #(
+`ifdef FPE_LANES_2
+  parameter int LANES = 2
+`else
   parameter int LANES = 1
+`endif
 ) (
   input  logic        core_clk,
   input  logic        core_rst_n,
@@ -47,11 +51,18 @@ module aludra_fpe #(
   output logic [15:0] scan_out
 );
 
-  // Only one bin lane is built. Any other value would elaborate a crossbar
-  // whose second lane ports are left undriven, so it is refused here.
-  if (LANES != 1) begin : g_lanes_refused
-    $fatal(1, "aludra_fpe: LANES = %0d is not built, only LANES = 1", LANES);
+  // One lane is built, or two with the define FPE_LANES_2, which also
+  // selects the lanes' paired schedule. Any other value would elaborate a
+  // crossbar with lane ports that no lane drives, so it is refused here.
+`ifdef FPE_LANES_2
+  if (LANES != 1 && LANES != 2) begin : g_lanes_refused
+    $fatal(1, "aludra_fpe: LANES = %0d is not built, only LANES = 1 or 2", LANES);
   end
+`else
+  if (LANES != 1) begin : g_lanes_refused
+    $fatal(1, "aludra_fpe: LANES = %0d is built only with FPE_LANES_2", LANES);
+  end
+`endif
 
   // Scan chains are stitched in layout, which rewires scan_in and scan_out.
   assign scan_out = 16'd0;
@@ -233,6 +244,7 @@ module aludra_fpe #(
   logic              fft_done;
   logic signed [7:0] fft_shift_total;
   logic              lane_start;
+  logic              second_start;
   logic [2:0]        lane_pass;
   logic signed [7:0] exp_x;
   logic signed [7:0] exp_y;
@@ -243,7 +255,7 @@ module aludra_fpe #(
   logic [15:0]       floor;
   logic              lane_done;
 
-  sequencer u_seq (
+  sequencer #(.LANES(LANES)) u_seq (
     .clk             (core_clk),
     .rst             (rst),
     .pair_ready      (pair_ready),
@@ -264,6 +276,7 @@ module aludra_fpe #(
     .fft_done        (fft_done),
     .fft_shift_total (fft_shift_total),
     .lane_start      (lane_start),
+    .second_start    (second_start),
     .lane_pass       (lane_pass),
     .exp_x           (exp_x),
     .exp_y           (exp_y),
@@ -406,11 +419,21 @@ module aludra_fpe #(
   logic [1:0]   wo_band;
   logic         wo_last;
 
+  // Lane 0's own requests, merged with lane 1's when two lanes are built
+  logic         lane0_guard_clear;
+  logic         lane0_ws_wr_en;
+  logic         lane0_ws_wr_all;
+  logic [9:0]   lane0_ws_wr_index;
+  logic [127:0] lane0_ws_wr_data;
+  logic         lane0_wo_push;
+  logic [63:0]  lane0_wo_data;
+  logic         lane0_wo_last;
+
   /* verilator lint_off UNUSEDSIGNAL */
   logic         lane_busy;
   /* verilator lint_on UNUSEDSIGNAL */
 
-  bin_lane u_lane0 (
+  bin_lane #(.PAIRED(LANES == 2), .LANE(1'b0)) u_lane0 (
     .clk           (core_clk),
     .rst           (rst),
     .scan_en       (scan_en),
@@ -428,31 +451,145 @@ module aludra_fpe #(
     .done          (lane_done),
     .ep_valid      (ep_valid),
     .ep_value      (ep_value),
-    .guard_clear_b (guard_clear_b),
-    .lane_rd_en    (lane_rd_en),
-    .lane_rd_set   (lane_rd_set),
-    .lane_rd_addr  (lane_rd_addr),
-    .lane_rd_data  (lane_rd_data),
-    .lane_wr_en    (lane_wr_en),
-    .lane_wr_addr  (lane_wr_addr),
-    .lane_wr_data  (lane_wr_data),
+    .guard_clear_b (lane0_guard_clear),
+    .lane_rd_en    (lane_rd_en[1:0]),
+    .lane_rd_set   (lane_rd_set[1:0]),
+    .lane_rd_addr  (lane_rd_addr[1:0]),
+    .lane_rd_data  (lane_rd_data[1:0]),
+    .lane_wr_en    (lane_wr_en[1:0]),
+    .lane_wr_addr  (lane_wr_addr[1:0]),
+    .lane_wr_data  (lane_wr_data[1:0]),
     .fb_rd_en      (fb_rd_en),
     .fb_rd_addr    (fb_rd_addr),
     .fb_rd_data    (fb_rd_data),
     .ws_rd_en      (ws_rd_en),
     .ws_rd_index   (ws_rd_index),
     .ws_rd_data    (ws_rd_data),
-    .ws_wr_en      (ws_wr_en),
-    .ws_wr_all     (ws_wr_all),
-    .ws_wr_index   (ws_wr_index),
-    .ws_wr_data    (ws_wr_data),
+    .ws_wr_en      (lane0_ws_wr_en),
+    .ws_wr_all     (lane0_ws_wr_all),
+    .ws_wr_index   (lane0_ws_wr_index),
+    .ws_wr_data    (lane0_ws_wr_data),
     .wo_issue      (wo_issue),
     .wo_credit     (wo_credit),
-    .wo_push       (wo_push),
-    .wo_data       (wo_data),
+    .wo_push       (lane0_wo_push),
+    .wo_data       (lane0_wo_data),
     .wo_band       (wo_band),
-    .wo_last       (wo_last)
+    .wo_last       (lane0_wo_last)
   );
+
+  if (LANES == 2) begin : g_lane1
+    logic         second_guard_clear;
+    logic         second_ws_wr_en;
+    logic         second_ws_wr_all;
+    logic [9:0]   second_ws_wr_index;
+    logic [127:0] second_ws_wr_data;
+    logic         second_wo_push;
+    logic [63:0]  second_wo_data;
+    logic         second_wo_last;
+    logic [1:0]   second_wr_en;
+
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic         second_busy;
+    logic         second_done;
+    logic         second_ep_valid;
+    logic [31:0]  second_ep_value;
+    logic         second_fb_rd_en;
+    logic [7:0]   second_fb_rd_addr;
+    logic         second_ws_rd_en;
+    logic [9:0]   second_ws_rd_index;
+    logic         second_wo_issue;
+    logic [1:0]   second_wo_band;
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    bin_lane #(.PAIRED(1'b1), .LANE(1'b1)) u_lane1 (
+      .clk           (core_clk),
+      .rst           (rst),
+      .scan_en       (scan_en),
+      .start         (second_start),
+      .pass          (lane_pass),
+      .band          (update_band),
+      .exp_x         (exp_x),
+      .exp_y         (exp_y),
+      .exp_e         (exp_e),
+      .exp_g         (exp_g),
+      .step          (step),
+      .smooth        (smooth),
+      .floor         (floor),
+      .busy          (second_busy),
+      .done          (second_done),
+      .ep_valid      (second_ep_valid),
+      .ep_value      (second_ep_value),
+      .guard_clear_b (second_guard_clear),
+      .lane_rd_en    (lane_rd_en[3:2]),
+      .lane_rd_set   (lane_rd_set[3:2]),
+      .lane_rd_addr  (lane_rd_addr[3:2]),
+      .lane_rd_data  (lane_rd_data[3:2]),
+      .lane_wr_en    (second_wr_en),
+      .lane_wr_addr  (lane_wr_addr[3:2]),
+      .lane_wr_data  (lane_wr_data[3:2]),
+      .fb_rd_en      (second_fb_rd_en),
+      .fb_rd_addr    (second_fb_rd_addr),
+      .fb_rd_data    (fb_rd_data),
+      .ws_rd_en      (second_ws_rd_en),
+      .ws_rd_index   (second_ws_rd_index),
+      .ws_rd_data    (ws_rd_data),
+      .ws_wr_en      (second_ws_wr_en),
+      .ws_wr_all     (second_ws_wr_all),
+      .ws_wr_index   (second_ws_wr_index),
+      .ws_wr_data    (second_ws_wr_data),
+      .wo_issue      (second_wo_issue),
+      .wo_credit     (wo_credit),
+      .wo_push       (second_wo_push),
+      .wo_data       (second_wo_data),
+      .wo_band       (second_wo_band),
+      .wo_last       (second_wo_last)
+    );
+
+    // Lane 1 never runs pass 2, the only pass that writes through a lane's
+    // second port, so that port is tied off.
+    assign lane_wr_en[2] = second_wr_en[0];
+    assign lane_wr_en[3] = 1'b0;
+
+    // Lane 0 reads the store for both lanes. A write-back takes the odd bin's
+    // half from lane 1 whenever lane 1 writes, and the even half from lane 0,
+    // which holds its pass 4 result until lane 1's odd bin is done.
+    assign guard_clear_b = lane0_guard_clear || second_guard_clear;
+    assign ws_wr_en      = lane0_ws_wr_en || second_ws_wr_en;
+    assign ws_wr_all     = lane0_ws_wr_en ? lane0_ws_wr_all : second_ws_wr_all;
+    assign ws_wr_index   = lane0_ws_wr_en ? lane0_ws_wr_index : second_ws_wr_index;
+    assign ws_wr_data    = {second_ws_wr_en ? second_ws_wr_data[127:64] : lane0_ws_wr_data[127:64],
+                            lane0_ws_wr_data[63:0]};
+    assign wo_push       = lane0_wo_push || second_wo_push;
+    assign wo_data       = second_wo_push ? second_wo_data : lane0_wo_data;
+    assign wo_last       = second_wo_push ? second_wo_last : lane0_wo_last;
+
+    // Checks of the lanes' schedule, armed by four cycles of reset
+    /* verilator lint_off PROCASSINIT */
+    logic [2:0] reset_cycles = 3'd0;
+    /* verilator lint_on PROCASSINIT */
+
+    always_ff @(posedge core_clk) begin
+      if (rst && reset_cycles != 3'd4) begin
+        reset_cycles <= reset_cycles + 3'd1;
+      end
+    end
+
+    lanes_in_step: assert property (@(posedge core_clk) disable iff (rst || reset_cycles != 3'd4)
+      second_busy -> (lane_busy && (second_done == lane_done)));
+    one_push: assert property (@(posedge core_clk) disable iff (rst || reset_cycles != 3'd4)
+      !(lane0_wo_push && second_wo_push));
+    one_write_index: assert property (@(posedge core_clk) disable iff (rst || reset_cycles != 3'd4)
+      (lane0_ws_wr_en && second_ws_wr_en) -> (lane0_ws_wr_index == second_ws_wr_index && !lane0_ws_wr_all));
+  end else begin : g_one_lane
+    assign guard_clear_b = lane0_guard_clear;
+    assign ws_wr_en      = lane0_ws_wr_en;
+    assign ws_wr_all     = lane0_ws_wr_all;
+    assign ws_wr_index   = lane0_ws_wr_index;
+    assign ws_wr_data    = lane0_ws_wr_data;
+    assign wo_push       = lane0_wo_push;
+    assign wo_data       = lane0_wo_data;
+    assign wo_last       = lane0_wo_last;
+  end
 
   // The 256x64 derivative holds the same entries in eight banks of one bin a
   // word, behind the same ports.

@@ -2,7 +2,18 @@
 // bin_lane.sv  Bin lane: filter, error, gradient and weight passes
 // ------------------------------------------------------------------
 
-module bin_lane (
+// The two-lane build (FPE_LANES_2) takes the first form and every other
+// build the second, so that the one-lane netlists stay as released.
+`ifdef FPE_LANES_2
+`define LANE_PAIR(paired, single) paired
+`else
+`define LANE_PAIR(paired, single) single
+`endif
+
+module bin_lane #(
+  parameter bit PAIRED = 1'b0,
+  parameter bit LANE   = 1'b0
+) (
   input  logic                  clk,
   input  logic                  rst,
   input  logic                  scan_en,
@@ -104,6 +115,17 @@ module bin_lane (
   assign issue    = issuing && (!pass_weight || wo_credit);
   assign wo_issue = issue && pass_weight;
 
+`ifdef FPE_LANES_2
+  // With two lanes, passes 1 and 3 count pairs and this lane takes bin
+  // 2 * pair + LANE. Pass 4 counts every bin in step with the other lane,
+  // and this lane issues only the bins of its parity.
+  logic       pair_pass;
+  logic       own_issue;
+
+  assign pair_pass = PAIRED && (pass_filter || pass_gradient);
+  assign own_issue = issue && (!PAIRED || !pass_weight || count[0] == LANE);
+`endif
+
   // ================================================================
   // Clock gates
   // ================================================================
@@ -144,7 +166,7 @@ module bin_lane (
     pass_error    <= pass == 3'd2;
     pass_gradient <= pass == 3'd3;
     pass_weight   <= pass == 3'd4;
-    half_pass     <= pass == 3'd0 || pass == 3'd2;
+    half_pass     <= pass == 3'd0 || pass == 3'd2 `LANE_PAIR(|| (PAIRED && (pass == 3'd1 || pass == 3'd3)), );
   end
 
   always_ff @(posedge clk) begin
@@ -220,12 +242,12 @@ module bin_lane (
     if (rst || pass_load) begin
       stage_valid <= '0;
     end else begin
-      stage_valid <= {stage_valid[STAGES-2:0], issue};
+      stage_valid <= {stage_valid[STAGES-2:0], `LANE_PAIR(own_issue, issue)};
     end
   end
 
   always_ff @(posedge pipe_clk) begin
-    stage_odd  <= {stage_odd[7:0], count[0]};
+    stage_odd  <= {stage_odd[7:0], `LANE_PAIR(pair_pass ? LANE : count[0], count[0])};
     stage_last <= {stage_last[3:0], count == 9'd511};
   end
 
@@ -241,10 +263,10 @@ module bin_lane (
       fb_rd_en   <= 1'b0;
       ws_rd_en   <= 1'b0;
     end else begin
-      lane_rd_en[0] <= issue && !pass_clear;
+      lane_rd_en[0] <= `LANE_PAIR(own_issue, issue) && !pass_clear;
       lane_rd_en[1] <= stage_valid[5] && pass_gradient;
       fb_rd_en      <= stage_valid[0] && pass_error;
-      ws_rd_en      <= issue && !count[0] && (pass_filter || pass_gradient || pass_weight);
+      ws_rd_en      <= `LANE_PAIR(own_issue && (pair_pass || !count[0]), issue && !count[0]) && (pass_filter || pass_gradient || pass_weight);
     end
   end
 
@@ -261,10 +283,10 @@ module bin_lane (
     end else if (stage_valid[5] && pass_gradient) begin
       error_read_count <= error_read_count + 9'd1;
     end
-    lane_rd_addr[0] <= pass_error ? {1'b1, count[7:0]} : bitrev9(count);
-    lane_rd_addr[1] <= bitrev9(error_read_count);
+    lane_rd_addr[0] <= pass_error ? {1'b1, count[7:0]} : bitrev9(`LANE_PAIR(pair_pass ? {count[7:0], LANE} : count, count));
+    lane_rd_addr[1] <= bitrev9(`LANE_PAIR(pair_pass ? {error_read_count[7:0], LANE} : error_read_count, error_read_count));
     fb_rd_addr      <= lane_rd_addr[0][7:0];
-    ws_rd_index     <= {band_hold, count[8:1]};
+    ws_rd_index     <= {band_hold, `LANE_PAIR(pair_pass ? count[7:0] : count[8:1], count[8:1])};
   end
 
   // ================================================================
@@ -502,7 +524,7 @@ module bin_lane (
     end else if (lane_wr_en_next) begin
       write_count <= write_count + 9'd1;
     end
-    lane_wr_addr[0] <= pass_error ? {1'b1, write_count[7:0]} : bitrev9(write_count);
+    lane_wr_addr[0] <= pass_error ? {1'b1, write_count[7:0]} : bitrev9(`LANE_PAIR(pair_pass ? {write_count[7:0], LANE} : write_count, write_count));
     lane_wr_addr[1] <= {1'b0, write_count[7:0]};
   end
 
@@ -630,14 +652,18 @@ module bin_lane (
   logic [7:0]  pair_count;
   logic        write_back;
 
-  assign write_back = (pass_gradient && stage_valid[7] && stage_odd[7])
+  // With two lanes both bins of a pair issue together, so their powers are
+  // ready 8 cycles after the pair's read, when the next read would be of the
+  // same bank. The power waits one cycle in hold_power, which keeps the
+  // write-back 9 cycles after the read.
+  assign write_back = (pass_gradient && `LANE_PAIR((PAIRED ? stage_valid[8] : stage_valid[7] && stage_odd[7]), stage_valid[7] && stage_odd[7]))
                    || (pass_weight && stage_valid[4] && stage_odd[4]);
 
-  assign ring_load        = pass_gradient && stage_valid[2] && !stage_odd[2];
+  assign ring_load        = pass_gradient && stage_valid[2] && `LANE_PAIR((PAIRED || !stage_odd[2]), !stage_odd[2]);
   assign weight_hold_load = pass_weight && stage_valid[5] && !stage_odd[5];
 
   // One gate for each ring entry, so that an entry loads without a data mux
-  for (genvar entry = 0; entry < 4; entry++) begin : g_ring
+  for (genvar entry = 0; entry < `LANE_PAIR((PAIRED ? 0 : 4), 4); entry++) begin : g_ring
     clock_gate u_gate (
       .clk         (clk),
       .enable      (ring_load && ring_write == 2'(entry)),
@@ -649,6 +675,66 @@ module bin_lane (
       ring[entry] <= {weight_word_odd, weight_word_even};
     end
   end
+
+`ifdef FPE_LANES_2
+  // Two lanes take a pair every cycle, so each lane keeps its own bin's
+  // weights in eight entries, loaded at t + 3 and read at t + 10.
+  logic [47:0] pair_weight;
+
+  if (PAIRED) begin : g_pair_ring
+    logic [7:0][47:0] entries;
+    logic [7:0]       entry_clk;
+    logic [2:0]       entry_write;
+    logic [2:0]       entry_read;
+    logic [3:0]       level;
+    logic             entry_read_enable;
+
+    assign entry_read_enable = ws_wr_en && pass_gradient;
+    assign pair_weight       = entries[entry_read];
+
+    for (genvar entry = 0; entry < 8; entry++) begin : g_entry
+      clock_gate u_gate (
+        .clk         (clk),
+        .enable      (ring_load && entry_write == 3'(entry)),
+        .test_enable (scan_en),
+        .gated_clk   (entry_clk[entry])
+      );
+
+      always_ff @(posedge entry_clk[entry]) begin
+        entries[entry] <= {weight_im, weight_re};
+      end
+    end
+
+    always_ff @(posedge pipe_clk) begin
+      if (pass_load) begin
+        entry_write <= 3'd0;
+        entry_read  <= 3'd0;
+      end else begin
+        if (ring_load) begin
+          entry_write <= entry_write + 3'd1;
+        end
+        if (entry_read_enable) begin
+          entry_read <= entry_read + 3'd1;
+        end
+      end
+    end
+
+    // Entries in flight, for the check below only
+    always_ff @(posedge clk) begin
+      if (rst || pass_load) begin
+        level <= 4'd0;
+      end else if (ring_load && !entry_read_enable) begin
+        level <= level + 4'd1;
+      end else if (entry_read_enable && !ring_load) begin
+        level <= level - 4'd1;
+      end
+    end
+
+    no_ring_overrun: assert property (@(posedge clk) disable iff (rst) !(ring_load && !entry_read_enable && level == 4'd8));
+  end else begin : g_single_ring
+    assign pair_weight = 48'd0;
+  end
+`endif
 
   clock_gate u_weight_hold_gate (
     .clk         (clk),
@@ -677,7 +763,7 @@ module bin_lane (
         pair_count <= pair_count + 8'd1;
       end
     end
-    if (pass_gradient && stage_valid[8] && !stage_odd[8]) begin
+    if (pass_gradient && stage_valid[8] && `LANE_PAIR((PAIRED || !stage_odd[8]), !stage_odd[8])) begin
       hold_power <= power_new;
     end
     if (weight_hold_load) begin
@@ -699,10 +785,13 @@ module bin_lane (
     if (pass_clear) begin
       ws_wr_data = {floor_hold, 48'd0, floor_hold, 48'd0};
     end else if (pass_gradient) begin
-      ws_wr_data = {power_new, ring[ring_read][95:48], hold_power, ring[ring_read][47:0]};
+      ws_wr_data = `LANE_PAIR(PAIRED ? {hold_power, pair_weight, hold_power, pair_weight} :, )
+                   {power_new, ring[ring_read][95:48], hold_power, ring[ring_read][47:0]};
     end else begin
       ws_wr_data = {updated_power, updated_weight, hold_power, hold_weight};
     end
   end
 
 endmodule
+
+`undef LANE_PAIR

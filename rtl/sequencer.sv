@@ -2,7 +2,9 @@
 // sequencer.sv  Update program and block exponents
 // ------------------------------------------------------------------
 
-module sequencer (
+module sequencer #(
+  parameter int LANES = 1
+) (
   input  logic              clk,
   input  logic              rst,
 
@@ -27,6 +29,7 @@ module sequencer (
   input  logic signed [7:0] fft_shift_total,
 
   output logic              lane_start,
+  output logic              second_start,
   output logic [2:0]        lane_pass,
   output logic signed [7:0] exp_x,
   output logic signed [7:0] exp_y,
@@ -168,6 +171,10 @@ module sequencer (
       end
     end
   end
+
+  // The second lane takes passes 1, 3 and 4. The clear and pass 2 run on
+  // the first lane alone.
+  assign second_start = LANES == 2 && lane_start && (lane_pass == 3'd1 || lane_pass == 3'd3 || lane_pass == 3'd4);
 
   // ================================================================
   // Transform and pass settings
