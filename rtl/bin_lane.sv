@@ -115,6 +115,13 @@ module bin_lane #(
   assign issue    = issuing && (!pass_weight || wo_credit);
   assign wo_issue = issue && pass_weight;
 
+`ifndef FPE_LANES_2
+  // The paired schedule is built only with the define.
+  if (PAIRED) begin : g_paired_refused
+    $fatal(1, "bin_lane: PAIRED is built only with FPE_LANES_2");
+  end
+`endif
+
 `ifdef FPE_LANES_2
   // With two lanes, passes 1 and 3 count pairs and this lane takes bin
   // 2 * pair + LANE. Pass 4 counts every bin in step with the other lane,
@@ -719,7 +726,18 @@ module bin_lane #(
       end
     end
 
-    // Entries in flight, for the check below only
+    // Entries in flight, for the check below only. The check is armed by
+    // four cycles of reset, as the store's is.
+    /* verilator lint_off PROCASSINIT */
+    logic [2:0] reset_cycles = 3'd0;
+    /* verilator lint_on PROCASSINIT */
+
+    always_ff @(posedge clk) begin
+      if (rst && reset_cycles != 3'd4) begin
+        reset_cycles <= reset_cycles + 3'd1;
+      end
+    end
+
     always_ff @(posedge clk) begin
       if (rst || pass_load) begin
         level <= 4'd0;
@@ -730,7 +748,8 @@ module bin_lane #(
       end
     end
 
-    no_ring_overrun: assert property (@(posedge clk) disable iff (rst) !(ring_load && !entry_read_enable && level == 4'd8));
+    no_ring_overrun: assert property (@(posedge clk) disable iff (rst || reset_cycles != 3'd4)
+      !(ring_load && !entry_read_enable && level == 4'd8));
   end else begin : g_single_ring
     assign pair_weight = 48'd0;
   end
