@@ -3,9 +3,11 @@
 # ------------------------------------------------------------------
 
 .PHONY: check-units check-units-bad check-unit-ahb-cdc check-unit-bin-lane check-unit-clock-gate \
-        check-unit-fft-engine check-unit-framer check-unit-skid check-unit-ahb-cdc-bad \
+        check-unit-crossbar check-unit-fft-engine check-unit-framer check-unit-sequencer check-unit-skid \
+        check-unit-top check-unit-ahb-cdc-bad check-unit-crossbar-bad check-unit-sequencer-bad check-unit-top-bad \
         check-unit-bin-lane-bad check-unit-bin-lane-256x64-bad \
-        check-unit-bin-lane-256x64-collision-bad check-unit-clock-gate-bad check-unit-fft-engine-bad \
+        check-unit-bin-lane-256x64-collision-bad check-unit-bin-lane-2lane-collision-bad \
+        check-unit-clock-gate-bad check-unit-fft-engine-bad \
         check-unit-framer-bad check-unit-skid-bad
 
 UNITS_DIR   := $(BUILD)/units
@@ -29,7 +31,12 @@ BIN_LANE_FILES_256X64 = $(UNITS_CELLS) $(call unit-model,fakeram_256x64) \
                         $(call unit-rtl,clock_gate lane_shift lane_scale lane_square lane_power lane_normalize \
                                         lane_cmul bin_lane weightbank_256x64 weight_store_256x64 weight_output) \
                         $(call unit-bench,bin_lane_tb)
+LANE_PAIR_RTL    = $(call unit-rtl,clock_gate lane_shift lane_scale lane_square lane_power lane_normalize \
+                                   lane_cmul bin_lane weightbank weight_store weight_output)
+LANE_PAIR_FILES  = +define+FPE_LANES_2 $(UNITS_CELLS) $(call unit-model,fakeram_256x128) $(LANE_PAIR_RTL) $(call unit-bench,lane_pair_tb)
 CLOCK_GATE_FILES = $(UNITS_CELLS) $(call unit-rtl,clock_gate) $(call unit-bench,clock_gate_tb)
+CROSSBAR_FILES   = $(UNITS_CELLS) $(call unit-rtl,clock_gate bank_crossbar) $(call unit-bench,crossbar_tb)
+SEQUENCER_FILES  = $(call unit-rtl,sequencer) $(call unit-bench,sequencer_tb)
 FRAMER_RTL       = $(call unit-rtl,clock_gate sync_2ff reset_sync stream_skid input_framer fbbank feedback_bank)
 FRAMER_FILES     = $(UNITS_CELLS) $(call unit-model,fakeram7_256x32) $(FRAMER_RTL) $(call unit-bench,framer_tb)
 SKID_FILES       = $(UNITS_CELLS) $(call unit-rtl,clock_gate stream_skid) $(call unit-bench,skid_tb)
@@ -37,6 +44,11 @@ SKID_FILES       = $(UNITS_CELLS) $(call unit-rtl,clock_gate stream_skid) $(call
 # The FFT engine keeps its own list, with paths from the project root
 FFT_ENGINE_FILES = $(shell sed -e '/^\/\//d' -e '/^ *$$/d' -e 's|^\$$FLOW_HOME|$(FLOW_HOME)|' \
                        -e 's|^\([^/]\)|$(PROJECT_DIR)/\1|' $(PROJECT_DIR)/tb/unit/fft_engine.f)
+
+# The top-level testbench's own list, with its folders made absolute
+TOP_FILES = $(shell sed -e '/^\/\//d' -e '/^ *$$/d' -e 's|^\$$FLOW_HOME|$(FLOW_HOME)|' \
+                -e 's|^-y \([^/]\)|-y $(PROJECT_DIR)/\1|' -e 's|^\([a-z]\)|$(PROJECT_DIR)/\1|' \
+                $(PROJECT_DIR)/tb/bench.f)
 
 # ------------------------------------------------------------------
 # Runner
@@ -68,12 +80,22 @@ define unit-verdict
   tail -20 $$log; echo "$(1) failed: $$reason"; exit 1 )
 endef
 
+# $(call update-verdict,RUN,LIMIT) passes a run whose FIGURE update_cycles line is
+# at most LIMIT
+define update-verdict
+( log=$(UNITS_DIR)/$(1)/sim.log; \
+  cycles=$$(sed -n 's/^FIGURE update_cycles \([0-9][0-9]*\)$$/\1/p' $$log 2>/dev/null | tail -1); \
+  if [ -z "$$cycles" ]; then echo "$(1) failed: no FIGURE update_cycles line"; exit 1; \
+  elif [ "$$cycles" -gt $(2) ]; then echo "$(1) failed: update_cycles $$cycles over $(2)"; exit 1; \
+  else echo "$(1): update_cycles $$cycles, limit $(2)"; fi )
+endef
+
 # ------------------------------------------------------------------
 # Benches
 # ------------------------------------------------------------------
 
-check-units: check-unit-ahb-cdc check-unit-bin-lane check-unit-clock-gate check-unit-fft-engine \
-             check-unit-framer check-unit-skid
+check-units: check-unit-ahb-cdc check-unit-bin-lane check-unit-clock-gate check-unit-crossbar \
+             check-unit-fft-engine check-unit-framer check-unit-sequencer check-unit-skid check-unit-top
 
 # Revision 02 changes the ID and saturates the counters. This bench keeps both
 # counters below 100, so only the ID tells the revisions apart here, and
@@ -90,7 +112,7 @@ check-unit-ahb-cdc:
 	$(call unit-verdict,ahb_cdc_1300) || status=1; exit $$status
 
 # The lane runs against both weight stores, the block's four 256x128 banks and
-# the 256x64 derivative's eight.
+# the 256x64 derivative's eight, and as a pair of lanes on the block's store.
 check-unit-bin-lane:
 	$(call start-unit,bin_lane)
 	$(PYTHON) $(PROJECT_DIR)/tb/unit/bin_lane_vectors.py $(UNITS_DIR)/bin_lane/vectors
@@ -98,13 +120,28 @@ check-unit-bin-lane:
 	$(call start-unit,bin_lane_256x64)
 	$(PYTHON) $(PROJECT_DIR)/tb/unit/bin_lane_vectors.py $(UNITS_DIR)/bin_lane_256x64/vectors
 	$(call simulate-unit,bin_lane_256x64,bin_lane_tb,+define+FPE_WEIGHT_256X64 $(BIN_LANE_FILES_256X64),+vectors=vectors)
+	$(call start-unit,bin_lane_2lane)
+	$(PYTHON) $(PROJECT_DIR)/tb/unit/lane_pair_vectors.py $(UNITS_DIR)/bin_lane_2lane/vectors
+	$(call simulate-unit,bin_lane_2lane,lane_pair_tb,$(LANE_PAIR_FILES),+vectors=vectors)
 	@status=0; $(call unit-verdict,bin_lane) || status=1; \
-	$(call unit-verdict,bin_lane_256x64) || status=1; exit $$status
+	$(call unit-verdict,bin_lane_256x64) || status=1; \
+	$(call unit-verdict,bin_lane_2lane) || status=1; exit $$status
 
 check-unit-clock-gate:
 	$(call start-unit,clock_gate)
 	$(call simulate-unit,clock_gate,clock_gate_tb,$(CLOCK_GATE_FILES))
 	@$(call unit-verdict,clock_gate)
+
+# Both lane counts on one start image. LANES = 2 adds the second lane's two ports.
+check-unit-crossbar:
+	$(call start-unit,crossbar)
+	$(PYTHON) $(PROJECT_DIR)/tb/unit/crossbar_image.py $(UNITS_DIR)/crossbar/image.hex
+	$(call simulate-unit,crossbar,crossbar_tb,$(call SIM_PARAMETER,LANES=1) $(CROSSBAR_FILES),+image=image.hex)
+	$(call start-unit,crossbar_2lane)
+	$(PYTHON) $(PROJECT_DIR)/tb/unit/crossbar_image.py $(UNITS_DIR)/crossbar_2lane/image.hex
+	$(call simulate-unit,crossbar_2lane,crossbar_tb,$(call SIM_PARAMETER,LANES=2) $(CROSSBAR_FILES),+image=image.hex)
+	@status=0; $(call unit-verdict,crossbar) || status=1; \
+	$(call unit-verdict,crossbar_2lane) || status=1; exit $$status
 
 # The cases are also compared with the reference model as they are written.
 check-unit-fft-engine:
@@ -119,10 +156,31 @@ check-unit-framer:
 	$(call simulate-unit,framer,framer_tb,$(FRAMER_FILES))
 	@$(call unit-verdict,framer)
 
+check-unit-sequencer:
+	$(call start-unit,sequencer)
+	$(call simulate-unit,sequencer,sequencer_tb,$(call SIM_PARAMETER,LANES=1) $(SEQUENCER_FILES))
+	$(call start-unit,sequencer_2lane)
+	$(call simulate-unit,sequencer_2lane,sequencer_tb,$(call SIM_PARAMETER,LANES=2) $(SEQUENCER_FILES))
+	@status=0; $(call unit-verdict,sequencer) || status=1; \
+	$(call unit-verdict,sequencer_2lane) || status=1; exit $$status
+
 check-unit-skid:
 	$(call start-unit,skid)
 	$(call simulate-unit,skid,skid_tb,$(SKID_FILES))
 	@$(call unit-verdict,skid)
+
+# The top-level testbench's workload run at both lane counts, with the defines of the
+# revision 02 block and of the two-lane grade. The bench reads its cases from
+# tests/cases below the folder it runs in.
+check-unit-top:
+	$(call start-unit,top)
+	ln -s $(PROJECT_DIR)/tests $(UNITS_DIR)/top/tests
+	$(call simulate-unit,top,aludra_fpe_tb,+define+FPE_REV_02 $(TOP_FILES),+test=workload +seed=1)
+	$(call start-unit,top_2lane)
+	ln -s $(PROJECT_DIR)/tests $(UNITS_DIR)/top_2lane/tests
+	$(call simulate-unit,top_2lane,aludra_fpe_tb,+define+FPE_REV_02 +define+FPE_LANES_2 $(TOP_FILES),+test=workload +seed=1)
+	@status=0; $(call unit-verdict,top) && $(call update-verdict,top,8300) || status=1; \
+	$(call unit-verdict,top_2lane) && $(call update-verdict,top_2lane,7500) || status=1; exit $$status
 
 # ------------------------------------------------------------------
 # Bad inputs
@@ -131,7 +189,8 @@ check-unit-skid:
 # Each branch of the verdict refuses one run below. A bad run that passes, or that
 # fails for any reason other than its own, fails the target.
 check-units-bad: check-unit-ahb-cdc-bad check-unit-bin-lane-bad check-unit-clock-gate-bad \
-                 check-unit-fft-engine-bad check-unit-framer-bad check-unit-skid-bad
+                 check-unit-crossbar-bad check-unit-fft-engine-bad check-unit-framer-bad \
+                 check-unit-sequencer-bad check-unit-skid-bad check-unit-top-bad
 	@echo "The runner refused every bad run for its own reason, as it must."
 
 # $(call refuse-unit,RUN,REASON)
@@ -197,6 +256,24 @@ check-unit-bin-lane-256x64-collision-bad:
 	grep -q "weight_store_256x64.sv:$$line:" $(UNITS_DIR)/bin_lane_256x64_collision/sim.log \
 	    || { echo "the store's assertion did not fire"; exit 1; }
 
+# A pair of lanes whose pass 3 write-back comes 8 cycles after the pair's read, with
+# the new powers taken straight from the power chain, so that each write-back meets
+# the read of the pair 8 later in its bank. The store's assertion must stop the run.
+check-unit-bin-lane-bad: check-unit-bin-lane-2lane-collision-bad
+check-unit-bin-lane-2lane-collision-bad:
+	$(call start-unit,bin_lane_2lane_collision)
+	$(PYTHON) $(PROJECT_DIR)/tb/unit/lane_pair_vectors.py $(UNITS_DIR)/bin_lane_2lane_collision/vectors
+	sed -e 's/(PAIRED ? stage_valid\[8\]/(PAIRED ? stage_valid[7]/' \
+	    -e 's/{hold_power, pair_weight, hold_power, pair_weight}/{power_new, pair_weight, power_new, pair_weight}/' \
+	    $(call unit-rtl,bin_lane) > $(UNITS_DIR)/bin_lane_2lane_collision/bin_lane.sv
+	grep -q '(PAIRED ? stage_valid\[7\]' $(UNITS_DIR)/bin_lane_2lane_collision/bin_lane.sv
+	grep -q '{power_new, pair_weight, power_new, pair_weight}' $(UNITS_DIR)/bin_lane_2lane_collision/bin_lane.sv
+	$(call simulate-unit,bin_lane_2lane_collision,lane_pair_tb,$(subst $(call unit-rtl,bin_lane),bin_lane.sv,$(LANE_PAIR_FILES)),+vectors=vectors)
+	@$(call refuse-unit,bin_lane_2lane_collision,BENCH FAIL); \
+	line=$$(grep -n 'assert property' $(call unit-rtl,weight_store) | cut -d: -f1); \
+	grep -q "weight_store.sv:$$line:" $(UNITS_DIR)/bin_lane_2lane_collision/sim.log \
+	    || { echo "the store's assertion did not fire"; exit 1; }
+
 # A passing log with its BENCH PASS line taken out
 check-unit-clock-gate-bad:
 	$(call start-unit,clock_gate_no_verdict)
@@ -206,6 +283,20 @@ check-unit-clock-gate-bad:
 	    || { tail -20 $$log; echo "the run to be cut did not pass"; exit 1; }; \
 	sed -i '/^BENCH PASS/d' $$log
 	@$(call refuse-unit,clock_gate_no_verdict,no BENCH PASS line)
+
+# The reference starts with one word changed (set B address 300, line 813), while
+# the banks hold the intact image. Every error must be a read or the final
+# contents of that word.
+check-unit-crossbar-bad:
+	$(call start-unit,crossbar_wrong_word)
+	$(PYTHON) $(PROJECT_DIR)/tb/unit/crossbar_image.py $(UNITS_DIR)/crossbar_wrong_word/image.hex
+	sed -e '813y/0123456789abcdef/123456789abcdef0/' $(UNITS_DIR)/crossbar_wrong_word/image.hex \
+	    > $(UNITS_DIR)/crossbar_wrong_word/expected.hex
+	$(call simulate-unit,crossbar_wrong_word,crossbar_tb,$(call SIM_PARAMETER,LANES=2) $(CROSSBAR_FILES),+image=image.hex +expected=expected.hex)
+	@$(call refuse-unit,crossbar_wrong_word,BENCH FAIL); \
+	log=$(UNITS_DIR)/crossbar_wrong_word/sim.log; \
+	grep -q '^cycle .*set B address 300 ' $$log && ! grep '^cycle ' $$log | grep -v 'set B address 300 ' \
+	    || { echo "the bad run failed elsewhere"; exit 1; }
 
 # One expected word of the first case (address 5) is changed.
 check-unit-fft-engine-bad:
@@ -226,6 +317,33 @@ check-unit-framer-bad:
 	log=$(UNITS_DIR)/framer_no_skid/sim.log; \
 	grep -q stream_skid $$log && ! grep -q '^BENCH' $$log \
 	    || { echo "the bad run failed elsewhere"; exit 1; }
+
+# The expected lane pass of step 6 is 2 instead of 3 in a copy of the bench. Every
+# error must be that step's lane_pass.
+check-unit-sequencer-bad:
+	$(call start-unit,sequencer_wrong_pass)
+	sed -e "s/'{LANE_PASS, 1'b0, 1'b0, 1'b0, 3'd3, 1'b1}/'{LANE_PASS, 1'b0, 1'b0, 1'b0, 3'd2, 1'b1}/" \
+	    $(call unit-bench,sequencer_tb) > $(UNITS_DIR)/sequencer_wrong_pass/sequencer_tb.sv
+	grep -q "3'd2, 1'b1}" $(UNITS_DIR)/sequencer_wrong_pass/sequencer_tb.sv
+	$(call simulate-unit,sequencer_wrong_pass,sequencer_tb,$(call SIM_PARAMETER,LANES=2) \
+	    $(subst $(call unit-bench,sequencer_tb),sequencer_tb.sv,$(SEQUENCER_FILES)))
+	@$(call refuse-unit,sequencer_wrong_pass,BENCH FAIL); \
+	log=$(UNITS_DIR)/sequencer_wrong_pass/sim.log; \
+	grep -q '^cycle .* step 6: lane_pass 3 expected 2$$' $$log \
+	    && ! grep '^cycle ' $$log | grep -v ' step 6: lane_pass 3 expected 2$$' \
+	    || { echo "the bad run failed elsewhere"; exit 1; }
+
+# The one-lane workload run against the two-lane limit. The run passes the bench,
+# and only the limit refuses it.
+check-unit-top-bad:
+	$(call start-unit,top_over_limit)
+	ln -s $(PROJECT_DIR)/tests $(UNITS_DIR)/top_over_limit/tests
+	$(call simulate-unit,top_over_limit,aludra_fpe_tb,+define+FPE_REV_02 $(TOP_FILES),+test=workload +seed=1)
+	@$(call unit-verdict,top_over_limit) || { echo "the bad run failed the bench"; exit 1; }; \
+	if $(call update-verdict,top_over_limit,7500) > $(UNITS_DIR)/top_over_limit/verdict.txt; then \
+	    echo "top_over_limit passed, but it must fail"; exit 1; fi; \
+	grep -E '^top_over_limit failed: update_cycles [0-9]+ over 7500$$' $(UNITS_DIR)/top_over_limit/verdict.txt \
+	    || { cat $(UNITS_DIR)/top_over_limit/verdict.txt; echo "top_over_limit failed for another reason"; exit 1; }
 
 # A billion cycles take about an hour, far beyond a 2 s limit.
 check-unit-skid-bad:
