@@ -3,7 +3,6 @@
 # ------------------------------------------------------------------
 
 DESIGN      := aludra_fpe
-LANES       ?= 1
 NUM_CORES   ?= 4
 LAYOUT_SEED := 17
 PROJECT_DIR := $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))
@@ -18,36 +17,39 @@ include $(PROJECT_DIR)/tools/tools.mk
 # The 1.3 GHz grade (GRADE=1300) runs the same stages on revision 02 at the grade's
 # clock, the 256x64 derivative (DERIVATIVE=256x64) on revision 02 with its weight
 # store on eight 256x64 banks, and the tall derivative (DERIVATIVE=tall) on revision
-# 02 on a 2:3 outline. Each is a flow variant with settings and folders of its own,
-# named by FLOW_KIND.
+# 02 on a 2:3 outline. The two-lane grade (DERIVATIVE=2lane) builds revision 02 with
+# two bin lanes at the block's clock, so it takes the block's constraints as the
+# derivatives do. Each is a flow variant with settings and folders of its own, named
+# by FLOW_KIND.
 GRADE ?= $(filter 1300,$(VARIANT))
 ifneq ($(filter-out 1300,$(GRADE)),)
 $(error GRADE is '$(GRADE)', not empty or 1300)
 endif
-DERIVATIVE ?= $(filter 256x64 tall,$(VARIANT))
-ifneq ($(filter-out 256x64 tall,$(DERIVATIVE)),)
-$(error DERIVATIVE is '$(DERIVATIVE)', not empty, 256x64 or tall)
+DERIVATIVE ?= $(filter 256x64 tall 2lane,$(VARIANT))
+ifneq ($(filter-out 256x64 tall 2lane,$(DERIVATIVE)),)
+$(error DERIVATIVE is '$(DERIVATIVE)', not empty, 256x64, tall or 2lane)
 endif
 ifneq ($(and $(GRADE),$(DERIVATIVE)),)
 $(error GRADE and DERIVATIVE are both set)
 endif
 FLOW_KIND := $(strip $(GRADE)$(DERIVATIVE))
+LANES     ?= $(if $(filter 2lane,$(DERIVATIVE)),2,1)
 
 empty :=
 space := $(empty) $(empty)
 comma := ,
 
-.PHONY: all synth synth-rev02 floorplan place cts grt route final signoff eq image layout-image early check-floorplan check-floorplan-bad check-floorplan-tall-bad \
+.PHONY: all synth synth-rev02 floorplan place cts grt route final signoff eq image layout-image early check-floorplan check-floorplan-bad check-floorplan-tall-bad check-floorplan-2lane-bad check-bumps-2lane-bad \
         check-spares-bad check-utilization-bad flow-ci clean FORCE
 all: place
 
 # The layout part of the landing checks
-flow-ci: check-floorplan check-floorplan-bad check-spares-bad check-utilization-bad check-floorplan-tall-bad eq early \
-         flow-ci-variants
+flow-ci: check-floorplan check-floorplan-bad check-spares-bad check-utilization-bad check-floorplan-tall-bad \
+         check-floorplan-2lane-bad check-bumps-2lane-bad eq early flow-ci-variants
 
-# The grade and both derivatives have folders of their own, so their flows run
+# The grades and both derivatives have folders of their own, so their flows run
 # side by side; each log is shown when it ends, and any failure fails the target.
-FLOW_CI_VARIANTS := flow-ci-grade flow-ci-derivative flow-ci-tall
+FLOW_CI_VARIANTS := flow-ci-grade flow-ci-derivative flow-ci-tall flow-ci-2lane
 
 .PHONY: flow-ci-variants
 flow-ci-variants:
@@ -100,7 +102,8 @@ SYNTH_DIR     := $(BUILD)/synth$(if $(FLOW_KIND),_$(FLOW_KIND))
 NETLIST       := $(SYNTH_DIR)/$(DESIGN).v
 FLOW_SDC      := $(PROJECT_DIR)/constraints/$(DESIGN)$(if $(GRADE),_$(GRADE))_flow.sdc
 FUNC_SDC      := $(PROJECT_DIR)/constraints/$(DESIGN)$(if $(GRADE),_$(GRADE))_func.sdc
-SYNTH_DEFINES := $(strip $(if $(FLOW_KIND),FPE_REV_02) $(if $(filter 256x64,$(DERIVATIVE)),FPE_WEIGHT_256X64))
+SYNTH_DEFINES := $(strip $(if $(FLOW_KIND),FPE_REV_02) $(if $(filter 256x64,$(DERIVATIVE)),FPE_WEIGHT_256X64) \
+                     $(if $(filter 2lane,$(DERIVATIVE)),FPE_LANES_2))
 SYNTH_EFFORT  ?= $(if $(GRADE),$(SYNTH_EFFORT_GRADE))
 SDC_SOURCES   := $(sort $(wildcard $(PROJECT_DIR)/constraints/*.sdc))
 
@@ -268,6 +271,30 @@ check-floorplan-tall-bad: $(LAYOUT_DIR)/placed.def
 	@grep -E '^FAIL' $(LAYOUT_DIR)/tall_settings_check.log
 	@echo "The check refused the block's layout under the tall derivative's settings, as it must."
 
+# The block's placed layout held to the two-lane grade's settings must fail its
+# outline and starting utilization, since the grade keeps the block's arrangement
+# and pin sides on a larger die.
+TWOLANE_BAD_CHECKS := outline|start utilization
+
+check-floorplan-2lane-bad: $(LAYOUT_DIR)/placed.def
+	@if $(PYTHON) $(PROJECT_DIR)/scripts/check_floorplan.py --config $(PROJECT_DIR)/flow/config_2lane.mk \
+	        --floorplan $(LAYOUT_DIR)/floorplan.def --lef $(LAYOUT_LEFS) --placed $< --revision 2lane \
+	        > $(LAYOUT_DIR)/2lane_settings_check.log; then \
+	    echo "the block's layout passed the two-lane grade's check"; exit 1; fi
+	@test $$(grep -cE '^FAIL  ($(TWOLANE_BAD_CHECKS)) ' $(LAYOUT_DIR)/2lane_settings_check.log) -eq 2 || \
+	    { cat $(LAYOUT_DIR)/2lane_settings_check.log; echo "the check missed a fault of the block's layout"; exit 1; }
+	@grep -E '^FAIL' $(LAYOUT_DIR)/2lane_settings_check.log
+	@echo "The check refused the block's layout under the two-lane grade's settings, as it must."
+
+# The lattice centred on the two-lane grade's core puts pads past its die, which
+# the sources script must refuse.
+check-bumps-2lane-bad: $(LAYOUT_DIR)/placed.def
+	@if $(PYTHON) $(PROJECT_DIR)/scripts/bump_sources.py $< --config $(PROJECT_DIR)/flow/config_2lane.mk --check-die \
+	        > $(LAYOUT_DIR)/bumps_2lane_bad.log 2>&1; then \
+	    echo "the core-centred lattice passed"; exit 1; fi
+	@grep 'pads reach past the die' $(LAYOUT_DIR)/bumps_2lane_bad.log
+	@echo "The sources script refused the core-centred lattice, as it must."
+
 # The same cells in the core of release 1.1 (46.0 %) and in a core 1.5 % smaller
 # each way, 3 % in area (about 48.5 %), must fail the starting utilization.
 SPARSE_CORE := 2.430 1.620 217.890 145.260
@@ -365,6 +392,8 @@ ci-function: check-counters check-counters-bad check-units check-units-bad
 	    -j $(NUM_CORES) --out build/signoff/ci-256x64-lock
 	cd $(PROJECT_DIR) && signoff run $(TALL_SIGNOFF_CONFIG) --only lock,design \
 	    -j $(NUM_CORES) --out build/signoff/ci-tall-lock
+	cd $(PROJECT_DIR) && signoff run $(TWOLANE_SIGNOFF_CONFIG) --only lock,design,bench \
+	    -j $(NUM_CORES) --out build/signoff/ci-2lane
 
 # ------------------------------------------------------------------
 # 1.3 GHz grade
@@ -448,6 +477,22 @@ flow-ci-tall:
 	$(MAKE) --no-print-directory DERIVATIVE=tall check-floorplan eq early
 
 # ------------------------------------------------------------------
+# Two-lane grade
+# ------------------------------------------------------------------
+
+TWOLANE_SIGNOFF_CONFIG := signoff/$(DESIGN)_2lane.toml
+
+.PHONY: 2lane 2lane-place flow-ci-2lane
+2lane:
+	$(MAKE) --no-print-directory DERIVATIVE=2lane final
+
+2lane-place:
+	$(MAKE) --no-print-directory DERIVATIVE=2lane place
+
+flow-ci-2lane:
+	$(MAKE) --no-print-directory DERIVATIVE=2lane check-floorplan eq early
+
+# ------------------------------------------------------------------
 # Sign-off
 # ------------------------------------------------------------------
 
@@ -458,19 +503,20 @@ flow-ci-tall:
 # against the base, and each metal-only revision the comparison of its layout
 # with its start. Every step runs to the end, the verdicts are kept in one
 # excerpt, and the target fails unless every one passed.
-REVISIONS       := base eco metal eco-metal 1300 256x64 tall
+REVISIONS       := base eco metal eco-metal 1300 256x64 tall 2lane
 METAL_REVISIONS := metal eco-metal
 SIGNOFF_FLAGS   ?= --release
 SIGNOFF_EXCERPT := $(BUILD)/signoff_excerpt.txt
 signoff-dir      = build/signoff/$(DESIGN)-$(1)
 
-signoff: $(LAYOUT_DIR)/final.gds $(ECO_DIR)/final.gds $(METAL_GDS) $(NETLIST_REV02) grade derivative tall
+signoff: $(LAYOUT_DIR)/final.gds $(ECO_DIR)/final.gds $(METAL_GDS) $(NETLIST_REV02) grade derivative tall 2lane
 	rm -f $(SIGNOFF_EXCERPT)
 	for revision in $(REVISIONS); do \
 	    config="$(SIGNOFF_CONFIG) -D variant=$$revision"; \
 	    [ $$revision = 1300 ] && config=$(GRADE_SIGNOFF_CONFIG); \
 	    [ $$revision = 256x64 ] && config=$(DERIVATIVE_SIGNOFF_CONFIG); \
 	    [ $$revision = tall ] && config=$(TALL_SIGNOFF_CONFIG); \
+	    [ $$revision = 2lane ] && config=$(TWOLANE_SIGNOFF_CONFIG); \
 	    cd $(PROJECT_DIR) && signoff run $$config $(SIGNOFF_FLAGS) -j $(NUM_CORES) \
 	        --out $(call signoff-dir,$$revision) > $(BUILD)/signoff_$$revision.log 2>&1; \
 	    echo "signoff exit $$?" >> $(BUILD)/signoff_$$revision.log; \

@@ -35,13 +35,14 @@ proc path_class {start_pin end_pin end_clock} {
     if {[regexp {^u_fft[./]u_(butterfly|rom)} $end]} {
         return "butterfly and twiddle multiply"
     }
-    if {[regexp {^u_lane0[./]u_cmul[./]} $end]} {
+    # Either lane of the two-lane grade
+    if {[regexp {^(u_lane0|g_lane1[./]u_lane1)[./]u_cmul[./]} $end]} {
         return "lane complex multiply"
     }
-    if {[regexp {^u_lane0[./]u_(scale|normalize)[./]} $end]} {
+    if {[regexp {^(u_lane0|g_lane1[./]u_lane1)[./]u_(scale|normalize)[./]} $end]} {
         return "scaling and normalization"
     }
-    if {[regexp {^u_lane0[./]} $end]} {
+    if {[regexp {^(u_lane0|g_lane1[./]u_lane1)[./]} $end]} {
         return "lane, other"
     }
     if {[regexp {^u_fft[./]} $end]} {

@@ -18,7 +18,7 @@ checks-bad: check-scan-bad check-four-state-bad check-clock-bad check-slvt-bad c
 # shift constraints; the ECO and its metal-only change have functional
 # constraints of their own.
 VARIANT  ?= base
-VARIANTS := base eco metal eco-metal 1300 256x64 tall
+VARIANTS := base eco metal eco-metal 1300 256x64 tall 2lane
 ifeq ($(filter $(VARIANT),$(VARIANTS)),)
 $(error VARIANT is '$(VARIANT)', not one of $(VARIANTS))
 endif
@@ -37,6 +37,8 @@ CHECK_LAYOUT_256x64    := $(BUILD)/layout_256x64
 FUNC_SDC_256x64        := $(FUNC_SDC_base)
 CHECK_LAYOUT_tall      := $(BUILD)/layout_tall
 FUNC_SDC_tall          := $(FUNC_SDC_base)
+CHECK_LAYOUT_2lane     := $(BUILD)/layout_2lane
+FUNC_SDC_2lane         := $(FUNC_SDC_base)
 
 CHECK_NETLIST   := $(CHECK_LAYOUT_$(VARIANT))/final.v
 CHECK_DEF       := $(CHECK_LAYOUT_$(VARIANT))/final.def
@@ -261,6 +263,7 @@ FLOORPLAN_BAD_PIN_eco-metal := m_wt_tvalid top
 FLOORPLAN_BAD_PIN_1300      := m_wt_tvalid right
 FLOORPLAN_BAD_PIN_256x64    := m_wt_tvalid right
 FLOORPLAN_BAD_PIN_tall      := m_wt_tvalid right
+FLOORPLAN_BAD_PIN_2lane     := m_wt_tvalid right
 
 check-floorplan-final: check-layout-files
 	$(FINAL_FLOORPLAN_CHECK) --placed $(CHECK_DEF) > $(CHECK_DIR)/floorplan.txt; \

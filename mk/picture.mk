@@ -16,8 +16,10 @@ PICTURE_DERIVATIVE_DEF := $(BUILD)/layout_256x64/final.def
 PICTURE_DERIVATIVE     := $(PROJECT_DIR)/doc/$(DESIGN)_256x64_units.png
 PICTURE_TALL_DEF       := $(BUILD)/layout_tall/final.def
 PICTURE_TALL           := $(PROJECT_DIR)/doc/$(DESIGN)_tall_units.png
+PICTURE_2LANE_DEF      := $(BUILD)/layout_2lane/final.def
+PICTURE_2LANE          := $(PROJECT_DIR)/doc/$(DESIGN)_2lane_units.png
 
-.PHONY: readme-image metal-image grade-image derivative-image tall-image
+.PHONY: readme-image metal-image grade-image derivative-image tall-image 2lane-image
 
 # ------------------------------------------------------------------
 # Unit maps
@@ -49,6 +51,11 @@ tall-image: $(PICTURE_TALL)
 
 $(PICTURE_TALL): $(PICTURE_TALL_DEF) $(PICTURE_SCRIPT)
 	$(PYTHON) $(PICTURE_SCRIPT) --title "$(DESIGN)  tall derivative" --lef $(LAYOUT_LEFS) --out $@ $<
+
+2lane-image: $(PICTURE_2LANE)
+
+$(PICTURE_2LANE): $(PICTURE_2LANE_DEF) $(PICTURE_SCRIPT)
+	$(PYTHON) $(PICTURE_SCRIPT) --title "$(DESIGN)  two-lane grade" --lef $(LAYOUT_LEFS) --out $@ $<
 
 # ------------------------------------------------------------------
 # Changed nets of revision metal

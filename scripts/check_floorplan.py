@@ -216,7 +216,7 @@ def grow(box, margin):
     return [box[0] - margin, box[1] - margin, box[2] + margin, box[3] + margin]
 
 
-def check_outline(report, placed, core, aspect):
+def check_outline(report, placed, core, aspect, planned_die=""):
     try:
         across, up = (float(value) for value in aspect.split(":"))
     except ValueError:
@@ -226,8 +226,12 @@ def check_outline(report, placed, core, aspect):
     width, height = placed.die[2] - placed.die[0], placed.die[3] - placed.die[1]
     core_width, core_height = core[2] - core[0], core[3] - core[1]
     ratios = [width / height, core_width / core_height]
-    report.check("outline", all(abs(ratio - target) <= RATIO_TOLERANCE * target for ratio in ratios),
-                 f"die {width:.3f} x {height:.3f} um, {ratios[0]:.4f} : 1, core {ratios[1]:.4f} : 1, planned {aspect}")
+    # The die must also be the one the settings plan, so that a variant is held to its own outline.
+    die_planned = [float(value) for value in planned_die.split()] if planned_die else placed.die
+    die_matches = len(die_planned) == 4 and all(abs(a - b) < 1e-3 for a, b in zip(placed.die, die_planned))
+    report.check("outline", die_matches and all(abs(ratio - target) <= RATIO_TOLERANCE * target for ratio in ratios),
+                 f"die {width:.3f} x {height:.3f} um, {ratios[0]:.4f} : 1, core {ratios[1]:.4f} : 1, planned {aspect}"
+                 f"{'' if die_matches else f', planned die {planned_die}'}")
     rows = [min(row[0] for row in placed.rows), min(row[1] for row in placed.rows),
             max(row[2] for row in placed.rows), max(row[1] for row in placed.rows) + 0.27]
     inside = rows[0] >= core[0] - 1e-6 and rows[1] >= core[1] - 1e-6 and rows[2] <= core[2] + 1e-6 and rows[3] <= core[3] + 1e-6
@@ -714,7 +718,7 @@ def main():
     parser.add_argument("--floorplan")
     parser.add_argument("--placed")
     parser.add_argument("--lef", nargs="+", default=[])
-    parser.add_argument("--revision", choices=["base", "eco", "metal", "eco-metal", "1300", "256x64", "tall"], default="base")
+    parser.add_argument("--revision", choices=["base", "eco", "metal", "eco-metal", "1300", "256x64", "tall", "2lane"], default="base")
     parser.add_argument("--move-pin", nargs=4, metavar=("PORT", "SIDE", "IN", "OUT"))
     parser.add_argument("--resize-core", nargs=6, metavar=("X0", "Y0", "X1", "Y1", "IN", "OUT"))
     parser.add_argument("--drop-spares", nargs=3, metavar=("CLUSTER", "IN", "OUT"))
@@ -740,7 +744,7 @@ def main():
         sys.exit(f"no LEF for {unknown[:5]}")
 
     report = Report()
-    check_outline(report, placed, core, settings.get("FLOORPLAN_ASPECT", ""))
+    check_outline(report, placed, core, settings.get("FLOORPLAN_ASPECT", ""), settings.get("DIE_AREA", ""))
     # A flow variant on the block's die may give its own starting utilization.
     target = float(settings.get("START_UTILIZATION", START_UTILIZATION))
     check_utilization(report, floorplan, placed, masters, core, target)
