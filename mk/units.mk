@@ -7,6 +7,7 @@
         check-unit-top check-unit-ahb-cdc-bad check-unit-crossbar-bad check-unit-sequencer-bad check-unit-top-bad \
         check-unit-bin-lane-bad check-unit-bin-lane-256x64-bad \
         check-unit-bin-lane-256x64-collision-bad check-unit-bin-lane-2lane-collision-bad \
+        check-unit-bin-lane-2lane-mutant23-bad \
         check-unit-clock-gate-bad check-unit-fft-engine-bad \
         check-unit-framer-bad check-unit-skid-bad
 
@@ -273,6 +274,26 @@ check-unit-bin-lane-2lane-collision-bad:
 	line=$$(grep -n 'assert property' $(call unit-rtl,weight_store) | cut -d: -f1); \
 	grep -q "weight_store.sv:$$line:" $(UNITS_DIR)/bin_lane_2lane_collision/sim.log \
 	    || { echo "the store's assertion did not fire"; exit 1; }
+
+# Survivor 23 of the two-lane grade's sign-off: bit 5 of the adder's B input in
+# lane 1's gradient scale inverted, which adds 32 to the scaled product of every
+# odd bin. The copy reads LANE of its own lane through the upward name
+# bin_lane.LANE, so that lane 0 keeps the intact sum, as in the sign-off's draw.
+# The last gradient pass must fail, at odd bins and in the Q half alone.
+check-unit-bin-lane-bad: check-unit-bin-lane-2lane-mutant23-bad
+check-unit-bin-lane-2lane-mutant23-bad:
+	$(call start-unit,bin_lane_2lane_mutant23)
+	$(PYTHON) $(PROJECT_DIR)/tb/unit/lane_pair_vectors.py $(UNITS_DIR)/bin_lane_2lane_mutant23/vectors
+	sed -e "s/product_im <= 54'(low_im) + (54'(high_im) <<< 9);/product_im <= 54'(low_im) + ((54'(high_im) <<< 9) ^ (bin_lane.LANE ? 54'd32 : 54'd0));/" \
+	    $(call unit-rtl,lane_scale) > $(UNITS_DIR)/bin_lane_2lane_mutant23/lane_scale.sv
+	grep -q "(bin_lane.LANE ? 54'd32 : 54'd0)" $(UNITS_DIR)/bin_lane_2lane_mutant23/lane_scale.sv
+	$(call simulate-unit,bin_lane_2lane_mutant23,lane_pair_tb,$(subst $(call unit-rtl,lane_scale),lane_scale.sv,$(LANE_PAIR_FILES)),+vectors=vectors)
+	@$(call refuse-unit,bin_lane_2lane_mutant23,BENCH FAIL); \
+	awk '/^step [0-9]+: pass / { next } \
+	     /^step / { errors++; address = substr($$4, 3, length($$4) - 3) + 0; \
+	                if ($$2 != "17:" || $$3 != "set" || address < 256 || substr($$6, 7) != substr($$8, 7)) wrong++ } \
+	     END { exit !(errors > 0 && wrong == 0) }' $(UNITS_DIR)/bin_lane_2lane_mutant23/sim.log \
+	    || { echo "the bad run failed elsewhere"; exit 1; }
 
 # A passing log with its BENCH PASS line taken out
 check-unit-clock-gate-bad:

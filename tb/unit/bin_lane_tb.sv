@@ -6,7 +6,7 @@
 
 module bin_lane_tb;
 
-  localparam int STEPS = 17;
+  localparam int STEPS = 18;
 
   logic clk = 1'b0;
   logic rst = 1'b1;

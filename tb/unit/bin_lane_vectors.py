@@ -115,6 +115,8 @@ class Lane:
 
 
 # pass, band, exp_x, exp_y, exp_e, exp_g, step, smooth, floor, ready mode
+# The last gradient pass brings the gradient's alignment count down to 26, so
+# that the low bits of the scaled product reach the rounded result.
 STEPS = [
     (0, 0, 0, 0, 0, 0, 0x20, 3, 0x0010, 0),
     (4, 1, 0, 0, 0, -14, 0x20, 3, 0x0010, 0),
@@ -133,6 +135,7 @@ STEPS = [
     (2, 3, 0, -40, 0, 0, 0x20, 3, 0x0010, 0),
     (3, 3, 14, 0, 14, 0, 0xFF, 2, 0xFFFF, 0),
     (4, 3, 0, 0, 0, -60, 0x20, 3, 0x0010, 0),
+    (3, 0, 8, 0, 18, 0, 0x01, 0, 0x0001, 0),
 ]
 
 
