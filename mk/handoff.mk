@@ -2,11 +2,13 @@
 # handoff.mk  Hand-off views of each layout revision
 # ------------------------------------------------------------------
 
-HANDOFF_REVISIONS ?= base eco metal eco-metal 1300 256x64 tall
+HANDOFF_REVISIONS ?= base eco metal eco-metal 1300 256x64 tall 2lane
 HANDOFF_DIR       := $(BUILD)/handoff
 HANDOFF_WORK      := $(HANDOFF_DIR)/work
 HANDOFF_SHIFT_SDC := $(PROJECT_DIR)/constraints/$(DESIGN)_shift.sdc
-HANDOFF_FILES     := $(addprefix $(DESIGN),.gds .lef .v _SS.lib _SS.spef _FF.spef _func.sdc _shift.sdc) \
+HANDOFF_CORNERS   := SS TT FF
+HANDOFF_FILES     := $(addprefix $(DESIGN),.gds .lef .v $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib) \
+                       _SS.spef _FF.spef _func.sdc _shift.sdc) \
                      clock_insertion.txt
 
 # Timer settings of the layout tool for the view sessions
@@ -30,8 +32,10 @@ eco-metal_RECORDS  = $(addprefix $(BUILD)/eco-metal/,spare_use.txt splice_check.
 256x64_FUNC_SDC    = $(base_FUNC_SDC)
 tall_LAYOUT        = $(BUILD)/layout_tall/final
 tall_FUNC_SDC      = $(base_FUNC_SDC)
+2lane_LAYOUT       = $(BUILD)/layout_2lane/final
+2lane_FUNC_SDC     = $(base_FUNC_SDC)
 
-.PHONY: handoff $(foreach rev,base eco metal eco-metal 1300 256x64 tall,handoff-$(rev) check-views-$(rev) check-views-bad-$(rev)) \
+.PHONY: handoff $(foreach rev,base eco metal eco-metal 1300 256x64 tall 2lane,handoff-$(rev) check-views-$(rev) check-views-bad-$(rev)) \
         check-views check-views-bad handoff-views-256x64 check-views-256x64-own check-views-bad-256x64-own
 
 handoff: $(addprefix handoff-,$(HANDOFF_REVISIONS))
@@ -65,8 +69,9 @@ endef
 # Views
 # ------------------------------------------------------------------
 
-# $(call handoff-views,REV): GDS, abstract, netlist, slow-corner model, SPEF at SS
-# and FF, both modes' SDC and the clock insertion table. The router's abstract
+# $(call handoff-views,REV): GDS, abstract, netlist, a timing model at each corner,
+# SPEF at SS and FF, both modes' SDC and the clock insertion table. The TT SPEF
+# stays in the work folder, where check-views finds it. The router's abstract
 # obstructs each layer in use over the whole die, pins included, so its
 # obstructions are opened around the pins afterwards.
 define handoff-views
@@ -78,12 +83,12 @@ cp $($(1)_LAYOUT).gds $(HANDOFF_DIR)/$(1)/$(DESIGN).gds
 cp $($(1)_LAYOUT).v $(HANDOFF_DIR)/$(1)/$(DESIGN).v
 $(if $($(1)_RECORDS),cp $($(1)_RECORDS) $(HANDOFF_DIR)/$(1)/)
 $(call handoff-corner,$(1),SS,spef model lef)
-$(call handoff-corner,$(1),TT,)
-$(call handoff-corner,$(1),FF,spef)
+$(call handoff-corner,$(1),TT,model)
+$(call handoff-corner,$(1),FF,spef model)
 $(call handoff-mode,$(1),func,$($(1)_FUNC_SDC))
 $(call handoff-mode,$(1),shift,$(HANDOFF_SHIFT_SDC))
 $(PYTHON) $(PROJECT_DIR)/scripts/abstract_obs.py --tech-lef $(firstword $(LAYOUT_LEFS)) $(HANDOFF_DIR)/$(1)/$(DESIGN).lef
-for file in $(foreach corner,SS TT FF,$(HANDOFF_WORK)/$(1)/insertion_$(corner).txt $(HANDOFF_WORK)/$(1)/reference_$(corner).txt); do \
+for file in $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/$(1)/insertion_$(corner).txt $(HANDOFF_WORK)/$(1)/reference_$(corner).txt); do \
     test -s $$file || { echo "$(1): $$file was not written"; exit 1; }; done
 { echo "Clock insertion of $(DESIGN) ($(1)) in func mode with propagated clocks, in ps. Arrivals are taken at the"; \
   echo "clock pins of the registers and SRAMs from an ideal edge at the clock port, with the OCV derates of"; \
@@ -91,10 +96,10 @@ for file in $(foreach corner,SS TT FF,$(HANDOFF_WORK)/$(1)/insertion_$(corner).t
   echo "hold, ref_late for setup)."; \
   echo; \
   printf '%-9s %-6s %9s %6s %9s %7s %7s %10s %9s\n' clock corner registers SRAMs earliest mean latest ref_early ref_late; \
-  cat $(foreach corner,SS TT FF,$(HANDOFF_WORK)/$(1)/insertion_$(corner).txt); \
+  cat $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/$(1)/insertion_$(corner).txt); \
   echo; \
   echo "Reference registers:"; \
-  cat $(foreach corner,SS TT FF,$(HANDOFF_WORK)/$(1)/reference_$(corner).txt); } > $(HANDOFF_DIR)/$(1)/clock_insertion.txt
+  cat $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/$(1)/reference_$(corner).txt); } > $(HANDOFF_DIR)/$(1)/clock_insertion.txt
 for file in $(addprefix $(HANDOFF_DIR)/$(1)/,$(HANDOFF_FILES)); do \
     test -s $$file || { echo "$(1): $$file was not written"; exit 1; }; done
 if grep -l -a -E '(^|[^A-Za-z0-9_.])/(work|var/cache|opt)/' $(addprefix $(HANDOFF_DIR)/$(1)/,$(HANDOFF_FILES)); then \
@@ -133,14 +138,21 @@ handoff-views-256x64:
 handoff-tall:
 	$(call handoff-views,tall)
 
+# The two-lane grade has the block's macros as well.
+handoff-2lane:
+	$(call handoff-views,2lane)
+
 # ------------------------------------------------------------------
 # Checks
 # ------------------------------------------------------------------
 
-# $(call view-check,REV,EXTRA ARGUMENTS)
+# $(call view-check,REV,EXTRA ARGUMENTS): the abstract, and the model of each corner
+# against the block at that corner
 view-check = $(PYTHON) $(PROJECT_DIR)/scripts/check_views.py --set $(HANDOFF_DIR)/$(1) --revision $(1) \
     --design $(DESIGN) --def $($(1)_LAYOUT).def --func-sdc $($(1)_FUNC_SDC) \
-    --constraints $(PROJECT_DIR)/constraints --lefs $(LAYOUT_LEFS) --libs $(call corner-libs,SS) --sram-libs $(SRAM_LIBS) \
+    --constraints $(PROJECT_DIR)/constraints --lefs $(LAYOUT_LEFS) \
+    $(foreach corner,$(HANDOFF_CORNERS),--corner $(corner) $(call corner-libs,$(corner))) --sram-libs $(SRAM_LIBS) \
+    --parasitics $(HANDOFF_DIR)/$(1) $(HANDOFF_WORK)/$(1) \
     --work $(HANDOFF_WORK)/$(1)/check --threads $(NUM_CORES) $(2)
 
 check-views: $(addprefix check-views-,$(HANDOFF_REVISIONS))
@@ -161,8 +173,12 @@ endef
 
 # The check must refuse an abstract whose s_fwd_tvalid has moved to the opposite
 # edge (east, or north on the tall derivative, whose streams enter from the south),
-# and a model that has lost the arcs from core_clk to m_wt_tvalid.
+# an SS model that has lost the arcs from core_clk to m_wt_tvalid, an FF model whose
+# hold arc of m_wt_tready is 20 ps earlier, and the SS model given as the TT one.
+# m_wt_tready is a group of its own, so the moved arc decides the group's worst hold
+# slack in every revision.
 BAD_PIN_EDGE      = $(if $(filter tall,$(1)),north,east)
+BAD_HOLD_SHIFT    := -20
 
 # $(call check-views-bad-run,REV)
 define check-views-bad-run
@@ -175,16 +191,26 @@ grep -E '^(FAIL abstract: s_fwd_tvalid|RESULT)' $(HANDOFF_WORK)/$(1)/bad/moved_p
 grep -q '^FAIL abstract: s_fwd_tvalid is on the $(call BAD_PIN_EDGE,$(1)) edge' $(HANDOFF_WORK)/$(1)/bad/moved_pin.txt
 $(PYTHON) $(PROJECT_DIR)/scripts/check_views.py --drop-arc m_wt_tvalid core_clk \
     $(HANDOFF_DIR)/$(1)/$(DESIGN)_SS.lib $(HANDOFF_WORK)/$(1)/bad/$(DESIGN)_SS.lib
-if $(call view-check,$(1),--model $(HANDOFF_WORK)/$(1)/bad/$(DESIGN)_SS.lib) > $(HANDOFF_WORK)/$(1)/bad/dropped_arc.txt; then \
+if $(call view-check,$(1),--model SS $(HANDOFF_WORK)/$(1)/bad/$(DESIGN)_SS.lib) > $(HANDOFF_WORK)/$(1)/bad/dropped_arc.txt; then \
     cat $(HANDOFF_WORK)/$(1)/bad/dropped_arc.txt; echo "the model without an arc passed"; exit 1; fi
 grep -E '^(m_wt_\* outputs|FAIL model|RESULT)' $(HANDOFF_WORK)/$(1)/bad/dropped_arc.txt
-grep -q '^FAIL model: m_wt_\* outputs setup' $(HANDOFF_WORK)/$(1)/bad/dropped_arc.txt
+grep -q '^FAIL model SS: m_wt_\* outputs setup' $(HANDOFF_WORK)/$(1)/bad/dropped_arc.txt
+$(PYTHON) $(PROJECT_DIR)/scripts/check_views.py --move-arc m_wt_tready core_clk hold_rising $(BAD_HOLD_SHIFT) \
+    $(HANDOFF_DIR)/$(1)/$(DESIGN)_FF.lib $(HANDOFF_WORK)/$(1)/bad/$(DESIGN)_FF.lib
+if $(call view-check,$(1),--model FF $(HANDOFF_WORK)/$(1)/bad/$(DESIGN)_FF.lib) > $(HANDOFF_WORK)/$(1)/bad/moved_hold.txt; then \
+    cat $(HANDOFF_WORK)/$(1)/bad/moved_hold.txt; echo "the model with a moved hold arc passed"; exit 1; fi
+grep -E '^(m_wt_tready|Worst|FAIL model|RESULT)' $(HANDOFF_WORK)/$(1)/bad/moved_hold.txt
+grep -q '^FAIL model FF: m_wt_tready hold' $(HANDOFF_WORK)/$(1)/bad/moved_hold.txt
+if $(call view-check,$(1),--model TT $(HANDOFF_DIR)/$(1)/$(DESIGN)_SS.lib) > $(HANDOFF_WORK)/$(1)/bad/wrong_corner.txt; then \
+    cat $(HANDOFF_WORK)/$(1)/bad/wrong_corner.txt; echo "the SS model passed as the TT one"; exit 1; fi
+grep -E '^(FAIL model|RESULT)' $(HANDOFF_WORK)/$(1)/bad/wrong_corner.txt
+grep -q '^FAIL model TT: .* setup' $(HANDOFF_WORK)/$(1)/bad/wrong_corner.txt
 endef
 
-check-views-base check-views-eco check-views-metal check-views-eco-metal check-views-1300 check-views-tall: check-views-%:
+check-views-base check-views-eco check-views-metal check-views-eco-metal check-views-1300 check-views-tall check-views-2lane: check-views-%:
 	$(call check-views-run,$*)
 
-check-views-bad-base check-views-bad-eco check-views-bad-metal check-views-bad-eco-metal check-views-bad-1300 check-views-bad-tall: check-views-bad-%:
+check-views-bad-base check-views-bad-eco check-views-bad-metal check-views-bad-eco-metal check-views-bad-1300 check-views-bad-tall check-views-bad-2lane: check-views-bad-%:
 	$(call check-views-bad-run,$*)
 
 check-views-256x64-own:

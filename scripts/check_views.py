@@ -2,11 +2,12 @@
 # ------------------------------------------------------------------
 # check_views.py  Abstract and timing model against the layout
 # ------------------------------------------------------------------
-"""Holds the abstract and the slow-corner model of a hand-off set to its layout.
+"""Holds the abstract and the timing models of a hand-off set to its layout.
 
-The model is timed as the one instance of a wrapper, and the block from its
-routed netlist and SPEF, both in OpenROAD with the revision's functional
-constraints. --move-pin and --drop-arc write broken copies for the check to refuse.
+Each corner's model is timed as the one instance of a wrapper, and the block
+from its routed netlist and that corner's SPEF, both in OpenROAD with the
+revision's functional constraints. --move-pin, --drop-arc and --move-arc write
+broken copies for the check to refuse.
 """
 
 import argparse
@@ -269,25 +270,34 @@ def cache_key(paths, extra):
     return digest.hexdigest()
 
 
-def block_timing(args, work):
-    """The block's own port slacks at the slow corner, reused while its inputs are unchanged."""
+def corner_spef(args, corner):
+    """The first SPEF of the corner in the parasitics folders."""
+    name = f"{args.design}_{corner}.spef"
+    for folder in args.parasitics or [args.set]:
+        if (Path(folder) / name).exists():
+            return Path(folder) / name
+    raise ValueError(f"no {name} in {' or '.join(args.parasitics or [args.set])}")
+
+
+def block_timing(args, work, corner, libs):
+    """The block's own port slacks at one corner, reused while its inputs are unchanged."""
     netlist = Path(args.set) / f"{args.design}.v"
-    spef = Path(args.set) / f"{args.design}_{args.corner}.spef"
+    spef = corner_spef(args, corner)
     sources = [netlist, spef, Path(args.func_sdc), Path(__file__).with_name("check_views.tcl")]
     sources += sorted(Path(args.func_sdc).resolve().parent.glob("*.sdc"))
     sources += sorted(Path(args.constraints).glob("*.sdc"))
-    key = cache_key(sources, " ".join(args.libs + args.lefs))
-    result = work / "block_ports.txt"
-    stamp = work / "block_ports.key"
+    key = cache_key(sources, " ".join(libs + args.lefs))
+    result = work / f"block_ports_{corner}.txt"
+    stamp = work / f"block_ports_{corner}.key"
     if result.exists() and stamp.exists() and stamp.read_text() == key:
         lines = result.read_text().splitlines()
         if lines and lines[-1] == "END":
             return parse_cached(lines), None
     stamp.unlink(missing_ok=True)
-    outcome, error = run_timer({"VIEW_DESIGN": "block", "VIEW_LIBS": " ".join(args.libs), "VIEW_NETLIST": str(netlist),
+    outcome, error = run_timer({"VIEW_DESIGN": "block", "VIEW_LIBS": " ".join(libs), "VIEW_NETLIST": str(netlist),
                                 "VIEW_LEFS": " ".join(args.lefs),
                                 "VIEW_TOP": args.design, "VIEW_SPEF": str(spef), "VIEW_SDC": args.func_sdc},
-                               result, work / "block.log", args.threads)
+                               result, work / f"block_{corner}.log", args.threads)
     if outcome:
         stamp.write_text(key)
     return outcome, error
@@ -305,11 +315,11 @@ def parse_cached(lines):
     return ports, notes
 
 
-def model_timing(args, work, model, lef):
+def model_timing(args, work, corner, model, lef):
     netlist = Path(args.set) / f"{args.design}.v"
     wrapper = work / "wrapper.v"
     top = write_wrapper(netlist, wrapper)
-    arrivals = reference_arrivals(Path(args.set) / "clock_insertion.txt", args.corner)
+    arrivals = reference_arrivals(Path(args.set) / "clock_insertion.txt", corner)
     reference = " ".join(f"{clock} {early} {late}" for clock, (early, late) in sorted(arrivals.items()))
     return run_timer({"VIEW_DESIGN": "model", "VIEW_LIBS": " ".join([str(model)] + args.sram_libs),
                       "VIEW_LEFS": " ".join(args.lefs[:1] + [str(lef)]),
@@ -318,10 +328,10 @@ def model_timing(args, work, model, lef):
                      work / f"model_ports_{Path(model).stem}.txt", work / f"model_{Path(model).stem}.log", args.threads)
 
 
-def check_model(args, work, model, lef):
+def check_model(args, work, corner, libs, model, lef):
     findings = []
     rows = []
-    block, error = block_timing(args, work)
+    block, error = block_timing(args, work, corner, libs)
     if error:
         return [f"block timing: {error}"], rows
     ports, notes = block
@@ -330,7 +340,7 @@ def check_model(args, work, model, lef):
         findings.append("the block's parasitic annotation was not reported")
     elif annotation[0][1] != "0":
         findings.append(f"the SPEF leaves {annotation[0][1]} loaded drivers of the block unannotated")
-    wrapped, error = model_timing(args, work, model, lef)
+    wrapped, error = model_timing(args, work, corner, model, lef)
     if error:
         return [f"model timing: {error}"], rows
     model_ports, _ = wrapped
@@ -385,13 +395,15 @@ def move_pin(lef_in, pin, edge, lef_out):
     Path(lef_out).write_text(text[:block.start()] + moved + text[block.end():])
 
 
-def drop_arc(lib_in, pin, related, lib_out):
-    """Copy of a timing model without the arcs from one related pin to one pin."""
+def edit_arcs(lib_in, pin, related, edit, lib_out):
+    """Copy of a timing model with the timing groups from one related pin to one pin
+    passed through edit, which returns the new text of a group or None to drop it.
+    Returns the number of groups that edit changed or dropped."""
     lines = Path(lib_in).read_text().splitlines(keepends=True)
     out = []
     index = 0
     inside = False
-    dropped = 0
+    changed = 0
     while index < len(lines):
         line = lines[index]
         stripped = line.strip()
@@ -406,17 +418,48 @@ def drop_arc(lib_in, pin, related, lib_out):
                 index += 1
                 if depth == 0:
                     break
-            if re.search(rf'related_pin\s*:\s*"{re.escape(related)}"', "".join(group)):
-                dropped += 1
+            text = "".join(group)
+            if re.search(rf'related_pin\s*:\s*"{re.escape(related)}"', text):
+                edited = edit(text)
+                if edited != text:
+                    changed += 1
+                if edited is not None:
+                    out.append(edited)
                 continue
-            out.extend(group)
+            out.append(text)
             continue
         out.append(line)
         index += 1
+    Path(lib_out).write_text("".join(out))
+    return changed
+
+
+def drop_arc(lib_in, pin, related, lib_out):
+    """Copy of a timing model without the arcs from one related pin to one pin."""
+    dropped = edit_arcs(lib_in, pin, related, lambda text: None, lib_out)
     if not dropped:
         sys.exit(f"check_views: no arc from {related} to {pin} in {lib_in}")
-    Path(lib_out).write_text("".join(out))
     print(f"check_views: dropped {dropped} timing groups from {related} to {pin}")
+
+
+def move_arc(lib_in, pin, related, timing_type, shift, lib_out):
+    """Copy of a timing model with the delay or constraint tables of one kind of arc
+    from one related pin to one pin moved by shift, in the model's time unit."""
+    def shifted(match):
+        numbers = re.sub(r"-?\d+(?:\.\d*)?(?:[eE][-+]?\d+)?",
+                         lambda number: f"{float(number.group(0)) + shift:g}", match.group(2))
+        return match.group(1) + numbers
+
+    def edit(text):
+        if not re.search(rf"timing_type\s*:\s*{re.escape(timing_type)}\s*;", text):
+            return text
+        return re.sub(r"((?:rise_constraint|fall_constraint|cell_rise|cell_fall)\s*\([^)]*\)\s*\{\s*values\s*\()"
+                      r"([^)]*)", shifted, text)
+
+    moved = edit_arcs(lib_in, pin, related, edit, lib_out)
+    if not moved:
+        sys.exit(f"check_views: no {timing_type} arc from {related} to {pin} in {lib_in}")
+    print(f"check_views: moved {moved} {timing_type} groups from {related} to {pin} by {shift:g}")
 
 
 # ------------------------------------------------------------------
@@ -428,20 +471,24 @@ def main():
     parser.add_argument("--set", help="hand-off folder of one revision")
     parser.add_argument("--revision", default="")
     parser.add_argument("--design", default="aludra_fpe")
-    parser.add_argument("--corner", default="SS")
+    parser.add_argument("--corner", nargs="+", action="append", default=[], metavar=("CORNER", "LIB"),
+                        help="a corner and its Liberty, for the block; once for each corner to check")
+    parser.add_argument("--parasitics", nargs="+", default=[],
+                        help="folders searched in order for each corner's SPEF (default: the set)")
     parser.add_argument("--def", dest="def_file")
     parser.add_argument("--func-sdc")
     parser.add_argument("--constraints", help="folder of the base constraints")
-    parser.add_argument("--libs", nargs="+", default=[], help="Liberty of the corner, for the block")
     parser.add_argument("--lefs", nargs="+", default=[], help="technology and cell LEF, for the block")
     parser.add_argument("--sram-libs", nargs="+", default=[], help="SRAM Liberty, for the wrapper's derates")
     parser.add_argument("--lef", help="abstract to check in place of the set's own")
-    parser.add_argument("--model", help="timing model to check in place of the set's own")
+    parser.add_argument("--model", nargs=2, action="append", default=[], metavar=("CORNER", "LIB"),
+                        help="timing model of a corner to check in place of the set's own")
     parser.add_argument("--work", help="folder for the timer's scripts, logs and results")
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--tolerance", type=float, default=TOLERANCE_PS)
     parser.add_argument("--move-pin", nargs=4, metavar=("PIN", "EDGE", "IN", "OUT"))
     parser.add_argument("--drop-arc", nargs=4, metavar=("PIN", "RELATED", "IN", "OUT"))
+    parser.add_argument("--move-arc", nargs=6, metavar=("PIN", "RELATED", "TYPE", "PS", "IN", "OUT"))
     args = parser.parse_args()
 
     if args.move_pin:
@@ -450,18 +497,33 @@ def main():
     if args.drop_arc:
         drop_arc(args.drop_arc[2], args.drop_arc[0], args.drop_arc[1], args.drop_arc[3])
         return 0
+    if args.move_arc:
+        pin, related, timing_type, shift, lib_in, lib_out = args.move_arc
+        move_arc(lib_in, pin, related, timing_type, float(shift), lib_out)
+        return 0
     for option in ("set", "def_file", "func_sdc", "constraints", "work"):
         if not getattr(args, option):
             parser.error(f"--{option.replace('_', '-')} is needed")
-    if not args.libs:
-        parser.error("--libs is needed")
+    corners = {}
+    for corner, *libs in args.corner:
+        if not libs or corner in corners:
+            parser.error(f"--corner {corner} needs its Liberty, once")
+        corners[corner] = libs
+    if not corners:
+        parser.error("--corner is needed")
+    replaced = dict(args.model)
+    for corner in replaced:
+        if corner not in corners:
+            parser.error(f"--model {corner} names a corner that is not checked")
 
     work = Path(args.work)
     work.mkdir(parents=True, exist_ok=True)
     lef = Path(args.lef or Path(args.set) / f"{args.design}.lef")
-    model = Path(args.model or Path(args.set) / f"{args.design}_{args.corner}.lib")
+    models = {corner: Path(replaced.get(corner) or Path(args.set) / f"{args.design}_{corner}.lib")
+              for corner in corners}
     findings = []
-    for path in (lef, model, Path(args.def_file), Path(args.func_sdc), Path(args.set) / "clock_insertion.txt"):
+    for path in [lef, *models.values(), Path(args.def_file), Path(args.func_sdc),
+                 Path(args.set) / "clock_insertion.txt"]:
         if not path.exists():
             findings.append(f"{path} is missing")
     if findings:
@@ -470,7 +532,7 @@ def main():
         print(f"RESULT FAIL views of {args.revision or args.set}")
         return 1
 
-    print(f"Views of {args.revision or args.set}: {lef.name} and {model.name}")
+    print(f"Views of {args.revision or args.set}: {lef.name} and {' '.join(model.name for model in models.values())}")
     try:
         lef_findings, counts, layers = check_abstract(lef, args.def_file)
     except (ValueError, AttributeError) as error:
@@ -480,18 +542,27 @@ def main():
     print("abstract obstructions: " + " ".join(layers))
     findings += [f"abstract: {finding}" for finding in lef_findings]
 
-    try:
-        model_findings, rows = check_model(args, work, model, lef)
-    except (ValueError, AttributeError, OSError) as error:
-        model_findings, rows = [f"model check could not run: {error}"], []
-    findings += [f"model: {finding}" for finding in model_findings]
+    for corner, libs in corners.items():
+        try:
+            model_findings, rows = check_model(args, work, corner, libs, models[corner], lef)
+        except (ValueError, AttributeError, OSError) as error:
+            model_findings, rows = [f"model check could not run: {error}"], []
+        findings += [f"model {corner}: {finding}" for finding in model_findings]
 
-    print(f"\nWorst slack by port group at {args.corner}, ps (tolerance {args.tolerance:g}):")
-    print(f"{'group':<20} {'check':<6} {'ports':>5} {'timed':>11} {'block':>9} {'model':>9} {'diff':>7}  verdict")
-    for name, side, count, block_timed, model_timed, block_slack, model_slack, verdict in rows:
-        diff = "-" if block_slack is None or model_slack is None else f"{model_slack - block_slack:+.2f}"
-        print(f"{name:<20} {side:<6} {count:>5} {f'{block_timed} / {model_timed}':>11} {format_slack(block_slack):>9} "
-              f"{format_slack(model_slack):>9} {diff:>7}  {verdict}")
+        print(f"\nWorst slack by port group at {corner}, {models[corner].name}, ps (tolerance {args.tolerance:g}):")
+        print(f"{'group':<20} {'check':<6} {'ports':>5} {'timed':>11} {'block':>9} {'model':>9} {'diff':>7}  verdict")
+        largest = {}
+        for name, side, count, block_timed, model_timed, block_slack, model_slack, verdict in rows:
+            diff = "-"
+            if block_slack is not None and model_slack is not None:
+                diff = f"{model_slack - block_slack:+.2f}"
+                largest[side] = max(largest.get(side, 0.0), abs(model_slack - block_slack))
+            print(f"{name:<20} {side:<6} {count:>5} {f'{block_timed} / {model_timed}':>11} "
+                  f"{format_slack(block_slack):>9} {format_slack(model_slack):>9} {diff:>7}  {verdict}")
+        print(f"largest difference at {corner}: "
+              + ", ".join(f"{side} {largest[side]:.2f} ps" if side in largest else f"{side} -"
+                          for side in ("setup", "hold")))
+
     print()
     for finding in findings:
         print(f"FAIL {finding}")
