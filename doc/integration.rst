@@ -9,7 +9,10 @@ Aludra-FPE is delivered as one hardened ASAP7 block with an outline of
 217.89 × 145.26 µm, in four revisions (section Revisions), from release
 1.4 on a 1.3 GHz grade on the same outline (section 1.3 GHz grade), and from
 release 1.5 on a derivative with 256x64 weight banks, also on the same
-outline (section 256x64 derivative). From release 1.2 on, the footprint
+outline (section 256x64 derivative). Release 1.6 adds a derivative on a tall
+outline (section Tall derivative) and release 1.7 a two-lane grade with a
+shorter update on a larger outline (section Two-lane grade). From release 1.2
+on, the footprint
 differs from releases 1.0 and 1.1, whose outline was 220.32 × 146.88 µm: the
 die is 2.43 µm narrower and 1.62 µm lower, and the pins, the supply straps and
 the bump map have moved with it. A top level placed for release 1.1 must be
@@ -255,7 +258,9 @@ File                           Content
 ``aludra_fpe.gds``             layout, with the SRAMs as references only
 ``aludra_fpe.lef``             abstract
 ``aludra_fpe.v``               routed gate-level netlist
-``aludra_fpe_SS.lib``          timing model at the slow corner
+``aludra_fpe_SS.lib``          timing model at SS, for setup at the slow corner
+``aludra_fpe_TT.lib``          timing model at TT, for the typical corner
+``aludra_fpe_FF.lib``          timing model at FF, for hold at the fast corner
 ``aludra_fpe_SS.spef``         parasitics, read at SS
 ``aludra_fpe_FF.spef``         parasitics, read at FF
 ``aludra_fpe_func.sdc``        constraints of ``func``
@@ -274,26 +279,52 @@ Building and checking
 The base set is taken from the routed layout of ``make final`` as it stands,
 and the ECO set from that of ``make eco``, which ``make handoff`` runs first
 where needed. The GDS and the netlist are copies of the layout's own. One
-session for each corner reads the routed DEF and extracts its parasitics. The
-SS session writes the SS SPEF, the model and the abstract, the FF session the
-FF SPEF, and all three write their rows of the insertion table. Two further
-sessions read the constraints of each mode on the SS parasitics and write
-them back. The recipe stops when a view is missing or empty, or when a view
-names a file of the build machine.
+session for each corner reads the routed DEF, extracts its parasitics and
+writes the model of that corner. The SS session also writes the SS SPEF and
+the abstract, and the FF session the FF SPEF. The TT SPEF is kept in
+``build/handoff/work`` for the view check. All three sessions write their
+rows of the insertion table. Two further sessions read the constraints of
+each mode on the SS parasitics and write them back. The recipe stops when a
+view is missing or empty, or when a view names a file of the build machine.
 
 ``make check-views`` holds each set to its layout. The abstract must carry
 every pin of the routed DEF with the same shapes, edge and layer, the supply
-pins on the M9 straps, and obstructions on M1 to M9 that cover no pin. The
+pins on the M9 straps, and obstructions on M1 to M9 that cover no pin. Each
 model is timed as the one instance of a wrapper netlist with the revision's
-functional constraints, and its worst setup and hold slack in each port group
-must lie within 5 ps of the block's own timing at SS (routed netlist and SS
-parasitics). On the sets of release 1.4 all four revisions and the grade
-pass, with the model within 2.0 ps of the block in every group of the base,
-0.2 ps in the ECO, 2.2 ps in ``metal``, 0.9 ps in ``eco-metal`` and 0.15 ps
-in the grade. ``make check-views-bad`` runs the check
-on an abstract whose ``s_fwd_tvalid`` has moved to the east edge and on a
-model without the arcs from ``core_clk`` to ``m_wt_tvalid``, and fails unless
-the check refuses both.
+functional constraints and the reference arrivals of its corner, and the
+block at the same corner from its routed netlist and that corner's
+parasitics. In each port group the worst setup slack and the worst hold
+slack of the model must lie within 5 ps of the block's at SS, TT and FF
+alike, so the hold arcs and early clock-to-output arcs of the FF model are
+held to the block's own hold timing at the fast corner.
+
+All seven sets pass. The largest difference between model and block over
+the seven port groups is listed below for each corner, in ps, from a
+``make handoff`` and ``make check-views`` run on the release 1.6 layouts.
+
+==========  ========  ========  ========  ========  ========  ========
+Build       Setup,    Hold,     Setup,    Hold,     Setup,    Hold,
+            SS        SS        TT        TT        FF        FF
+==========  ========  ========  ========  ========  ========  ========
+base        2.00      2.00      0.59      0.47      0.60      0.60
+eco         0.19      0.07      0.42      0.38      0.81      0.83
+metal       2.10      2.20      0.49      0.47      0.60      0.60
+eco-metal   0.93      0.83      0.22      0.18      0.21      0.23
+1300        0.58      0.43      0.36      0.24      0.23      0.20
+256x64      0.41      0.50      1.20      1.13      0.20      0.14
+tall        0.31      0.10      0.28      0.22      0.79      0.49
+==========  ========  ========  ========  ========  ========  ========
+
+On 4 threads ``make handoff`` took 111 s for the seven sets and
+``make check-views`` 28 minutes, about 4 minutes a set, most of it in timing
+the block at each corner.
+
+``make check-views-bad`` runs the check on an abstract whose
+``s_fwd_tvalid`` has moved to the opposite edge, on an SS model without the
+arcs from ``core_clk`` to ``m_wt_tvalid``, on an FF model whose hold arc from
+``core_clk`` to ``m_wt_tready`` has moved 20 ps earlier, and on the SS model
+given as the TT one. It fails unless the check refuses all four, each for
+its own fault.
 
 Abstract
 --------
@@ -310,22 +341,57 @@ obstructed over the whole outline.
 Timing model
 ------------
 
-The model is the library ``aludra_fpe_SS`` with the one cell ``aludra_fpe``,
-at 0.63 V and 100 °C, in ps and fF. It is extracted from the routed block at
-SS in ``func`` with propagated clocks and the OCV derates. The model writer
-would count the driving cell of the clock ports into every arc, so the
-constraints are read without their driving cells and every port is driven
-ideally. The timed inputs have setup and hold arcs. Each output has a late
-and an early clock-to-output arc, and the early one is the group with an
-``sdf_cond``.
+Each set holds a model at each of the three corners. A model is the library
+``aludra_fpe_SS``, ``aludra_fpe_TT`` or ``aludra_fpe_FF`` with the one cell
+``aludra_fpe``, in ps and fF. It is extracted from the routed block in
+``func`` with propagated clocks and the OCV derates, in a session of its own
+that loads only the cell libraries and parasitics of its corner. The corners
+and the check that each model serves at the top level are listed below.
+
+=================  ======  ======  ===========  =======================================
+Library            Corner  Supply  Temperature  Check at the top level
+=================  ======  ======  ===========  =======================================
+``aludra_fpe_SS``  SS      0.63 V  100 °C       setup at the slow corner
+``aludra_fpe_TT``  TT      0.70 V  25 °C        setup and hold at the typical corner
+``aludra_fpe_FF``  FF      0.77 V  0 °C         hold at the fast corner
+=================  ======  ======  ===========  =======================================
+
+A top level times the block's ports with the model of each of its corners
+and the reference arrivals of the same corner (section Constraints). The
+model writer would count the driving cell of the clock ports into every arc,
+so the constraints are read without their driving cells and every port is
+driven ideally. The timed inputs have setup and hold arcs. Each output has a
+late and an early clock-to-output arc, and the early one is the group with
+an ``sdf_cond``.
+
+At FF with an ideal driver and no external delay, the model gives the
+``s_fb_`` inputs a hold slack of −0.95 ps in ``base`` and ``metal``,
+−0.75 ps in ``eco`` and −0.15 ps in ``eco-metal`` (+3.5 to +9.9 ps in the
+grade and the derivatives), so the top level's driver and wire must delay
+these inputs by at least 1 ps beyond the reference register's early
+arrival. With the ``BUFx2_ASAP7_75t_L`` driver of the constraints the block
+meets hold in sign-off.
+
 Both clocks have minimum and maximum clock-tree-path arcs, a minimum pulse
-width and a minimum period (813.5 ps for ``core_clk`` in all four
-revisions, and 686.1 ps for ``fab_clk`` in ``base`` and ``eco`` and 687.3 ps
-in ``metal`` and ``eco-metal``, in the views of run 030). The set holds no model for TT, FF or
-``shift``, so hold at the fast corner is timed with the netlist and the FF
-parasitics. The SRAMs have typical timing only, which the constraints derate
-by 10%, so the model and every timing figure that rests on the SRAMs are
-estimates.
+width and a minimum period. The minimum periods of the release 1.6 views are
+listed below, in ps.
+
+==========  ========  ========  ========  ========  ========  ========
+Build       core_clk  core_clk  core_clk  fab_clk   fab_clk   fab_clk
+            SS        TT        FF        SS        TT        FF
+==========  ========  ========  ========  ========  ========  ========
+base        813.5     592.6     481.3     686.1     503.3     402.6
+eco         813.5     592.6     481.3     686.1     503.3     402.6
+metal       813.5     592.6     481.3     687.3     504.0     403.2
+eco-metal   813.5     592.6     481.3     687.3     504.0     403.2
+1300        749.7     549.2     452.0     700.1     510.3     407.4
+256x64      813.6     589.1     476.1     587.6     440.9     360.1
+tall        814.2     598.7     488.3     583.0     439.4     361.0
+==========  ========  ========  ========  ========  ========  ========
+
+The set holds no model of ``shift``. The SRAMs have typical timing only,
+which the constraints derate by 10%, so the models and every timing figure
+that rests on the SRAMs are estimates.
 
 Constraints
 -----------
@@ -339,10 +405,10 @@ false paths of the crossings and of ``core_rst_n``, case analysis on
 ``scan_en`` and ``scan_mode``, the 5% OCV derates, the 10% derates of the
 SRAM cell delays, the ``BUFx2_ASAP7_75t_L`` driver at all 147 inputs and the
 3 fF load at all 120 outputs. Because they name a register pin inside the
-block, they apply to the netlist and not to the model. With the model the
-reference arrivals of ``clock_insertion.txt`` take the place of that pin. The
-ECO set's ``shift`` constraints are the base's, so they keep the 330 ps
-stream budgets against the 10 ns shift clock.
+block, they apply to the netlist and not to the models. With a model the
+reference arrivals of its corner in ``clock_insertion.txt`` take the place of
+that pin. The ECO set's ``shift`` constraints are the base's, so they keep
+the 330 ps stream budgets against the 10 ns shift clock.
 
 Parasitics and netlist
 ----------------------
@@ -495,12 +561,13 @@ fab_clk     FF      31.7      35.1   38.6    32.4 / 37.8
 Timing model
 ------------
 
-The grade's model is extracted as the base's (section Timing model), with
-the grade's functional constraints. Its minimum period is 749.7 ps for
+The grade's models are extracted as the base's (section Timing model), with
+the grade's functional constraints. Its minimum period at SS is 749.7 ps for
 ``core_clk`` and 700.1 ps for ``fab_clk`` (release 1.6, whose route stage
 reads the port budgets again), so the grade keeps about 19 ps below its
-769 ps period at SS. ``make check-views`` holds the model within
-0.58 ps of the routed block's own timing in every port group. The grade's
+769 ps period at SS. ``make check-views`` holds the SS, TT and FF models
+within 0.58, 0.36 and 0.23 ps of the routed block's own timing at their
+corners in every port group, the FF model's hold arcs included. The grade's
 constraints name the 769 ps clock and the 769 ps crossing limit, and its
 ``shift`` constraints are the base's.
 
@@ -570,13 +637,15 @@ fab_clk     FF      28.8      33.0   36.5    30.3 / 35.6
 Timing model
 ------------
 
-The derivative's model is extracted as the base's (section Timing model),
-with the base's functional constraints. Its minimum period is 813.6 ps for
-``core_clk`` and 587.6 ps for ``fab_clk`` (release 1.6). ``make check-views`` holds the
-model within 0.5 ps of the routed block's own timing in every port group.
-The derivative's worst hold slack inside the block is +9.2 ps at FF in
-release 1.6 (+5.4 ps in release 1.5), against +11.1 ps in the base, which a
-top level that times the block flat should note.
+The derivative's models are extracted as the base's (section Timing model),
+with the base's functional constraints. Its minimum period at SS is 813.6 ps
+for ``core_clk`` and 587.6 ps for ``fab_clk`` (release 1.6).
+``make check-views`` holds the SS, TT and FF models within 0.50, 1.20 and
+0.20 ps of the routed block's own timing at their corners in every port
+group, the FF model's hold arcs included. The derivative's worst hold slack inside the
+block is +9.2 ps at FF in release 1.6 (+5.4 ps in release 1.5), against
++11.1 ps in the base. The models hold the port arcs only, so this margin is
+the block's own and does not appear at the top level.
 
 Tall derivative
 ===============
@@ -701,9 +770,142 @@ fab_clk     FF      32.1      35.8   39.4    32.8 / 38.7
 Timing model
 ------------
 
-The derivative's model is extracted as the base's (section Timing model),
-with the base's functional constraints. Its minimum period is 814.2 ps for
-``core_clk`` and 583.0 ps for ``fab_clk``. ``make check-views`` holds the
-model within 0.31 ps of the routed block's own timing in every port group.
-Its worst hold slack inside the block is +10.3 ps at FF, at the scan input
-of ``u_lane0.u_cmul.part_ri[2][22]`` from ``scan_in[13]``.
+The derivative's models are extracted as the base's (section Timing model),
+with the base's functional constraints. Its minimum period at SS is 814.2 ps
+for ``core_clk`` and 583.0 ps for ``fab_clk``. ``make check-views`` holds the
+SS, TT and FF models within 0.31, 0.28 and 0.79 ps of the routed block's own
+timing at their corners in every port group, the FF model's hold arcs
+included. Its worst hold slack inside the block is +10.3 ps at FF, at the
+scan input of ``u_lane0.u_cmul.part_ri[2][22]`` from ``scan_in[13]``.
+
+Two-lane grade
+==============
+
+Release 1.7 adds a grade of the block with two bin lanes, for a chip that
+must track faster-changing feedback paths. It is an eighth build with its
+own set of views (``build/handoff/2lane``). It implements revision 02 of the
+function (ID 0x4650_4502, saturating UPDATES and DROPS), so its ports,
+registers, streams and weights are those of the metal-only revisions, and
+only the update is shorter. It holds the block's 13 macros in the block's
+arrangement on a larger 3:2 outline, with the block's pin sides, so a top
+level planned for the base takes it in a slot 20.25 µm wider and 13.50 µm
+taller with the same edges facing the same neighbours. The I/O ECO is not
+part of the grade, and every stream keeps its 330 ps budget.
+
+Differences from the base
+-------------------------
+
+The differences between the grade and the base revision are listed below.
+Both clocks, scan shift, the port budgets, the reset rules, the supplies and
+the pin layers by edge are the same.
+
+==================================  ========================  ========================
+Item                                Base                      Two-lane grade
+==================================  ========================  ========================
+Die                                 217.89 × 145.26 µm        238.14 × 158.76 µm
+Core, lower left to upper right     2.43, 1.62 to             2.43, 1.62 to
+                                    215.46, 143.64 µm         235.71, 157.14 µm
+Bin lanes                           1                         2
+Update, workload run                7,928 cycles              7,416 cycles
+Function                            revision 01               revision 02
+Registers on ``core_clk``           6,350                     8,929
+Standard-cell power, workload       15.07 mW                  17.69 mW
+Block power with the SRAM powers    142.8 mW                  145.5 mW
+Static IR drop, VDD / VSS           1.119% / 1.225%           1.100% / 1.395%
+Placed cells                        42,752                    66,437
+Worst setup and hold slack, SS/FF   +23.3 ps, +11.1 ps        +27.4 ps, +10.4 ps
+==================================  ========================  ========================
+
+The update counts from the later of the last input beat of a pair and the
+last weight beat of the previous update, to the last weight beat of the
+update, in the workload run without weight-stream back-pressure. The weight
+stream itself is unchanged: one bin a beat, 512 beats an update in natural
+bin order, with ``tlast`` on the last. Only the gap between two updates'
+weight streams shrinks, by 512 cycles.
+
+Pins
+----
+
+The pin sides are the base's, with the same fractions of the longer edges.
+Pins on the north and south edges are on M5 and pins on the west edge on M4.
+The spans are listed below in die coordinates, and the abstract holds each
+pin's place.
+
+========  ========================================  =====  ======================
+Edge      Pins                                      Count  Span
+========  ========================================  =====  ======================
+South     ``core_clk``, ``core_rst_n``              2      x 1.212 and 2.412 µm
+South     ``ahb_*``, ``scan_*``, ``fab_clk``,       121    x 5.0 to 119.0 µm
+          ``fab_rst_n``
+West      ``s_fwd_*``                               37     y 85.4 to 102.1 µm
+West      ``s_fb_*``                                37     y 107.4 to 120.6 µm
+North     ``m_wt_*``                                69     x 171.5 to 188.5 µm
+========  ========================================  =====  ======================
+
+Macros
+------
+
+The macros stand as in the base, placed by the same rules on the larger
+core, as listed below (lower left corners in die coordinates). Each macro
+has a 2 µm halo and blocks M1 to M4.
+
+========  ==================================  ========================  ===========
+Macro     x (µm)                              y (µm)                    Orientation
+========  ==================================  ========================  ===========
+A0..A3    14.418                              9.168 + 35.616 k          MY
+B0..B3    72.792                              9.168 + 35.616 k          R0
+W0..W3    142.776, 171.504, 190.242, 218.970  1.632                     MY, R0
+F         142.776                             87.648                    MY
+========  ==================================  ========================  ===========
+
+Power and bumps
+---------------
+
+The grid is the block's, with M8 and M9 straps 2 µm wide at 5 µm for each
+rail over the whole die. The bumps stand in columns 25 µm apart, VDD and VSS
+in turn, and rows 50 µm apart, centred on the centres whose whole 16 µm pad
+lies on the die, as listed below in die coordinates. The block's rule,
+which centres the lattice on the core, would put 24 pads past the grade's
+die edge. The sign-off IR analysis feeds each bump over its pad on the M9
+straps of its rail.
+
+====  ====================================================  =====================  =====
+Rail  x (µm)                                                y (µm)                 Bumps
+====  ====================================================  =====================  =====
+VDD   19.07, 69.07, 119.07, 169.07 and 219.07               29.38, 79.38, 129.38   15
+VSS   44.07, 94.07, 144.07 and 194.07                       29.38, 79.38, 129.38   12
+====  ====================================================  =====================  =====
+
+With the specification's macro powers the grade draws 145.5 mW in the
+workload run, and the static drop reaches 1.100% on VDD and 1.395% on VSS
+(at A1, in the west field), against the 2% that the block may use. The SRAM
+power is their Liberty power plus the specification's allowance, so these
+figures are estimates.
+
+Clock insertion
+---------------
+
+``core_clk`` enters at the southwest corner as in the block and reaches
+8,929 registers and the 13 SRAMs. The arrivals are listed below, in ps, as
+in section Clock insertion. They lie 26 to 33 ps later than the base's at
+SS, so a top level that balances its clock to the base must add that much to
+the grade's branch or check the skew at the ports.
+
+==========  ======  ========  =====  ======  ==============
+Clock       Corner  Earliest  Mean   Latest  Reference
+==========  ======  ========  =====  ======  ==============
+core_clk    SS      233.3     267.8  307.0   246.7 / 289.0
+core_clk    TT      181.4     207.6  236.0   191.6 / 223.6
+core_clk    FF      151.0     175.9  199.5   163.6 / 188.3
+fab_clk     SS      47.1      52.1   57.1    47.8 / 56.3
+fab_clk     TT      36.8      40.7   44.6    37.5 / 43.9
+fab_clk     FF      31.3      34.7   38.0    32.1 / 37.3
+==========  ======  ========  =====  ======  ==============
+
+Timing model
+------------
+
+The grade's models at SS, TT and FF are extracted as the base's (section
+Timing model), with the base's functional constraints, and each serves the
+check of its corner.
+

@@ -27,8 +27,9 @@ Bands                          4
 Bins per band                  512 (overlap-save, 256-tap constraint)
 Transform data                 18-bit I/Q mantissa, one exponent per block
 Weights                        24-bit I/Q, 16-bit smoothed power per bin
-Update length                  about 8,070 cycles at ``LANES = 1``
-Bin lanes (``LANES``)          1 (1 or 2 accepted)
+Update length                  about 8,070 cycles at ``LANES = 1``, 7,416
+                               measured at ``LANES = 2``
+Bin lanes (``LANES``)          1, and 2 in the two-lane grade
 Memories                       13 macros, 8,216 µm²
 Standard cells                 42,752 placed, 622 of them spares (release 1.3)
 Core                           213.03 µm × 142.02 µm (die 217.89 µm × 145.26 µm)
@@ -92,7 +93,7 @@ cycles, and the drain must stay at 10 cycles or fewer. With ``LANES = 2``
 passes 1 and 3 take 268 cycles each. Pass 2 stays at 268 because the
 single-port feedback bank gives one sample a cycle, and pass 4 stays at 524
 because the weight stream carries one bin a beat, so the total is about 7,560
-cycles.
+cycles (7,416 measured, section Two-lane grade).
 
 An update starts when a good pair is stored and pass 4 of the previous update
 has written its last weight. The workload run of the testbench reports the
@@ -2482,29 +2483,34 @@ Outline
 -------
 
 The core is derived from the grade's first synthesis at 47% starting
-utilization, as for the block. The estimate below stands until that synthesis,
-which sets the core. The second lane adds about 15,000 cells and 2,200 µm²
-(the block's lane holds 15,777 cells and 2,312 µm², less its error power and
-feedback path, which lane 1 does not use), and the crossbar's two more ports
-about 1,000 cells and 160 µm².
+utilization, as for the block. The plan estimated about 52,400 cells and
+7,680 µm² before the RTL of the second lane, from the block's lane (15,777
+cells) less its error power and feedback path, and the crossbar's two more
+ports. The synthesis gives 56,373 cells, 9,206 of them registers, and the
+core as listed below.
 
 ==============================================  ===================
-Quantity                                        Estimate
+Quantity                                        Value
 ==============================================  ===================
-Standard cells after synthesis (about 52,400)   about 7,680 µm²
-Scan twins, about 9,250 × 0.0729 µm²            about 674 µm²
-Tap and end cells, about 6,700 × 0.0292 µm²     about 196 µm²
+Standard cells after synthesis (56,373)         7,977.7 µm²
+Scan twins, 9,206 × 0.0729 µm²                  671.1 µm²
+Tap and end cells, 6,253 × 0.0292 µm²           182.6 µm²
 Macros                                          8,216.2 µm²
-Total                                           about 16,770 µm²
-Core at 47%                                     about 35,680 µm²
+Total                                           17,047.6 µm²
+Core at 47%                                     36,271 µm²
+3:2 core on the grid, 4,320 sites by 576 rows   233.28 by 155.52 µm
+Die, with margins of 2.43 µm and 1.62 µm        238.14 by 158.76 µm
 ==============================================  ===================
 
-A 3:2 core grows in steps of 2 rows and 15 sites. The estimate gives about
-4,290 sites by 572 rows (231.66 by 154.44 µm), and the block's margins of
-2.43 µm and 1.62 µm give a die of about 236.52 by 157.68 µm (37,295 µm²,
-inside the locked 36,000 to 40,500 µm²). The floorplan check holds the
-grade's own core, outline at 3:2 and the starting utilization at 47% within
-half a point.
+A 3:2 core grows in steps of 2 rows and 15 sites. The core of 4,320 sites by
+576 rows holds 47.07% at the floorplan, and the die of 37,807 µm² lies inside
+the locked 36,000 to 40,500 µm². The floorplan check holds the grade to this
+die, the outline at 3:2 and the starting utilization at 47% within half a
+point. The synthesis holds 3,970 cells more than the estimate. Lane 1 holds
+16,751 cells and not about 15,000, because it keeps the block's lane units
+whole and its ring of 8 replaces the ring of 4, and lane 0 holds 17,220
+(15,777 in the block's revision 02) for the same ring and the paired
+selects.
 
 Arrangement
 -----------
@@ -2517,7 +2523,7 @@ on the south edge packed against the east edge (W0 and W2 MY, W1 and W3 R0)
 with 12 µm pin channels, and F above W0 facing east (MY). The working-set
 columns (140.45 µm) are centred on the taller core, leaving about 7 µm at each
 end. The lanes take the field between set B and W0, which grows from about
-37 µm to about 56 µm wide, and the field north of the weight banks, which
+37 µm to about 60 µm wide, and the field north of the weight banks, which
 grows from about 58 µm to about 70 µm tall.
 
 ::
@@ -2557,12 +2563,13 @@ the south edge, and ``core_clk`` and ``core_rst_n`` at the southwest corner.
 The grid is the block's. The bumps stand as on the block, in columns 25 µm
 apart with the rails alternating by column (VDD, VSS, VDD, ...) and in rows
 50 µm apart. On the block the lattice is centred on the core, but on the
-grade's core (231.66 by 154.44 µm) that leaves offsets of 3.33 µm and
-2.22 µm, and the 16 µm pads of the outer columns and rows would reach up to
-4.2 µm past the die. The grade's lattice is therefore centred on the range of
-centres whose whole pad lies on the die (x 5.57 to 226.09 µm and y 6.38 to
-148.06 µm in core coordinates), which gives 9 columns from x = 15.83 µm and
-3 rows from y = 27.22 µm, 15 VDD and 12 VSS bumps as on the block. The
+grade's core (233.28 by 155.52 µm) that leaves offsets of 4.14 µm and
+2.76 µm, and the 16 µm pads of the outer columns and rows would reach up to
+3.6 µm past the die. The grade's lattice is therefore centred on the range of
+centres whose whole pad lies on the die (x 5.57 to 227.71 µm and y 6.38 to
+149.14 µm in core coordinates), which gives 9 columns from x = 16.64 µm and
+3 rows from y = 27.76 µm, 15 VDD and 12 VSS bumps as on the block. The plan
+gave 15.83 and 27.22 µm for the estimated core. The
 script that writes the sign-off configuration's sources refuses a lattice
 with any pad off the die, and the integration notes list the sites.
 
@@ -2654,3 +2661,37 @@ block's transforms (6,210 cycles an update) in an update of 7,416 cycles
 against 7,928, so the rest of the block works 6.9% more of the time, about
 0.8 mW more. About 18.2 mW is expected against the limit of 19.0 mW. The
 margin of 0.8 mW is small, so power is read at the first placement.
+
+Results
+-------
+
+The routed grade (run 034) met every target, as listed below against the
+release 1.3 base. Timing is sign-off's, with extracted parasitics and 5% OCV,
+and power is at TT in ``func`` on the workload run.
+
+==========================================  =========================  =========================
+Figure                                      Release 1.3 base           Two-lane grade
+==========================================  =========================  =========================
+Update length, workload run                 7,928 cycles               7,416 cycles
+Die                                         217.89 × 145.26 µm         238.14 × 158.76 µm
+Synthesized and placed cells                36,825 / 42,752            56,373 / 66,437
+Starting and placed utilization             47.08% / 48.1%             47.07% / 49.9%
+Standard-cell power (limit 19.0 mW)         15.07 mW                   17.69 mW
+Setup, ``func``, SS / TT / FF (ps)          +23.3 / +232.6 / +288.6    +27.4 / +232.0 / +285.6
+Hold, SS / TT / FF (ps), both modes         +30.3 / +18.9 / +11.1      +24.5 / +17.8 / +10.4
+Static IR drop, VDD / VSS                   1.119% / 1.225%            1.100% / 1.395%
+``core_clk`` insertion, SS (ps)             288.2                      320.3
+Skew, SS / TT / FF (ps)                     37.4 / 31.4 / 28.9         38.8 / 27.9 / 27.5
+SLVT share (limit 28%)                      20.5%                      25.3%
+==========================================  =========================  =========================
+
+The update takes the planned 7,416 cycles. The worst paths are those of the
+block's arithmetic classes (butterflies and scaling +27.4 ps, lane multiply
++28.9 ps at SS), so the crossbar register to lane crossing needed no register
+stage. The SRAM inputs keep +72.6 ps (+127.7 ps in the block), on lane 1's
+pass 3 write-back across the lane field. The placed cells came out 5,200
+above the plan's 61,200, of which 3,970 were already in the synthesis and
+about 2,100 are the placement repair's buffers on the larger die, and they
+stay 1,563 under the limit. Power came out 0.5 mW under the plan's 18.2 mW,
+because each lane runs half the bins of passes 1, 3 and 4. The tree holds
+2,881 hold buffers against the block's 2,121.

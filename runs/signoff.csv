@@ -90,6 +90,21 @@ aludra_fpe_256x64,setup_slack_ns,0.025009
 aludra_fpe_256x64,synth_cells,37522
 aludra_fpe_256x64,timed_endpoints,29088
 aludra_fpe_256x64,wire_length_um,315711
+aludra_fpe_2lane,bench_update_cycles,7416
+aludra_fpe_2lane,cell_area_um2,9719.96
+aludra_fpe_2lane,cell_power_mw,17.6915
+aludra_fpe_2lane,core_area_um2,36279.7
+aludra_fpe_2lane,die_area_um2,37807.1
+aludra_fpe_2lane,excepted_endpoints,808
+aludra_fpe_2lane,exceptions,10
+aludra_fpe_2lane,hold_slack_ns,0.010412
+aludra_fpe_2lane,max_delays_ns,0.833
+aludra_fpe_2lane,period_ns,0.833
+aludra_fpe_2lane,power_mw,145.466
+aludra_fpe_2lane,setup_slack_ns,0.02739
+aludra_fpe_2lane,synth_cells,56373
+aludra_fpe_2lane,timed_endpoints,39344
+aludra_fpe_2lane,wire_length_um,453190
 aludra_fpe_tall,bench_update_cycles,7928
 aludra_fpe_tall,cell_area_um2,6495.22
 aludra_fpe_tall,cell_power_mw,15.4438
