@@ -63,6 +63,32 @@ utl::info FLW 920 "[llength $leaves] leaf nets on the core_clk register tree"
 # that the SRAM is clocked about 25 ps before the registers around it. Its inputs need
 # 50 ps of hold, and at the leaves' level they took two to four hold buffers a pin.
 set ::sram_clock_levels 2
+
+proc ::sram_tap {leaf} {
+    set parent $leaf
+    for {set level 0} {$level < $::sram_clock_levels} {incr level} {
+        set above [[[[$parent getFirstOutput] getInst] findITerm A] getNet]
+        if {[$above getName] in $::trunk_nets} {
+            break
+        }
+        set parent $above
+    }
+    return $parent
+}
+
+# With SRAM_CLOCK_TAP = driver the buffer takes, of the nets two levels above the
+# leaves, the one whose driver lies nearest its pin. The nearest leaf alone can
+# belong to another part of the tree, whose net then runs across the core.
+set tap_by_driver [expr {[info exists ::env(SRAM_CLOCK_TAP)] && $::env(SRAM_CLOCK_TAP) eq "driver"}]
+set taps {}
+if {$tap_by_driver} {
+    foreach leaf $leaves {
+        set tap [::sram_tap [lindex $leaf 0]]
+        if {$tap ni $taps} {
+            lappend taps $tap
+        }
+    }
+}
 set sram_master [[ord::get_db] findMaster BUFx6f_ASAP7_75t_SL]
 set dbu [$block getDefUnits]
 set sram_pins [dict create]
@@ -86,13 +112,17 @@ dict for {inst_name pin_names} $sram_pins {
             set best_distance $distance
         }
     }
-    set parent $best
-    for {set level 0} {$level < $::sram_clock_levels} {incr level} {
-        set above [[[[$parent getFirstOutput] getInst] findITerm A] getNet]
-        if {[$above getName] in $::trunk_nets} {
-            break
+    set parent [::sram_tap $best]
+    if {$tap_by_driver} {
+        set best_distance 1e9
+        foreach tap $taps {
+            lassign [::location [$tap getFirstOutput]] x y
+            set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+            if {$distance < $best_distance} {
+                set parent $tap
+                set best_distance $distance
+            }
         }
-        set parent $above
     }
 
     # Just outside the halo, on the pin edge of the macro

@@ -26,6 +26,15 @@ export PINS_WEIGHTS = top 0.014 0.32
 export PINS_CONTROL = left 0.25 0.975
 
 # ------------------------------------------------------------------
+# Clock tree
+# ------------------------------------------------------------------
+
+# The register leaves nearest W3's clock pin lie at the east end of the working row,
+# so the nearest leaf hung W3 on the row's net. Each SRAM clock buffer takes the net
+# two levels above the leaves whose driver lies nearest its pin instead.
+export SRAM_CLOCK_TAP = driver
+
+# ------------------------------------------------------------------
 # Routing
 # ------------------------------------------------------------------
 
