@@ -2168,6 +2168,21 @@ and 191 ps at FF, and skew near its 37 ps, against the limits of 350 ps and
 the crossings and register file, at the west edge next to its pin. Clock-path
 slew is measured at every corner and mode by the clock check.
 
+The plan's rule for the SRAM clock buffers did not carry over to this core
+(run 035). On the tall core no ungated register leaf lies near W3, whose
+nearest leaf stands at the east end of the working row 82 µm to the south,
+so the rule hung W3 on the net two levels above that leaf, which clocks the
+whole row from its west end, 170 µm from W3's buffer. That net gave 116.3 ps
+of clock-path slew at SS, 45.1 ps of skew and 512 hold buffers more than the
+derivative needs. Each SRAM clock buffer of the tall derivative therefore
+takes, of the nets two levels above the leaves, the one whose driver lies
+nearest the SRAM's clock pin (setting ``SRAM_CLOCK_TAP``). The four weight
+banks and F then share one net along the north edge and the eight working
+banks one along the row. The routed tree has an insertion of 293.6, 231.8
+and 200.0 ps and skew of 31.0, 28.0 and 30.5 ps at SS, TT and FF, and its
+largest clock-path slew, 97.0 ps at SS, lies at the output of a working
+bank's SRAM clock buffer, as in the block.
+
 Path budgets
 ------------
 
@@ -2231,8 +2246,9 @@ limit of 44,900, and about 15.2 mW of standard-cell power against 16.0 mW
 Results
 -------
 
-The routed tall derivative (run 031) met every target, as listed below
-against the release 1.3 base. Timing is sign-off's, with extracted
+The routed tall derivative met every target in run 031, and again with the
+SRAM clock taps of run 035, whose figures are listed below against the
+release 1.3 base. Timing is sign-off's, with extracted
 parasitics and 5% OCV, and power is at TT in ``func`` on the workload run.
 
 ==========================================  =========================  =========================
@@ -2240,27 +2256,29 @@ Figure                                      Release 1.3 base           Tall deri
 ==========================================  =========================  =========================
 Die                                         217.89 × 145.26 µm         145.26 × 217.89 µm
 Starting and placed utilization             47.08% / 48.1%             46.90% / 48.3%
-Placed cells (limit 44,900)                 42,752                     43,570
-Standard-cell power (limit 16.0 mW)         15.07 mW                   15.44 mW
-Setup, ``func``, SS / TT / FF (ps)          +23.3 / +232.6 / +288.6    +24.8 / +238.0 / +315.4
-Hold, SS / TT / FF (ps), both modes         +30.3 / +18.9 / +11.1      +30.5 / +20.3 / +10.3
-Static IR drop, VDD / VSS                   1.119% / 1.225%            1.297% / 1.436%
-``core_clk`` insertion, SS (ps)             288.2                      306.5
-Skew, SS / TT / FF (ps)                     37.4 / 31.4 / 28.9         45.1 / 39.6 / 41.3
-SLVT share (limit 28%)                      20.5%                      24.2%
+Placed cells (limit 44,900)                 42,752                     43,220
+Standard-cell power (limit 16.0 mW)         15.07 mW                   15.22 mW
+Setup, ``func``, SS / TT / FF (ps)          +23.3 / +232.6 / +288.6    +20.7 / +239.2 / +317.7
+Hold, SS / TT / FF (ps), both modes         +30.3 / +18.9 / +11.1      +30.2 / +19.5 / +11.6
+Static IR drop, VDD / VSS                   1.119% / 1.225%            1.292% / 1.291%
+``core_clk`` insertion, SS (ps)             288.2                      293.6
+Skew, SS / TT / FF (ps)                     37.4 / 31.4 / 28.9         31.0 / 28.0 / 30.5
+SLVT share (limit 28%)                      20.5%                      17.9%
 ==========================================  =========================  =========================
 
-The worst paths are those of the block's arithmetic classes (scaling and
-normalization +24.8 ps, butterflies +27.4 ps, lane multiply +32.5 ps at SS).
+The worst paths are those of the block's arithmetic classes (in run 031
+scaling and normalization +24.8 ps, butterflies +27.4 ps, lane multiply
++32.5 ps at SS, and scaling +20.7 ps in run 035).
 The working row and the north-south flow lengthen the crossbar's and the
 weight store's wires, so the crossbar keeps +126.8 ps (+116.6 ps in the
 block) and the SRAM inputs +100.0 ps (+127.7 ps). The stream ports on the
 south edge keep +235.5 ps or more, the weight stream's outputs +323.1 ps and
 ``m_wt_tready`` +180.4 ps. The IR drop lies at the top edge of the working
 row (y 46 µm), halfway between two bump rows, where the plan's alternating
-lattice puts the drop at 1.2 to 1.3%. The tree holds 2,758 hold buffers
-against the block's 2,121, most of them on logic paths (1,421) and at the
-SRAM inputs (533).
+lattice puts the drop at 1.2 to 1.3%. With the SRAM clock taps of run 035
+the tree holds 2,246 hold buffers against the block's 2,121, 1,144 of them on
+logic paths and 336 at the SRAM inputs, where run 031 held 2,758 (1,421 and
+533).
 
 Two-lane grade
 ==============
