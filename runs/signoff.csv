@@ -106,17 +106,17 @@ aludra_fpe_2lane,synth_cells,56373
 aludra_fpe_2lane,timed_endpoints,39344
 aludra_fpe_2lane,wire_length_um,453190
 aludra_fpe_tall,bench_update_cycles,7928
-aludra_fpe_tall,cell_area_um2,6495.22
-aludra_fpe_tall,cell_power_mw,15.4438
+aludra_fpe_tall,cell_area_um2,6463.34
+aludra_fpe_tall,cell_power_mw,15.224
 aludra_fpe_tall,core_area_um2,30254.5
 aludra_fpe_tall,die_area_um2,31650.7
 aludra_fpe_tall,excepted_endpoints,808
 aludra_fpe_tall,exceptions,10
-aludra_fpe_tall,hold_slack_ns,0.010258
+aludra_fpe_tall,hold_slack_ns,0.011615
 aludra_fpe_tall,max_delays_ns,0.833
 aludra_fpe_tall,period_ns,0.833
-aludra_fpe_tall,power_mw,143.122
-aludra_fpe_tall,setup_slack_ns,0.024816
+aludra_fpe_tall,power_mw,142.903
+aludra_fpe_tall,setup_slack_ns,0.020742
 aludra_fpe_tall,synth_cells,36437
 aludra_fpe_tall,timed_endpoints,29008
-aludra_fpe_tall,wire_length_um,331245
+aludra_fpe_tall,wire_length_um,326514
