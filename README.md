@@ -21,7 +21,11 @@ the base's die, pins and bumps, for a chip whose memory list lacks the
 256x128. A seventh, the tall derivative, lays out revision 02 at 1.2 GHz
 with the block's 13 SRAMs on a 2:3 die of 145.26 x 217.89 um, long
 north-south, with the sample streams on the south edge, the weight stream
-on the north edge and AHB-Lite and the test pins on the west edge.
+on the north edge and AHB-Lite and the test pins on the west edge. An
+eighth, the two-lane grade, lays out revision 02 at 1.2 GHz with two bin
+lanes (`LANES = 2`), for an update of 7,416 cycles instead of 7,928, with
+the block's 13 SRAMs and pin sides on a larger 3:2 die of 238.14 x 158.76
+um.
 
 ![Unit map of the routed base layout: SRAMs, cells by unit, spare clusters and the clock trunk](doc/aludra_fpe_units.png)
 
@@ -34,8 +38,8 @@ in [doc/aludra_fpe_metal_nets.png](doc/aludra_fpe_metal_nets.png)
 derivative are in [doc/aludra_fpe_1300_units.png](doc/aludra_fpe_1300_units.png)
 (`make grade-image`) and
 [doc/aludra_fpe_256x64_units.png](doc/aludra_fpe_256x64_units.png)
-(`make derivative-image`), and that of the tall derivative below (`make
-tall-image`).
+(`make derivative-image`), and those of the tall derivative and the two-lane
+grade below (`make tall-image`, `make 2lane-image`).
 
 ## Status
 
@@ -182,33 +186,34 @@ met every target, so no ECO of timing was needed.
 
 ### Tall derivative
 
-The tall derivative's figures come from its record run (`build/runs/r16-tall-rec`
-on the layout of run 031, which run 033 rebuilt byte for byte), from `make checks VARIANT=tall` and from `make report-paths
-VARIANT=tall`.
+The tall derivative's figures come from its record run (`build/signoff/rec-tall`
+on the layout of run 035, with the SRAM clock taps of release 1.7), from
+`make checks VARIANT=tall` and from `make report-paths VARIANT=tall`.
 
 ![Unit map of the routed tall derivative](doc/aludra_fpe_tall_units.png)
 
 | Target | Limit | Tall derivative | Source |
 |---|---|---|---|
-| Sign-off verdict, `--release` | SIGNOFF PASS | SIGNOFF PASS | run 033 |
+| Sign-off verdict, `--release` | SIGNOFF PASS | SIGNOFF PASS | run 035 (release run: see Status) |
 | Die area, 2:3 core and die at 46.5% to 47.5% start | 31,000 to 32,600 um2 | 31,651 um2 (145.26 x 217.89 um), 46.90% start | sign-off goals, `check-floorplan` |
 | Macros | the block's 13 | one row of 8 x 128x64, 4 x 256x128 on the north edge, 1 x 256x32 | `check-floorplan` |
 | Pin sides | streams south, weight stream north, AHB-Lite and test west, clock at the southwest corner | as planned, 269 pins | `check-floorplan` |
-| Placed standard cells, spares included | 44,900 | 43,570 (609 spares in 43 clusters) | sign-off goals, `check-floorplan` |
-| Standard-cell power, workload run at TT | 16.0 mW | 15.44 mW | sign-off goals |
-| Core clock setup, SS, 5% OCV, 25 ps uncertainty | 833 ps | +24.8 ps (TT +238.0, FF +315.4) | sign-off slack |
-| Hold, 8 ps uncertainty, every corner and mode | 0 ps | +10.3 ps (FF; SS +30.5, TT +20.3) | sign-off slack |
-| Shift mode setup (10 ns), SS / TT / FF | 0 ps | +495.2 / +578.8 / +621.0 ps | sign-off slack |
+| Placed standard cells, spares included | 44,900 | 43,220 (609 spares in 43 clusters; 43,570 in 1.6) | sign-off goals, `check-floorplan` |
+| Standard-cell power, workload run at TT | 16.0 mW | 15.22 mW (15.44 in 1.6) | sign-off goals |
+| Core clock setup, SS, 5% OCV, 25 ps uncertainty | 833 ps | +20.7 ps (TT +239.2, FF +317.7; +24.8 ps in 1.6) | sign-off slack |
+| Hold, 8 ps uncertainty, every corner and mode | 0 ps | +11.6 ps (FF; SS +30.2, TT +19.5; +10.3 ps in 1.6) | sign-off slack |
+| Shift mode setup (10 ns), SS / TT / FF | 0 ps | +498.6 / +579.7 / +621.9 ps | sign-off slack |
 | Sample stream inputs (south) | 330 ps | +235.5 ps (`s_fb_` +254.1 ps) | `make report-paths` |
 | `m_wt_tready` to output enable and FIFO pop (north) | 330 ps | +180.4 ps | `make report-paths` |
 | Weight stream outputs (north) | 330 ps | +323.1 ps | `make report-paths` |
 | AHB-Lite inputs and outputs (west) | 1.5 ns | +1,183.6 ps, +1,594.8 ps | `make check-views` (block timing at SS) |
 | UPDATES and DROPS counter bits, SS | 833 ps | +146.1, +176.1 ps | `make report-paths` |
-| `core_clk` insertion delay | 350 ps | 306.5 ps SS, 243.5 TT, 211.1 FF | `make checks` |
-| `core_clk` skew, all 21 SRAM clock pins included | 80 ps | 45.1 ps SS, 39.6 TT, 41.3 FF | `make checks` |
-| Clock-pin slew at TT | 60 ps | 34.1 ps | sign-off clocks |
-| SLVT share | 28% of cells | 24.2% | `make checks` |
-| Static IR drop per rail, with its own bump lattice | 2% | VDD 1.297%, VSS 1.436% | sign-off ir |
+| `core_clk` insertion delay | 350 ps | 293.6 ps SS, 231.8 TT, 200.0 FF (306.5 SS in 1.6) | `make checks` |
+| `core_clk` skew, all 21 SRAM clock pins included | 80 ps | 31.0 ps SS, 28.0 TT, 30.5 FF (45.1 SS in 1.6) | `make checks` |
+| Largest clock-path slew, SS (measured, no limit) | none | 97.0 ps (116.3 ps in 1.6) | `make checks` |
+| Clock-pin slew at TT | 60 ps | 33.4 ps | sign-off clocks |
+| SLVT share | 28% of cells | 17.9% (24.2% in 1.6) | `make checks` |
+| Static IR drop per rail, with its own bump lattice | 2% | VDD 1.292%, VSS 1.291% | sign-off ir |
 | Signal layers | M1 to M7 | M2 to M7 | sign-off routing, `check-floorplan` |
 | Update length | 8,300 cycles | 7,928 (`LANES = 1`) | testbench workload run |
 | DRC, LVS | clean | clean | sign-off drc, lvs |
@@ -227,7 +232,63 @@ columns. The specification (section Tall derivative) gives the plan and the
 results, the design review the findings T1 to T5, run 031 the layouts, and
 the integration notes (section Tall derivative) the outline, pins, macros,
 bumps, clock insertion and timing model. The first signed-off layout met
-every target, so no ECO of timing was needed.
+every target, so no ECO of timing was needed. Release 1.7 moved W3's SRAM
+clock buffer off the net that clocks the whole working row, 170 um away, onto
+the weight banks' net (setting `SRAM_CLOCK_TAP`, run 035): skew fell from
+45.1 to 31.0 ps and the hold buffers from 2,758 to 2,246.
+
+### Two-lane grade
+
+The two-lane grade's figures come from its record run (`build/signoff/rec-2lane`
+on the layout of run 034), from `make checks VARIANT=2lane` and from `make
+report-paths VARIANT=2lane`.
+
+![Unit map of the routed two-lane grade](doc/aludra_fpe_2lane_units.png)
+
+| Target | Limit | Two-lane grade | Source |
+|---|---|---|---|
+| Sign-off verdict, `--release` | SIGNOFF PASS | SIGNOFF PASS | run 034 (release run: see Status) |
+| Update length, workload run without back-pressure | 7,500 cycles | 7,416 (7,928 at one lane) | sign-off goals, testbench workload run |
+| Die area, 3:2 at 46.5% to 47.5% start | 36,000 to 40,500 um2 | 37,807 um2 (238.14 x 158.76 um), 47.07% start | sign-off goals, `check-floorplan` |
+| Macros | the block's 13 | as the block, placed by the same rules | `check-floorplan` |
+| Pin sides | the block's | as planned, 269 pins | `check-floorplan` |
+| Placed standard cells, spares included | 68,000 | 66,437 (791 spares in 57 clusters) | sign-off goals, `check-floorplan` |
+| Synthesized cells, planned size | 120,000 | 56,373 (lanes 17,220 and 16,751) | sign-off size, synthesis by unit |
+| Standard-cell power, workload run at TT | 19.0 mW | 17.69 mW | sign-off goals |
+| Core clock setup, SS, 5% OCV, 25 ps uncertainty | 833 ps | +27.4 ps (TT +232.0, FF +285.6) | sign-off slack |
+| Hold, 8 ps uncertainty, every corner and mode | 0 ps | +10.4 ps (FF; SS +24.5, TT +17.8) | sign-off slack |
+| Shift mode setup (10 ns), SS / TT / FF | 0 ps | +479.9 / +567.5 / +609.8 ps | sign-off slack |
+| Sample stream inputs (west) | 330 ps | +245.3 ps (`s_fb_` +264.3 ps) | `make report-paths` |
+| `m_wt_tready` to output enable and FIFO pop (north) | 330 ps | +126.0 ps | `make report-paths` |
+| Weight stream outputs (north) | 330 ps | +328.1 ps | `make report-paths` |
+| UPDATES and DROPS counter bits, SS | 833 ps | +167.4, +196.3 ps | `make report-paths` |
+| `core_clk` insertion delay | 350 ps | 320.3 ps SS, 245.6 TT, 207.5 FF | `make checks` |
+| `core_clk` skew, SRAM clock pins included | 80 ps | 38.8 ps SS, 27.9 TT, 27.5 FF | `make checks` |
+| Clock-pin slew at TT | 60 ps | 31.5 ps | sign-off clocks |
+| SLVT share | 28% of cells | 25.3% | `make checks` |
+| Static IR drop per rail, with its own bump lattice | 2% | VDD 1.100%, VSS 1.395% | sign-off ir |
+| Signal layers | M1 to M7 | M2 to M7 | sign-off routing, `check-floorplan` |
+| DRC, LVS | clean | clean | sign-off drc, lvs |
+| Coverage, mutants | 90%, 85% / 70% | passed, survivors 4, 8, 23 and 24 | sign-off coverage, mutants |
+| Equivalence | proved | with its RTL (revision 02, two lanes) | sign-off equiv, rtl; `make flow-ci-2lane` |
+
+The grade is built by `make 2lane`: synthesis of revision 02 with `LANES =
+2` and the define `FPE_LANES_2`, and the block's layout flow with
+`flow/config_2lane.mk`, whose core of 4320 sites by 576 rows was derived from
+the grade's synthesis. The lanes share each band's bins by parity: passes 1
+and 3 take one pair of bins a cycle on both lanes (256 cycles instead of
+512), pass 4 alternates bins between the lanes at one bin a beat, and the
+clear and pass 2 stay on lane 0. The pass 3 write-back keeps 9 cycles after
+the pair's read, so no weight bank sees a read and a write in one cycle,
+which the store's assertion checks at both lane counts. With one lane the
+synthesis gives every released netlist byte for byte. The specification
+(section Two-lane grade) gives the plan and the results, the design review
+the findings L1 to L6, run 034 the RTL and layout, the testbench notes the
+mutant survivors (23, in lane 1's scaler, is a real difference that the
+locked bench does not reach and a unit bench now catches), and the
+integration notes (section Two-lane grade) the outline, pins, macros, bumps,
+clock insertion and timing models. The first routed layout met every target,
+so no ECO of timing was needed.
 
 The spares are 30 grid clusters, 5 control clusters at the control units
 and 9 gap clusters, 622 cells in all, placed just before detailed placement;
@@ -254,14 +315,27 @@ Open points that no check fails:
 - The 256x64 derivative's setup at TT and FF fell by 19 to 34 ps when it
   was laid out again in run 032, while SS rose by 4.2 ps; this was not
   analyzed.
-- The tall derivative's largest clock-path slew is 116.3 ps at SS, at the
-  input of W3's SRAM clock buffer, whose driving net also feeds B3's at the
-  other end of the core. The flow's setup estimate after its clock tree read
-  -68.4 ps at four butterfly endpoints on both sides of the working row,
-  which the repair after global routing recovered (+14.98 ps).
-- The tall derivative holds 2,758 hold buffers against the block's 2,121
-  (1,421 on logic paths and 533 at SRAM inputs); the difference was not
-  analyzed by endpoint.
+- The tall derivative's working banks still share one net, whose driver
+  stands 101 um from B3's SRAM clock buffer; a copy of that driver beside
+  B0 to B3 was timed on the placed tree only (skew 27.0 against 30.7 ps by
+  the same estimate) and not laid out. Its setup at SS fell 4.1 ps with the
+  new taps (+20.7 ps), in scaling and normalization; this was not analyzed.
+  The flow's setup estimate after its clock tree read -68.4 ps in release
+  1.6 at four butterfly endpoints on both sides of the working row, which
+  the repair after global routing recovered.
+- The two-lane grade places 66,437 cells against the limit of 68,000, 5,200
+  above the plan: 3,970 more cells at synthesis, and about 2,100 more
+  repair buffers on the larger die. Its SRAM inputs keep +72.6 ps (+127.7 ps
+  in the block), on lane 1's pass 3 write-back across the lane field. Its
+  2,881 hold buffers were not read by endpoint class.
+- The two-lane grade's mutant 23 (32 added to lane 1's scaled gradient) is a
+  real difference that the locked top-level bench does not reach, because
+  its cases keep the gradient's shift count at 41 to 55; the lane pair unit
+  bench catches it with an added pass at small counts.
+- With an ideal driver and no external delay, the FF models and the block
+  read -0.95 and -0.37 ps of hold at the `s_fb_` inputs of the base (eco
+  -0.75, eco-metal -0.15 ps); sign-off meets hold there with the
+  constraints' BUFx2 driver. The integration notes say so.
 - The 256x64 derivative's lane synthesizes 6% larger than the block's; the
   cause (a flat-netlist choice in the complex multiplier) is in the
   specification, and the block's smaller lane is taken as the exception.
@@ -306,7 +380,8 @@ Open points that no check fails:
   DRC and LVS took them as black boxes.
 - The SS and FF parasitics come from one set of extraction rules.
 - Three mutants survive (5, 8 and 22; 23 for 22 in the 256x64 derivative's
-  numbering), in both revisions of the function and in the derivatives.
+  numbering, 4, 8 and 24 in the two-lane grade's), in both revisions of the
+  function, the derivatives and the two-lane grade.
   Each is argued in the testbench notes (section Mutants) to change no
   port; mutant 8 is proved equivalent, while the equivalence jobs of 5 and
   22 end without an answer.
@@ -334,17 +409,20 @@ The test command is
     make ci
 
 which runs the reference model's tests, the unit testbench of the status
-counters in both revisions, the six unit testbenches with their bad-input
-runs, the sign-off command's lock, design, bench, coverage and mutant checks
-on the default design and on revision 02, the lock and design of the other
-configurations, and, for the block, the 1.3 GHz grade, the 256x64
-derivative and the tall derivative, the flow through placement with the
-floorplan and spare checks (the block's layout held to the tall settings
-must fail), the equivalence proof of the placed netlist and the early
-sign-off run on the placed database; the three variants run side by side
-(about 15 minutes on 4 cores each).
+counters in both revisions, the unit testbenches (the lane pair, crossbar,
+sequencer and the top-level workload at both lane counts among them) with
+their bad-input runs, the sign-off command's lock, design, bench, coverage
+and mutant checks on the default design and on revision 02, the lock and
+design of the other configurations and the bench of the two-lane grade, and,
+for the block, the 1.3 GHz grade, the 256x64 derivative, the tall derivative
+and the two-lane grade, the flow through placement with the floorplan and
+spare checks (the block's layout held to the tall and two-lane settings must
+fail, and the sources script must refuse the two-lane grade's core-centred
+bump lattice), the equivalence proof of the placed netlist and the early
+sign-off run on the placed database; the four variants run side by side
+(13 minutes on 4 cores each, `.ci/run` at commit 6d48250).
 
-`make signoff` rebuilds the four revisions, the grade and both derivatives
+`make signoff` rebuilds the four revisions, both grades and both derivatives
 from a clean checkout to GDS and runs, for each, the whole sign-off with the
 release bars, the project's own checks and the path report, then the
 equivalence proof of the ECO's routed netlist against the base's and the
@@ -369,15 +447,19 @@ inputs changes. Other targets:
 | `make DERIVATIVE=tall place` (or `synth`, `final`, `eq`, `early`) | one stage of the tall derivative, as for the block |
 | `make flow-ci-tall` | the tall derivative's placement, floorplan check, equivalence proof and early sign-off run |
 | `make check-floorplan-tall-bad` | the block's placed layout held to the tall derivative's settings, which must fail its outline, pin sides, orientations and arrangement |
+| `make 2lane` | the two-lane grade: revision 02 with two bin lanes, laid out to GDS in `build/layout_2lane` |
+| `make DERIVATIVE=2lane place` (or `synth`, `final`, `eq`, `early`) | one stage of the two-lane grade, as for the block |
+| `make flow-ci-2lane` | the two-lane grade's placement, floorplan check, equivalence proof and early sign-off run |
+| `make check-floorplan-2lane-bad`, `make check-bumps-2lane-bad` | the block's placed layout held to the two-lane grade's settings, which must fail its outline and starting utilization; the core-centred bump lattice on the grade's die, which the sources script must refuse |
 | `make check-counters` | the unit testbench of UPDATES and DROPS in both revisions |
-| `make check-units`, `make check-units-bad` | the six unit testbenches, the crossing bench in both revisions and at 769 ps, the lane bench with both weight stores; each runner refusing a bad input, and the derivative's store assertion firing on a collision |
-| `make handoff` | the views of the four revisions, the grade and both derivatives in `build/handoff/REVISION` (`1300` for the grade, `256x64` and `tall` for the derivatives): GDS, abstract LEF, routed netlist, SS timing model, SPEF at SS and FF, SDC of both modes, clock insertion table; the ECO set also holds the script and its proof's log, and the metal-only sets the spare-use report and the changed nets |
-| `make check-views` | holds each LEF to its DEF and each timing model to the block's own timing within 5 ps |
+| `make check-units`, `make check-units-bad` | the unit testbenches: the crossing bench in both revisions and at 769 ps, the lane bench with both weight stores and as a pair of lanes, the crossbar and sequencer at both lane counts, and the top-level workload run at both lane counts; each runner refusing a bad input, the stores' assertion firing on a collision at one and two lanes, and the lane pair refusing the grade's mutant 23 |
+| `make handoff` | the views of the four revisions, both grades and both derivatives in `build/handoff/REVISION` (`1300` and `2lane` for the grades, `256x64` and `tall` for the derivatives): GDS, abstract LEF, routed netlist, timing models at SS, TT and FF, SPEF at SS and FF, SDC of both modes, clock insertion table; the ECO set also holds the script and its proof's log, and the metal-only sets the spare-use report and the changed nets |
+| `make check-views` | holds each LEF to its DEF and each corner's timing model to the block's own timing at that corner, setup and hold in every port group within 5 ps |
 | `make eco-equivalence` | the ECO's routed netlist against the base's |
-| `make report-paths VARIANT=base` | worst setup and hold paths, setup endpoints by path class, the stream port paths at 330 and 417 ps (330 ps alone for `VARIANT=1300`, `VARIANT=256x64` and `VARIANT=tall`), the paths into the registers that revision 02 changes, and every clock gate's enable in both modes |
+| `make report-paths VARIANT=base` | worst setup and hold paths, setup endpoints by path class, the stream port paths at 330 and 417 ps (330 ps alone for `VARIANT=1300`, `VARIANT=256x64`, `VARIANT=tall` and `VARIANT=2lane`), the paths into the registers that revision 02 changes, and every clock gate's enable in both modes |
 | `make diagnose VARIANT=tall` | hold buffers by endpoint class, power by unit and group, registers behind a gate, busy cycles and the error of the flow's hold estimate, from the build's layout and its sign-off run (`DIAG_RUN` names another run) |
-| `make checks VARIANT=eco` | the own checks on one revision (`VARIANT=1300` for the grade, `VARIANT=256x64` and `VARIANT=tall` for the derivatives) |
-| `make grade-image`, `make derivative-image`, `make tall-image` | the unit maps of the grade and the derivatives |
+| `make checks VARIANT=eco` | the own checks on one revision (`VARIANT=1300` and `VARIANT=2lane` for the grades, `VARIANT=256x64` and `VARIANT=tall` for the derivatives) |
+| `make grade-image`, `make derivative-image`, `make tall-image`, `make 2lane-image` | the unit maps of the grades and the derivatives |
 
 The project needs the installed sign-off command `signoff`, OpenROAD and
 OpenROAD-flow-scripts (`$FLOW_HOME`) with the ASAP7 platform, Verilator,
@@ -398,9 +480,9 @@ built is committed.
 | `constraints/` | SDC by mode and interface |
 | `flow/` | flow settings and hook scripts (floorplan, grid, scan, clock tree, repair, routing, views) |
 | `eco/` | the ECO script, the ECO revision's constraints and the metal-only change's routing scripts |
-| `designs/` | the design files of revision 02, the 1.3 GHz grade and both derivatives |
+| `designs/` | the design files of revision 02, both grades and both derivatives |
 | `scripts/` | the project's own checks, reports and generators |
-| `signoff/` | sign-off configurations of the four revisions, the grade and both derivatives, their shared settings and bump feeds, and the locked limits of the block, the grade and the derivatives |
+| `signoff/` | sign-off configurations of the four revisions, both grades and both derivatives, their shared settings and bump feeds, and the locked limits of the block, the grades and the derivatives |
 | `doc/` | specification, interface, integration notes, design review, release notes |
 | `runs/` | the run table and a record of each run that decided something |
 | `tools/` | everything that names the team's synthesis, layout, simulation and equivalence tools |
