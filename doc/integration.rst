@@ -907,5 +907,12 @@ Timing model
 
 The grade's models at SS, TT and FF are extracted as the base's (section
 Timing model), with the base's functional constraints, and each serves the
-check of its corner.
+check of its corner. Their minimum periods are 811.0, 594.0 and 478.9 ps for
+``core_clk`` and 627.6, 467.7 and 378.2 ps for ``fab_clk`` at SS, TT and FF.
+``make check-views`` holds the SS, TT and FF models within 0.97, 0.37 and
+0.46 ps of the routed block's own timing at their corners in every port
+group, the FF model's hold arcs included. The grade's worst hold slack inside
+the block is +10.4 ps at FF, at the scan input of
+``u_fft.u_butterfly0.product_re[13]`` from the core reset synchronizer, and
+its ``s_fb_`` inputs keep +10.6 ps at FF with the constraints' driver.
 

@@ -8,7 +8,9 @@ Aludra-FPE Interface
 Ports
 =====
 
-The top module is ``aludra_fpe`` with the parameter ``LANES = 1``. Every port
+The top module is ``aludra_fpe`` with the parameter ``LANES``, 1 in every
+build but the two-lane grade, which sets 2 with the define ``FPE_LANES_2``.
+The ports, registers and streams are the same at both lane counts. Every port
 is a scalar or a packed vector, and every synchronous port is sampled or
 launched on the rising edge of its clock. The budget is the delay outside the
 block, given to the constraints as input or output delay and measured from the

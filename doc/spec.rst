@@ -274,6 +274,8 @@ u_wset_a        working_set      banks A0 to A3                                 
 u_wset_b        working_set      banks B0 to B3                                  macros
 u_lane0         bin_lane         shared complex multiplier, power smoother,      14,000
                                  normalization, weight accumulation
+u_lane1         bin_lane         the second lane, in the generate block          14,000
+                                 ``g_lane1``, built only with ``LANES = 2``
 u_wstore        weight_store     weight banks W0 to W3                           macros
 u_fbbank        feedback_bank    feedback bank F                                 macros
 u_seq           sequencer        update program, addresses, bank mapping,        2,500
