@@ -298,9 +298,9 @@ slack of the model must lie within 5 ps of the block's at SS, TT and FF
 alike, so the hold arcs and early clock-to-output arcs of the FF model are
 held to the block's own hold timing at the fast corner.
 
-All seven sets pass. The largest difference between model and block over
-the seven port groups is listed below for each corner, in ps, from a
-``make handoff`` and ``make check-views`` run on the release 1.6 layouts.
+All eight sets pass. The largest difference between model and block over
+the seven port groups is listed below for each corner, in ps, from the
+``make handoff`` and ``make check-views`` run of release 1.7 (run 036).
 
 ==========  ========  ========  ========  ========  ========  ========
 Build       Setup,    Hold,     Setup,    Hold,     Setup,    Hold,
@@ -312,12 +312,13 @@ metal       2.10      2.20      0.49      0.47      0.60      0.60
 eco-metal   0.93      0.83      0.22      0.18      0.21      0.23
 1300        0.58      0.43      0.36      0.24      0.23      0.20
 256x64      0.41      0.50      1.20      1.13      0.20      0.14
-tall        0.31      0.10      0.28      0.22      0.79      0.49
+tall        0.66      0.38      0.94      0.97      0.35      0.06
+2lane       0.95      0.97      0.37      0.15      0.46      0.38
 ==========  ========  ========  ========  ========  ========  ========
 
-On 4 threads ``make handoff`` took 111 s for the seven sets and
-``make check-views`` 28 minutes, about 4 minutes a set, most of it in timing
-the block at each corner.
+In run 036 ``make handoff`` took 157 s on 4 threads for the eight sets, and
+``make check-views check-views-bad`` 29 minutes on 14 threads, about
+3.5 minutes a set, most of it in timing the block at each corner.
 
 ``make check-views-bad`` runs the check on an abstract whose
 ``s_fwd_tvalid`` has moved to the opposite edge, on an SS model without the
@@ -373,7 +374,7 @@ arrival. With the ``BUFx2_ASAP7_75t_L`` driver of the constraints the block
 meets hold in sign-off.
 
 Both clocks have minimum and maximum clock-tree-path arcs, a minimum pulse
-width and a minimum period. The minimum periods of the release 1.6 views are
+width and a minimum period. The minimum periods of the release 1.7 views are
 listed below, in ps.
 
 ==========  ========  ========  ========  ========  ========  ========
@@ -386,7 +387,8 @@ metal       813.5     592.6     481.3     687.3     504.0     403.2
 eco-metal   813.5     592.6     481.3     687.3     504.0     403.2
 1300        749.7     549.2     452.0     700.1     510.3     407.4
 256x64      813.6     589.1     476.1     587.6     440.9     360.1
-tall        814.2     598.7     488.3     583.0     439.4     361.0
+tall        817.5     597.5     484.5     585.1     439.9     360.2
+2lane       811.0     594.0     478.9     627.6     467.7     378.2
 ==========  ========  ========  ========  ========  ========  ========
 
 The set holds no model of ``shift``. The SRAMs have typical timing only,
@@ -679,11 +681,11 @@ Weight stream                       north edge, east half     north edge, west t
 AHB-Lite, fabric clock, scan        south edge, west half     west edge
 Bumps, VDD / VSS                    15 / 12                   15 / 15
 Function                            revision 01               revision 02
-Standard-cell power, workload       15.07 mW                  15.44 mW
-Block power with the SRAM powers    142.8 mW                  143.1 mW
-Static IR drop, VDD / VSS           1.119% / 1.225%           1.297% / 1.436%
-Placed cells                        42,752                    43,570
-Worst setup and hold slack, SS/FF   +23.3 ps, +11.1 ps        +24.8 ps, +10.3 ps
+Standard-cell power, workload       15.07 mW                  15.22 mW
+Block power with the SRAM powers    142.8 mW                  142.9 mW
+Static IR drop, VDD / VSS           1.119% / 1.225%           1.292% / 1.291%
+Placed cells                        42,752                    43,220
+Worst setup and hold slack, SS/FF   +23.3 ps, +11.1 ps        +20.7 ps, +11.6 ps
 ==================================  ========================  ========================
 
 Pins
@@ -743,40 +745,43 @@ y (µm)     x 10.13   x 35.13   x 60.13   x 85.13   x 110.13  x 135.13
 8.945      VDD       VSS       VDD       VSS       VDD       VSS
 =========  ========  ========  ========  ========  ========  ========
 
-With the specification's macro powers the block draws 143.1 mW, and the
-static drop reaches 1.297% on VDD and 1.436% on VSS at the top edge of the
+With the specification's macro powers the block draws 142.9 mW, and the
+static drop reaches 1.292% on VDD and 1.291% on VSS at the top edge of the
 working row, against the 2% that the block may use.
 
 Clock insertion
 ---------------
 
 ``core_clk`` enters at the southwest corner as in the block, and the trunk
-runs to a tap near (63, 102) µm. The arrivals are listed below, in ps, as in
-section Clock insertion. The earliest and mean arrivals lie 5 to 9 ps later
-than the base's and the latest 20 to 21 ps later, so a top level that clocks
-the derivative balances it with these figures.
+runs to a tap near (63, 102) µm. Release 1.7 hangs each SRAM clock buffer on
+a net near its SRAM (specification, section Tall derivative), which took
+skew from 45.1 to 31.0 ps at SS. The arrivals of release 1.7 are listed
+below, in ps, as in section Clock insertion. The earliest and mean arrivals
+lie 3 to 7 ps later than the base's and the latest 6 to 9 ps later, so a top
+level that clocks the derivative balances it with these figures.
 
 ==========  ======  ========  =====  ======  ==============
 Clock       Corner  Earliest  Mean   Latest  Reference
 ==========  ======  ========  =====  ======  ==============
-core_clk    SS      215.3     246.3  293.8   226.5 / 266.0
-core_clk    TT      167.2     191.5  234.5   176.9 / 206.1
-core_clk    FF      141.3     162.9  204.2   150.4 / 175.3
-fab_clk     SS      46.3      51.6   57.0    46.8 / 56.3
-fab_clk     TT      37.0      41.2   45.4    37.6 / 44.8
-fab_clk     FF      32.1      35.8   39.4    32.8 / 38.7
+core_clk    SS      213.5     243.9  280.1   223.9 / 263.9
+core_clk    TT      165.6     189.4  222.1   174.0 / 204.7
+core_clk    FF      140.4     160.9  192.4   148.3 / 173.4
+fab_clk     SS      45.6      51.2   56.9    46.5 / 56.0
+fab_clk     TT      36.6      40.9   45.3    37.3 / 44.5
+fab_clk     FF      31.9      35.5   39.2    32.6 / 38.4
 ==========  ======  ========  =====  ======  ==============
 
 Timing model
 ------------
 
 The derivative's models are extracted as the base's (section Timing model),
-with the base's functional constraints. Its minimum period at SS is 814.2 ps
-for ``core_clk`` and 583.0 ps for ``fab_clk``. ``make check-views`` holds the
-SS, TT and FF models within 0.31, 0.28 and 0.79 ps of the routed block's own
-timing at their corners in every port group, the FF model's hold arcs
-included. Its worst hold slack inside the block is +10.3 ps at FF, at the
-scan input of ``u_lane0.u_cmul.part_ri[2][22]`` from ``scan_in[13]``.
+with the base's functional constraints. Its minimum period at SS is 817.5 ps
+for ``core_clk`` and 585.1 ps for ``fab_clk`` (release 1.7). ``make
+check-views`` holds the SS, TT and FF models within 0.66, 0.97 and 0.35 ps of
+the routed block's own timing at their corners in every port group, the FF
+model's hold arcs included. Its worst hold slack inside the block is
++11.6 ps at FF, at ``u_lane0.u_cmul.product_im[12]`` (+10.3 ps in release
+1.6).
 
 Two-lane grade
 ==============

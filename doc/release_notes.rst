@@ -5,6 +5,121 @@ Aludra-FPE Release Notes
 .. sectnum::
    :depth: 2
 
+Release 1.7
+===========
+
+Release 1.7 of Aludra-FPE is the commit that adds these notes. Its sign-off run was made at
+commit 6d48250 (run 036), and the commits after it change documents, records
+and a sign-off record only. It adds a grade of the block with two bin lanes,
+for a chip that must track faster-changing feedback paths: revision 02 of the
+function at 1.2 GHz, with an update of 7,416 cycles instead of 7,928, the
+block's 13 macros and pin sides, on a larger 3:2 die. Every build's hand-off
+views now hold timing models at TT and FF beside the SS model, and the tall
+derivative's SRAM clock buffers take a net near their SRAMs, which removes
+its extra skew and most of its extra hold buffers. The block's four 1.2 GHz
+revisions, the 1.3 GHz grade and the 256x64 derivative come out byte for
+byte as in release 1.6. All eight builds are signed off in one call.
+
+Changes
+-------
+
+The changes of release 1.7 are listed below. The specification gives the
+plan and results (section Two-lane grade) and the tall derivative's new
+clock taps (section Tall derivative, Clock tree), the design review the
+findings L1 to L6, and runs 034 to 036 the grade's RTL and layout, the tall
+derivative's clock taps and the release run.
+
+=====================  ==========================================================
+Area                   Change
+=====================  ==========================================================
+RTL                    ``LANES = 2`` with the define ``FPE_LANES_2``: a second
+                       ``bin_lane`` (``g_lane1.u_lane1``); the lanes share a
+                       band's bins by parity, passes 1 and 3 take a pair a
+                       cycle, pass 4 alternates bins, and the pass 3 write-back
+                       stays 9 cycles after its read; the sequencer starts the
+                       second lane, and the top level merges the lanes' store
+                       writes and weight pushes; with one lane every netlist is
+                       as released
+Two-lane grade         ``make 2lane`` (``DERIVATIVE=2lane``):
+                       ``flow/config_2lane.mk`` with a core of 4320 sites by 576
+                       rows derived from the grade's synthesis;
+                       ``designs/rev02_2lane.json`` and
+                       ``signoff/aludra_fpe_2lane.toml`` with the locked limits
+                       and a bump lattice centred on the pads that fit the die
+Tall derivative        each SRAM clock buffer takes, of the nets two levels above
+                       the register leaves, the one whose driver lies nearest
+                       its SRAM (``SRAM_CLOCK_TAP``, set only in the tall
+                       settings)
+Hand-off views         models at SS, TT and FF for every build, each held to the
+                       block's own timing at its corner within 5 ps, hold at FF
+                       included; the bad-input check adds a moved FF hold arc
+                       and a model of the wrong corner
+Verification           unit benches of the lane pair, the crossbar and the
+                       sequencer at both lane counts and the top-level workload
+                       at both lane counts; bad runs for a pass 3 collision at
+                       two lanes and for the grade's mutant 23
+Checks                 the floorplan check holds the die to the settings;
+                       ``make check-floorplan-2lane-bad`` and ``make
+                       check-bumps-2lane-bad``
+CI                     the two-lane grade through synthesis, placement, the
+                       floorplan check, the equivalence proof and the early
+                       sign-off run, with its lock, design and bench; four
+                       variant flows side by side
+=====================  ==========================================================
+
+Results
+-------
+
+The figures below come from the record runs of the two-lane grade (run 034)
+and the tall derivative (run 035), which run 036 rebuilt byte for byte, and
+from the path reports and checks on the same layouts. The release 1.3 base,
+the 1.3 GHz grade and the 256x64 derivative are as in release 1.6.
+
+The main figures of the builds that changed are listed below against the
+release 1.3 base.
+
+=====================================  =====================  =====================  =====================
+Figure                                 Release 1.3, base      Tall derivative        Two-lane grade
+=====================================  =====================  =====================  =====================
+Sign-off verdict, ``--release``        SIGNOFF PASS           SIGNOFF PASS           SIGNOFF PASS
+Bin lanes, update length               1, 7,928 cycles        1, 7,928 cycles        2, 7,416 cycles
+                                                                                     (at most 7,500)
+Die                                    217.89 × 145.26 µm     145.26 × 217.89 µm     238.14 × 158.76 µm
+Start utilization                      47.08%                 46.90%                 47.07%
+Placed cells (limit)                   42,752 (44,000)        43,220 (44,900)        66,437 (68,000)
+Standard-cell power (limit)            15.07 mW (16.0)        15.22 mW (16.0)        17.69 mW (19.0)
+Setup, ``func``, SS (ps)               +23.3                  +20.7                  +27.4
+Hold, SS / TT / FF (ps)                +30.3 / +18.9 / +11.1  +30.2 / +19.5 / +11.6  +24.5 / +17.8 / +10.4
+Setup, ``shift``, SS (ps)              +497.7                 +498.6                 +479.9
+Hold buffers                           2,121                  2,246                  2,881
+``core_clk`` insertion, skew, SS (ps)  288.2, 37.4            293.6, 31.0            320.3, 38.8
+Largest clock-path slew, SS (ps)       97.1                   97.0                   97.4
+SLVT share (at most 28%)               20.5%                  17.9%                  25.3%
+Static IR drop, VDD / VSS              1.119% / 1.225%        1.292% / 1.291%        1.100% / 1.395%
+=====================================  =====================  =====================  =====================
+
+A clean ``make signoff`` of the eight builds took 143 minutes on 14 threads
+and about 23.8 GB of build folder (run 036), with the lock compared.
+``make handoff``, ``make check-views`` and ``make check-views-bad`` passed
+for all eight in the same checkout, with each model within 2.2 ps of
+its block at its corner.
+
+Known limits
+------------
+
+The two-lane grade places 66,437 cells against its limit of 68,000, and its
+mutant 23, in lane 1's scaler, is a real difference that the locked
+top-level bench does not reach (the lane pair unit bench catches it). The
+tall derivative's working banks still share one clock net, and its setup at
+SS fell 4.1 ps with the new taps. With an ideal driver and no external delay
+the FF models read up to 0.95 ps of negative hold at the ``s_fb_`` inputs of
+the 1.2 GHz revisions, which sign-off's driver meets. The base keeps the
+route stage that reads the port budgets once. The limits of release 1.6
+(typical-only SRAM timing and no SRAM layout, one set of extraction rules, a
+sample of DRC windows, no MTBF, surviving mutants 5, 8 and 22) hold for all
+eight builds.
+
+
 Release 1.6
 ===========
 

@@ -43,27 +43,30 @@ grade below (`make tall-image`, `make 2lane-image`).
 
 ## Status
 
-Release 1.6 adds the tall derivative, reads the port budgets again before
-the repair after global routing in the grade and both derivatives, and
-builds the four 1.2 GHz revisions of release 1.5 again, unchanged. A clean
-checkout of commit 2a6e442 beside the locked limits, built with `make
-signoff NUM_CORES=10` (run 033), gave **SIGNOFF PASS** with `--release` for
-all seven builds in one call, with the lock compared, every locked goal and
-the metal-only revisions' goals met, and the project's own checks (scan
-shift through every chain, four-state, clock insertion and skew at every
-corner and mode with the clock-path slew measured there too, SLVT share,
-floorplan with each build's own outline, keep-outs, macro orientation, pin
-sides, spare reach and starting utilization), the path reports, the ECO's
-equivalence proof and the comparison of each metal-only layout with its
-start all passed. The call took 132 minutes on 10 threads and left
-21.8 GB in the build folder, 1.6 GB of it the hand-off views made in
-the same clone, so a clean sign-off needs at least 22 GB of free disk.
-Every netlist and DEF came out byte for byte as in the working build whose
-record runs wrote runs/signoff.csv: the four 1.2 GHz layouts as in release
-1.5, the grade's and the 256x64 derivative's as in run 032, and the tall
-derivative's as in run 031. The tables below give the figures of those
-record runs and of `make report-paths` on the same layouts. Nothing is
-pending.
+Release 1.7 adds the two-lane grade, timing models at TT and FF in every
+build's hand-off views, and SRAM clock taps near their SRAMs in the tall
+derivative, and builds the four 1.2 GHz revisions, the 1.3 GHz grade and the
+256x64 derivative of release 1.6 again, unchanged. A clean checkout of commit
+6d48250 beside the locked limits, built with `make signoff NUM_CORES=14`
+(run 036), gave **SIGNOFF PASS** with `--release` for all eight builds in one
+call, with the lock compared, every locked goal and the metal-only
+revisions' goals met (the two-lane grade's update of 7,416 cycles against
+7,500 among them), and the project's own checks (scan shift through every
+chain, four-state, clock insertion and skew at every corner and mode with the
+clock-path slew measured there too, SLVT share, floorplan with each build's
+own outline, keep-outs, macro orientation, pin sides, spare reach and
+starting utilization), the path reports, the ECO's equivalence proof and the
+comparison of each metal-only layout with its start all passed. The call
+took 143 minutes on 14 threads and left about 23.8 GB in the build folder
+(25.5 GB with the hand-off views made in the same clone), so a clean
+sign-off needs at least 26 GB of free disk. `make handoff`, `make
+check-views` and `make check-views-bad` passed for all eight builds in the
+same clone. Every netlist and DEF came out byte for byte as in the working
+build whose record runs wrote runs/signoff.csv: the four 1.2 GHz layouts,
+the grade and the 256x64 derivative as in release 1.6, the tall derivative
+as in run 035 and the two-lane grade as in run 034. The tables below give
+the figures of those record runs and of `make report-paths` on the same
+layouts. Nothing is pending.
 
 ### 1.2 GHz revisions
 
@@ -103,12 +106,12 @@ the figures above come from their sign-off in run 027.
 
 The grade's figures come from its record run (`build/runs/r16-1300-rec`,
 on the layout of run 032, laid out again with the route stage that reads the
-port budgets again, which run 033 rebuilt byte for byte), from `make checks
+port budgets again, which runs 033 and 036 rebuilt byte for byte), from `make checks
 VARIANT=1300` and from `make report-paths VARIANT=1300`.
 
 | Target | Limit | 1.3 GHz grade | Source |
 |---|---|---|---|
-| Sign-off verdict, `--release` | SIGNOFF PASS | SIGNOFF PASS | run 033 |
+| Sign-off verdict, `--release` | SIGNOFF PASS | SIGNOFF PASS | run 036 |
 | Die area, release 1.3 base's die and floorplan | 31,330 to 32,000 um2 | 31,651 um2, 47.17% start | sign-off goals, `check-floorplan` |
 | Placed standard cells, spares included | 47,000 | 44,364 (674 spares) | sign-off goals |
 | Standard-cell power, workload run at TT | 18.0 mW | 15.87 mW (16.05 before the recovery to the floor) | sign-off goals |
@@ -143,12 +146,12 @@ path budgets by class, the design review the findings G1 to G12, runs 025,
 
 The derivative's figures come from its record run (`build/runs/r16-256x64-rec`
 on the layout of run 032, laid out again with the route stage that reads the
-port budgets again, which run 033 rebuilt byte for byte), from `make checks
+port budgets again, which runs 033 and 036 rebuilt byte for byte), from `make checks
 VARIANT=256x64` and from `make report-paths VARIANT=256x64`.
 
 | Target | Limit | 256x64 derivative | Source |
 |---|---|---|---|
-| Sign-off verdict, `--release` | SIGNOFF PASS | SIGNOFF PASS | run 033 |
+| Sign-off verdict, `--release` | SIGNOFF PASS | SIGNOFF PASS | run 036 |
 | Die area, 3:2 at 46.5% to 47.5% start | 31,000 to 32,600 um2 | 31,651 um2, 47.28% start | sign-off goals, `check-floorplan` |
 | Macros | 17 | 8 x 128x64, 8 x 256x64, 1 x 256x32 | `check-floorplan` |
 | Placed standard cells, spares included | 44,900 | 43,982 (648 spares in 46 clusters) | sign-off goals, `check-floorplan` |
@@ -194,7 +197,7 @@ on the layout of run 035, with the SRAM clock taps of release 1.7), from
 
 | Target | Limit | Tall derivative | Source |
 |---|---|---|---|
-| Sign-off verdict, `--release` | SIGNOFF PASS | SIGNOFF PASS | run 035 (release run: see Status) |
+| Sign-off verdict, `--release` | SIGNOFF PASS | SIGNOFF PASS | run 036 |
 | Die area, 2:3 core and die at 46.5% to 47.5% start | 31,000 to 32,600 um2 | 31,651 um2 (145.26 x 217.89 um), 46.90% start | sign-off goals, `check-floorplan` |
 | Macros | the block's 13 | one row of 8 x 128x64, 4 x 256x128 on the north edge, 1 x 256x32 | `check-floorplan` |
 | Pin sides | streams south, weight stream north, AHB-Lite and test west, clock at the southwest corner | as planned, 269 pins | `check-floorplan` |
@@ -247,7 +250,7 @@ report-paths VARIANT=2lane`.
 
 | Target | Limit | Two-lane grade | Source |
 |---|---|---|---|
-| Sign-off verdict, `--release` | SIGNOFF PASS | SIGNOFF PASS | run 034 (release run: see Status) |
+| Sign-off verdict, `--release` | SIGNOFF PASS | SIGNOFF PASS | run 036 |
 | Update length, workload run without back-pressure | 7,500 cycles | 7,416 (7,928 at one lane) | sign-off goals, testbench workload run |
 | Die area, 3:2 at 46.5% to 47.5% start | 36,000 to 40,500 um2 | 37,807 um2 (238.14 x 158.76 um), 47.07% start | sign-off goals, `check-floorplan` |
 | Macros | the block's 13 | as the block, placed by the same rules | `check-floorplan` |
@@ -391,14 +394,15 @@ Open points that no check fails:
 
 ## Releases
 
-Release 1.6 is commit a507707, with its
+Release 1.7 is the commit that adds its
 [release notes](doc/release_notes.rst). Its sign-off run was made at commit
-2a6e442 (run 033), and the commits after it change documents, records,
-pictures and a tool log excerpt only. Release 1.5 is commit 8556843,
+6d48250 (run 036), and the commits after it change documents, records,
+pictures and a sign-off record only. Release 1.6 is commit a507707 (sign-off
+run at 2a6e442, run 033), release 1.5 commit 8556843,
 release 1.4 commit f87d259,
 release 1.3 commit 62575fd, release 1.2 commit ce48d38,
 release 1.1 commit 0ab9d44 and release 1.0 commit 42a342b. Each stays
-buildable from its commit, and their notes follow those of release 1.6 in
+buildable from its commit, and their notes follow those of release 1.7 in
 the same file. Release 1.0's README gave "about 6,000 hold
 buffers", the figure of run 001, where its layout held 3,799.
 
@@ -426,8 +430,8 @@ sign-off run on the placed database; the four variants run side by side
 from a clean checkout to GDS and runs, for each, the whole sign-off with the
 release bars, the project's own checks and the path report, then the
 equivalence proof of the ECO's routed netlist against the base's and the
-comparison of each metal-only layout with its start (132 minutes on 10
-threads and about 20.2 GB of build folder in run 033). A stage reruns only when the content of its
+comparison of each metal-only layout with its start (143 minutes on 14
+threads and about 23.8 GB of build folder in run 036). A stage reruns only when the content of its
 inputs changes. Other targets:
 
 | Target | Result |
