@@ -8,9 +8,9 @@ Aludra-FPE Release Notes
 Release 1.7
 ===========
 
-Release 1.7 of Aludra-FPE is the commit that adds these notes. Its sign-off run was made at
-commit 6d48250 (run 036), and the commits after it change documents, records
-and a sign-off record only. It adds a grade of the block with two bin lanes,
+Release 1.7 of Aludra-FPE is commit ab3c1cb. Its sign-off run was made at
+commit 6d48250 (run 036), and the commits after it change documents, records,
+pictures and a sign-off record only. It adds a grade of the block with two bin lanes,
 for a chip that must track faster-changing feedback paths: revision 02 of the
 function at 1.2 GHz, with an update of 7,416 cycles instead of 7,928, the
 block's 13 macros and pin sides, on a larger 3:2 die. Every build's hand-off

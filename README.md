@@ -394,7 +394,7 @@ Open points that no check fails:
 
 ## Releases
 
-Release 1.7 is the commit that adds its
+Release 1.7 is commit ab3c1cb, with its
 [release notes](doc/release_notes.rst). Its sign-off run was made at commit
 6d48250 (run 036), and the commits after it change documents, records,
 pictures and a sign-off record only. Release 1.6 is commit a507707 (sign-off
