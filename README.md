@@ -424,7 +424,7 @@ spare checks (the block's layout held to the tall and two-lane settings must
 fail, and the sources script must refuse the two-lane grade's core-centred
 bump lattice), the equivalence proof of the placed netlist and the early
 sign-off run on the placed database; the four variants run side by side
-(13 minutes on 4 cores each, `.ci/run` at commit 6d48250).
+(`.ci/run` took 17 minutes on a clean clone with an empty HOME at commit ba0ac95, with 4 threads for each variant).
 
 `make signoff` rebuilds the four revisions, both grades and both derivatives
 from a clean checkout to GDS and runs, for each, the whole sign-off with the
