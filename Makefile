@@ -39,13 +39,13 @@ empty :=
 space := $(empty) $(empty)
 comma := ,
 
-.PHONY: all synth synth-rev02 floorplan place cts grt route final signoff eq image layout-image early check-floorplan check-floorplan-bad check-floorplan-tall-bad check-floorplan-2lane-bad check-bumps-2lane-bad \
+.PHONY: all synth synth-rev02 floorplan place cts grt route final signoff eq image layout-image early check-floorplan check-floorplan-bad check-floorplan-tall-bad check-floorplan-2lane-bad check-bumps check-bumps-bad check-bumps-2lane-bad \
         check-spares-bad check-utilization-bad flow-ci clean FORCE
 all: place
 
 # The layout part of the landing checks
 flow-ci: check-floorplan check-floorplan-bad check-spares-bad check-utilization-bad check-floorplan-tall-bad \
-         check-floorplan-2lane-bad check-bumps-2lane-bad eq early flow-ci-variants
+         check-floorplan-2lane-bad check-bumps check-bumps-bad check-bumps-2lane-bad eq early flow-ci-variants
 
 # The grades and both derivatives have folders of their own, so their flows run
 # side by side; each log is shown when it ends, and any failure fails the target.
@@ -257,6 +257,25 @@ check-spares-bad: $(LAYOUT_DIR)/placed.def
 	    echo "the placement without spares passed"; exit 1; fi
 	@grep '^FAIL  spare clusters .*framer missing' $(LAYOUT_DIR)/no_spares.log
 
+# The bump feeds of sign-off, written by scripts/bump_sources.py, must be those that
+# the outline's grid gives, each point with room for a via of its pad and strap.
+# The grades and the 256x64 derivative share the block's outline and file.
+BUMP_SOURCES  = $(PYTHON) $(PROJECT_DIR)/scripts/bump_sources.py --config $(CONFIG) --tech-lef $(firstword $(LAYOUT_LEFS))
+BUMP_FILE     = $(PROJECT_DIR)/signoff/bumps$(if $(filter tall 2lane,$(FLOW_KIND)),_$(FLOW_KIND)).toml
+BUMP_LATTICE  = $(if $(filter tall,$(FLOW_KIND)),--lattice alternating)$(if $(filter 2lane,$(FLOW_KIND)),--inside-die --check-die)
+
+check-bumps: $(LAYOUT_DIR)/placed.def
+	@$(BUMP_SOURCES) $< $(BUMP_LATTICE) --check $(BUMP_FILE)
+
+# The check must refuse the block's feeds with one VDD point moved onto the
+# strap that only touches its pad (0.015 um of overlap), as release 1.7 fed it.
+check-bumps-bad: $(LAYOUT_DIR)/placed.def
+	@sed 's/\["M9", 7.930, 14.657\]/["M9", 17.930, 14.657]/' $(BUMP_FILE) > $(LAYOUT_DIR)/bumps_bad.toml
+	@if $(BUMP_SOURCES) $< $(BUMP_LATTICE) --check $(LAYOUT_DIR)/bumps_bad.toml > $(LAYOUT_DIR)/bumps_bad.log 2>&1; then \
+	    echo "the feeds with a point off its pad passed"; exit 1; fi
+	@grep '^FAIL  VDD point M9 17.930 14.657 lies off' $(LAYOUT_DIR)/bumps_bad.log
+	@echo "The check refused the point off its pad, as it must."
+
 # The block's placed layout held to the tall derivative's settings must fail its
 # outline, pin sides, macro orientations and arrangement.
 TALL_BAD_CHECKS := outline|pin sides|macro orientation|macro arrangement
@@ -290,6 +309,7 @@ check-floorplan-2lane-bad: $(LAYOUT_DIR)/placed.def
 # the sources script must refuse.
 check-bumps-2lane-bad: $(LAYOUT_DIR)/placed.def
 	@if $(PYTHON) $(PROJECT_DIR)/scripts/bump_sources.py $< --config $(PROJECT_DIR)/flow/config_2lane.mk --check-die \
+	        --tech-lef $(firstword $(LAYOUT_LEFS)) \
 	        > $(LAYOUT_DIR)/bumps_2lane_bad.log 2>&1; then \
 	    echo "the core-centred lattice passed"; exit 1; fi
 	@grep 'pads reach past the die' $(LAYOUT_DIR)/bumps_2lane_bad.log
@@ -439,7 +459,7 @@ grade-place:
 # Synthesis, placement, the floorplan check, the equivalence proof and the early
 # sign-off run of the grade, as for the block
 flow-ci-grade:
-	$(MAKE) --no-print-directory GRADE=1300 check-floorplan eq early
+	$(MAKE) --no-print-directory GRADE=1300 check-floorplan check-bumps eq early
 
 # ------------------------------------------------------------------
 # 256x64 derivative
@@ -458,7 +478,7 @@ derivative-place:
 # Synthesis, placement, the floorplan check, the equivalence proof and the early
 # sign-off run of the derivative, as for the block
 flow-ci-derivative:
-	$(MAKE) --no-print-directory DERIVATIVE=256x64 check-floorplan eq early
+	$(MAKE) --no-print-directory DERIVATIVE=256x64 check-floorplan check-bumps eq early
 
 # ------------------------------------------------------------------
 # Tall derivative
@@ -474,7 +494,7 @@ tall-place:
 	$(MAKE) --no-print-directory DERIVATIVE=tall place
 
 flow-ci-tall:
-	$(MAKE) --no-print-directory DERIVATIVE=tall check-floorplan eq early
+	$(MAKE) --no-print-directory DERIVATIVE=tall check-floorplan check-bumps eq early
 
 # ------------------------------------------------------------------
 # Two-lane grade
@@ -490,7 +510,7 @@ TWOLANE_SIGNOFF_CONFIG := signoff/$(DESIGN)_2lane.toml
 	$(MAKE) --no-print-directory DERIVATIVE=2lane place
 
 flow-ci-2lane:
-	$(MAKE) --no-print-directory DERIVATIVE=2lane check-floorplan eq early
+	$(MAKE) --no-print-directory DERIVATIVE=2lane check-floorplan check-bumps eq early
 
 # ------------------------------------------------------------------
 # Sign-off
