@@ -14,7 +14,9 @@ export FLOW_VARIANT    = base
 # Cells and corners
 # ------------------------------------------------------------------
 
-# LVT for registers and clock buffers, SLVT where timing needs it
+# LVT for registers and logic, SLVT logic where timing needs it. The clock tree is built
+# of SLVT buffers (CTS_BUF_LIST below, the trunk and the SRAM taps), and the
+# instantiated clock gates are RVT.
 export ASAP7_USE_VT = LVT SLVT
 export CORNER       = WC
 export CORNERS      = slow fast
