@@ -61,9 +61,12 @@ the pin at the southwest corner. The stream budgets count from this clock's
 arrival at the block's registers (section Port budgets), so the sample and
 weight streams of the top level must be timed to the same divided clock or
 its phase at the boundary. ``fab_clk`` is the 300 MHz fabric clock and may
-have any phase or frequency relation to ``core_clk``. Both clocks must run
-whenever either reset is asserted, because every reset inside the block is
-synchronous. In scan shift both clocks run at 100 MHz.
+have any phase or frequency relation to ``core_clk``, with each reset held for
+its minimum low time in cycles of both clocks (datasheet, section Resets).
+Both clocks must run whenever either reset is asserted, because every reset
+inside the block is synchronous. Outside reset either clock may stop, and
+transfers between the clocks wait until both run. In scan shift both clocks
+run at 100 MHz.
 
 Clock insertion
 ---------------

@@ -96,9 +96,12 @@ window waits for its update, and from the start of an update until it has read
 ``X`` in its pass 3. ``s_fb_tready`` is low while a complete feedback block
 waits for its update, and from the start of an update until its pass 2 is
 done. Both stay low from the second stage of the core reset synchronizer until
-the weight store has been cleared after the core reset. At full rate each
-stream takes one beat a cycle, and a sender must accept ``tready`` low for the
-length of an update.
+the weight store has been cleared after the core reset (datasheet, section
+Weight store, gives the cycle at which they rise). In all other cycles
+``tready`` is high. It follows these conditions one cycle late, so the two
+beats after a window's last beat can still be accepted, and they wait in the
+skid buffer. At full rate each stream takes one beat a cycle, and a sender
+must accept ``tready`` low for the length of an update.
 
 Weight stream
 =============
@@ -148,8 +151,8 @@ A two-cycle ERROR drives ``ahb_hreadyout`` low and ``ahb_hresp`` high in its
 first cycle, and both high in its second. No address phase is taken in the
 first cycle, because ``ahb_hready`` is low there. In every other cycle
 ``ahb_hreadyout`` is high and ``ahb_hresp`` low. ``ahb_hreadyout`` is also
-high throughout ``fab_rst_n``, and an access in the first cycle after its
-release is served. A write takes ``ahb_hwdata`` at the end of its data phase.
+high from the first ``fab_clk`` edge that samples ``fab_rst_n`` low until its
+release, and an access in the first cycle after its release is served. A write takes ``ahb_hwdata`` at the end of its data phase.
 A read whose address phase falls in the data phase of a write to the same
 register returns the value that the register holds after that write, because
 ``ahb_hwdata`` is forwarded into ``ahb_hrdata``. ``ahb_hrdata`` is zero
@@ -184,15 +187,26 @@ The fields behave as follows.
 * ``band_enable[b]`` enables band ``b``. A pair of a disabled band is consumed
   and dropped without error.
 * Writing 1 to ``clear_error`` requests a clear of the core's sticky error
-  bit. The bit reads 1 until the core has acknowledged the configuration
-  transfer that carries the clear, and then reads 0. Writing 0 has no effect.
+  bit. CTRL[8] reads 1 from that write, also in a read in the write's data
+  phase, until the core has acknowledged the configuration transfer that
+  carries the clear, and then reads 0. Writing 0 has no effect. STATUS[0]
+  follows the core's bit through the status copies.
 * A write of 0 to FLOOR stores 1.
 * Each write to CTRL, STEP, SMOOTH or FLOOR starts a configuration transfer,
-  whether or not it changes a value. STATUS[1] is 0 from that write until the
-  core has acknowledged the transfer, and it is also 0 while the core asks
+  whether or not it changes a value. STATUS[1] is 0 from that write, also for
+  a read whose address phase falls in its data phase, until the core has
+  acknowledged the transfer, and it is also 0 while the core asks
   for a copy after its reset.
 * STATUS[0], STATUS[2], UPDATES, DROPS and ERRPWR0 to ERRPWR3 are copies of the
-  core's status from its last status transfer. ERRPWR of a
+  core's status from its last status transfer. A change of the core's status
+  reaches the copies within 12 ``fab_clk`` cycles plus 8 ``core_clk`` cycles
+  of the ``core_clk`` edge at which the core's value changes. A change that
+  comes just after a transfer has started waits for that transfer's round trip
+  and then for the next capture, 9 ``fab_clk`` cycles plus 6 ``core_clk``
+  cycles when each synchronizer resolves at its first edge, and each of the
+  five crossings of that path adds a cycle of its receiving clock when its
+  synchronizer resolves late. After a core reset the core's 15-cycle wait
+  comes on top. ERRPWR of a
   band is the error power ``EP`` of its last update, defined in the datasheet,
   section Numerics. It can change before UPDATES counts that update, because
   the core updates it at the end of pass 2.
@@ -213,7 +227,9 @@ Below 0xFFFF both revisions count alike, one for each completed update or
 dropped pair, and a core reset clears both counters in both revisions.
 
 Configuration takes effect as follows. STEP, SMOOTH and FLOOR apply from the
-first update that starts after the core has captured them. CTRL[3:0] applies
+first update that starts after the core has captured them. The datasheet,
+section Update sequence, gives the edge at which an update starts, counted
+from the beats at the ports. CTRL[3:0] applies
 from the first pair whose first beat is accepted after the capture. A clear of
 the sticky error bit acts at the capture.
 
@@ -245,7 +261,7 @@ of the resource named.
    * - Write in the cycle in which a transfer's acknowledge arrives
      - The write wins. STATUS[1] stays 0 and another transfer follows.
    * - Write of ``clear_error`` while an earlier clear is in flight
-     - The bit stays 1 and a second clear is carried by the next transfer.
+     - CTRL[8] stays 1 and a second clear is carried by the next transfer.
    * - Sticky error set and a captured clear in one core cycle
      - The bit is set. The error occurred at or after the clear.
    * - Configuration capture at the edge of an update start
@@ -296,4 +312,4 @@ of the resource named.
        register side then asks for the status, which the core sends again.
    * - ``fab_rst_n`` during an AHB-Lite transfer
      - The transfer is abandoned without effect, and ``ahb_hreadyout`` is
-       high.
+       high from the first ``fab_clk`` edge that samples the reset.

@@ -96,7 +96,12 @@ because the weight stream carries one bin a beat, so the total is about 7,560
 cycles (7,416 measured, section Two-lane grade).
 
 An update starts when a good pair is stored and pass 4 of the previous update
-has written its last weight. The workload run of the testbench reports the
+has written its last weight. At the ports, the block starts an update, and
+samples the step, smoothing and floor that the core holds, at the third
+``core_clk`` edge after the edge that accepts the last beat of its pair. If
+pass 4 of the previous update is still running then, the update starts at the
+edge at which pass 4 ends, which with ``m_wt_tready`` high is one
+``core_clk`` cycle before the edge that accepts the last weight beat. The workload run of the testbench reports the
 largest update time as ``FIGURE update_cycles N``. It is counted from the later
 of the last accepted input beat of the pair and the last weight beat of the
 previous update, to the last weight beat of the update. A run without
@@ -356,8 +361,11 @@ weight bank in the same cycle.
 
 After a core reset the sequencer writes all entries with ``W = 0`` and ``P``
 equal to the floor that the core holds when the clear starts, which is the
-reset value 0x0010. It writes the four banks in parallel (256 words, about 260
-cycles), and the framer holds both input streams stalled until this is done.
+reset value 0x0010. It writes the four banks in parallel (256 words), and the
+framer holds both input streams stalled until this is done: both ``tready``
+outputs rise at the 264th ``core_clk`` edge after ``core_rst_n`` rises, so
+the first beat is taken at the 265th. A release inside the setup window of the
+reset synchronizer adds one cycle.
 
 Feedback bank
 -------------
@@ -388,9 +396,10 @@ Pairs
 The i-th forward window since the core reset is paired with the i-th feedback
 block. Both windows of a pair are dropped when either is bad or their bands
 differ. The drop sets the sticky error bit and adds one to the 16-bit drop
-counter, which wraps. A drop never changes the pairing count. A stored window
-of a dropped pair is released, and a partner still to come is consumed and
-discarded when it ends. The verdict is taken at the accepted ``tlast`` that
+counter, which wraps or saturates after 0xFFFF by revision (interface,
+section Registers, revision table). A drop never changes the pairing count. A
+window that ends first waits for its partner, and both windows of a dropped
+pair are then discarded. The verdict is taken at the accepted ``tlast`` that
 completes the pair.
 
 The band enables are sampled at the first accepted beat of each pair, the
@@ -408,11 +417,15 @@ offered.
 Flow control
 ------------
 
-``s_fwd_tready`` is high only while set A is free. Set A is free when no
-forward window is pending and the running update has finished reading ``X``
-in pass 3. ``s_fb_tready`` is high only while bank F is free, which is when no
-feedback block is pending and pass 2 of the running update is done. A stored
-window waits for its partner, and the two streams may interleave freely.
+``s_fwd_tready`` is high while set A is free and low while it is not. Set A
+is free when no forward window is pending and the running update has finished
+reading ``X`` in pass 3. ``s_fb_tready`` is high while bank F is free and low
+while it is not, and bank F is free when no feedback block is pending and
+pass 2 of the running update is done. Apart from a core reset and the
+weight-store clear after it, ``tready`` is low in no other cycle. It follows
+these conditions one cycle late, so the two beats after a window's last beat can
+still be accepted, and they wait in the skid buffer. A stored window waits for
+its partner, and the two streams may interleave freely.
 
 Both stream inputs pass through a two-entry skid buffer after the pin
 registers, and ``tready`` is a flop that is high only when the buffer can take
@@ -485,11 +498,19 @@ the handshakes that it interrupts. The minimum low times are listed below.
 Reset           Minimum low time
 ==============  ===========================================
 ``core_rst_n``  4 ``core_clk`` cycles and 3 ``fab_clk`` cycles
-``fab_rst_n``   3 ``fab_clk`` cycles
+``fab_rst_n``   3 ``fab_clk`` cycles and 4 ``core_clk`` cycles
 ==============  ===========================================
 
 The 3 ``fab_clk`` cycles of a core reset let a handshake cut short by the
 reset settle on the register side before the core starts its next transfer.
+The 4 ``core_clk`` cycles of a register-side reset let the core's acknowledge
+of a configuration transfer cut short by the reset fall before the register
+side leaves its reset. Where ``fab_clk`` is much faster than ``core_clk``, a
+reset of 3 ``fab_clk`` cycles alone can end too early: the register side then
+takes the old acknowledge for that of its next transfer and ends it before the
+core has captured it, so STATUS[1] reads 1 while the core keeps its previous
+configuration. At the rated clocks 3 ``fab_clk`` cycles are 12 ``core_clk``
+cycles.
 
 Crossings
 =========
@@ -1598,7 +1619,8 @@ limit, on the same grid and bumps. The routed grade draws 149.2 mW and reads
 The update takes 7,928 cycles at ``LANES = 1`` in the workload run (the plan's
 count in the key figures is about 8,070), 6.1 µs at 1.3 GHz. The crossings
 are four-phase handshakes whose waits are counted in cycles of each clock, so
-they hold at any ratio of the two clocks. The clock ratio rises from 4.0 to
+they hold at any ratio of the two clocks, given the minimum low times of both
+resets in cycles of both clocks (section Resets). The clock ratio rises from 4.0 to
 4.3. The core's 15-cycle wait after its reset (11.5 ns at 769 ps) follows the
 reset's low time of 3 ``fab_clk`` cycles, in which the register side has
 already answered a request cut short, so the acknowledge arrives within 2 or
