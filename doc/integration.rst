@@ -206,7 +206,10 @@ bumps as follows.
   lattice by 25 µm east-west, so a VDD and a VSS bump stand 25 µm apart
   within a row.
 * Each bump stands over a 16 µm pad that lands on the block's M9 straps of its
-  rail.
+  rail. The pad joins a strap only where their overlap holds a via between M9
+  and the pad layer: the cut of the kit's generated via with the larger
+  enclosure of each layer on every side, 0.054 µm across in the pad and
+  0.032 µm in the strap.
 
 The lattices are centred on the core, as the datasheet derives in section
 Power grid. In die coordinates the bump centres are those listed below.
@@ -219,10 +222,14 @@ VSS   33.945, 83.945, 133.945 and 183.945          22.63, 72.63 and 122.63    12
 ====  ===========================================  =========================  =====
 
 Every pad lies inside the outline. The pads of the western VDD column reach
-1.5 µm past the core's west edge, and the IR analysis of sign-off feeds each
-bump over the part of its pad inside the core. With these bumps the static
-drop in the block is 1.119% on VDD and 1.225% on VSS in all four revisions
-of release 1.3 (run 024), within 2% of the supply, measured from the bumps.
+1.5 µm past the core's west edge. The IR analysis of sign-off feeds each bump
+over the part of its pad inside the core, through the straps of its rail
+that hold such a via, on a line at the middle of each overlap. In the four
+western VDD columns the VDD strap at the east edge of each pad overlaps it by
+0.015 µm only and carries no feed, so a VDD pad feeds 3 straps (2 in the
+westernmost column, where the core edge cuts the pad) and a VSS pad 4. With these bumps the static drop in
+the block is 1.242% on VDD and 1.230% on VSS in all four revisions (run
+037), within 2% of the supply, measured from the bumps.
 The block draws 142.8 mW in the workload run, most of it in the SRAMs. The SRAM power is their Liberty power plus the specification's
 allowance, so these figures are estimates.
 The drop of the package and of the top-level grid up to the bumps adds to the
@@ -534,7 +541,7 @@ Function                            revision 01               revision 02
 Stream budgets                      330 ps                    330 ps
 Standard-cell power, workload       15.07 mW                  15.87 mW
 Block power with the SRAM powers    142.8 mW                  149.2 mW
-Static IR drop, VDD / VSS           1.119% / 1.225%           1.246% / 1.044%
+Static IR drop, VDD / VSS           1.242% / 1.230%           1.375% / 1.046%
 Placed cells, SLVT share            42,752, 20.5%             44,364, 15.9%
 ==================================  ========================  ========================
 
@@ -606,7 +613,7 @@ Weight banks                        4 × ``fakeram_256x128``   8 × ``fakeram_25
 Function                            revision 01               revision 02
 Standard-cell power, workload       15.07 mW                  15.15 mW
 Block power with the SRAM powers    142.8 mW                  156.3 mW
-Static IR drop, VDD / VSS           1.119% / 1.225%           1.050% / 0.986%
+Static IR drop, VDD / VSS           1.242% / 1.230%           1.176% / 0.993%
 Placed cells                        42,752                    43,982
 Worst setup and hold slack, SS/FF   +23.3 ps, +11.1 ps        +25.0 ps, +9.2 ps
 ==================================  ========================  ========================
@@ -686,7 +693,7 @@ Bumps, VDD / VSS                    15 / 12                   15 / 15
 Function                            revision 01               revision 02
 Standard-cell power, workload       15.07 mW                  15.22 mW
 Block power with the SRAM powers    142.8 mW                  142.9 mW
-Static IR drop, VDD / VSS           1.119% / 1.225%           1.292% / 1.291%
+Static IR drop, VDD / VSS           1.242% / 1.230%           1.292% / 1.291%
 Placed cells                        42,752                    43,220
 Worst setup and hold slack, SS/FF   +23.3 ps, +11.1 ps        +20.7 ps, +11.6 ps
 ==================================  ========================  ========================
@@ -735,8 +742,10 @@ grid of 25 µm east-west and 50 µm north-south, centred on the core, and the
 rails alternate in both directions, as listed below in die coordinates. Pads
 of opposite rails stand 25 µm apart centre to centre in a row (9 µm between
 16 µm pads), and pads of one rail at least 50 µm apart in a row and 55.9 µm
-diagonally. The sign-off IR analysis feeds each bump over its 16 µm pad on
-the M9 straps of its rail, cut at the core edge.
+diagonally. The sign-off IR analysis feeds each bump over its 16 µm pad, cut
+at the core edge, through the M9 straps of its rail that hold a via of the
+pad (section Power and bumps); here every strap that crosses a pad holds
+one.
 
 =========  ========  ========  ========  ========  ========  ========
 y (µm)     x 10.13   x 35.13   x 60.13   x 85.13   x 110.13  x 135.13
@@ -750,7 +759,7 @@ y (µm)     x 10.13   x 35.13   x 60.13   x 85.13   x 110.13  x 135.13
 
 With the specification's macro powers the block draws 142.9 mW, and the
 static drop reaches 1.292% on VDD and 1.291% on VSS at the top edge of the
-working row, against the 2% that the block may use.
+working row (run 037), against the 2% that the block may use.
 
 Clock insertion
 ---------------
@@ -819,7 +828,7 @@ Function                            revision 01               revision 02
 Registers on ``core_clk``           6,350                     8,929
 Standard-cell power, workload       15.07 mW                  17.69 mW
 Block power with the SRAM powers    142.8 mW                  145.5 mW
-Static IR drop, VDD / VSS           1.119% / 1.225%           1.100% / 1.395%
+Static IR drop, VDD / VSS           1.242% / 1.230%           1.100% / 1.395%
 Placed cells                        42,752                    66,437
 Worst setup and hold slack, SS/FF   +23.3 ps, +11.1 ps        +27.4 ps, +10.4 ps
 ==================================  ========================  ========================
@@ -874,8 +883,10 @@ rail over the whole die. The bumps stand in columns 25 µm apart, VDD and VSS
 in turn, and rows 50 µm apart, centred on the centres whose whole 16 µm pad
 lies on the die, as listed below in die coordinates. The block's rule,
 which centres the lattice on the core, would put 24 pads past the grade's
-die edge. The sign-off IR analysis feeds each bump over its pad on the M9
-straps of its rail.
+die edge. The sign-off IR analysis feeds each bump over its pad through the
+M9 straps of its rail that hold a via of the pad (section Power and bumps);
+here every strap that crosses a pad holds one, the strap at a VDD pad's east
+edge over 0.14 µm and the one at a VSS pad's west edge over 0.36 µm.
 
 ====  ====================================================  =====================  =====
 Rail  x (µm)                                                y (µm)                 Bumps
@@ -886,7 +897,7 @@ VSS   44.07, 94.07, 144.07 and 194.07                       29.38, 79.38, 129.38
 
 With the specification's macro powers the grade draws 145.5 mW in the
 workload run, and the static drop reaches 1.100% on VDD and 1.395% on VSS
-(at A1, in the west field), against the 2% that the block may use. The SRAM
+(at A1, in the west field; run 037), against the 2% that the block may use. The SRAM
 power is their Liberty power plus the specification's allowance, so these
 figures are estimates.
 

@@ -5,6 +5,83 @@ Aludra-FPE Release Notes
 .. sectnum::
    :depth: 2
 
+Release 1.8
+===========
+
+Release 1.8 of Aludra-FPE is the commit that adds these notes. Its sign-off
+run was made at commit 83a0bf0 (run 037), and the commits after it change
+documents and records only. It corrects the bump feeds of sign-off's static
+IR analysis, which had fed M9 straps that only touch a bump's pad, on lines
+outside the pad where no via of the pad can land, and gives the drops of
+every build again. It also corrects the datasheet, the interface and the
+integration notes where they were unclear or false. The layouts of all eight
+builds are those of release 1.7.
+
+Changes
+-------
+
+=====================  ==========================================================
+Area                   Change
+=====================  ==========================================================
+Bump feeds             ``scripts/bump_sources.py`` reads the generated via
+                       between M9 and the pad layer from the technology LEF and
+                       feeds a strap only where that via fits in its overlap
+                       with the pad, on a line at the middle of that room; a pad
+                       with no such strap is refused. The feed files of the
+                       block's outline, the two-lane grade and the tall
+                       derivative are written again.
+Checks                 ``make check-bumps`` compares a build's feed file with the
+                       script's output on its own grid and checks each point's
+                       via room, in the landing checks of every outline;
+                       ``make check-bumps-bad`` must see a point on a strap that
+                       only touches its pad refused
+Flow comments          the routing reserves on M6 and M7 and the threshold
+                       voltages of the clock tree (comments only)
+Datasheet              reset low times in cycles of both clocks (``fab_rst_n``:
+                       3 ``fab_clk`` and 4 ``core_clk`` cycles); ``tready``
+                       high outside its listed conditions, one cycle late; the
+                       pair verdict; the drop counter by revision; the update
+                       start at the ports; the weight-store clear (``tready``
+                       rises at the 264th ``core_clk`` edge after
+                       ``core_rst_n`` rises)
+Interface              CTRL[8] for the pending clear; STATUS[1] in the data
+                       phase of a configuration write; the status copies' lag
+                       (within 12 ``fab_clk`` plus 8 ``core_clk`` cycles);
+                       ``ahb_hreadyout`` from the first edge that samples
+                       ``fab_rst_n``
+Integration notes      the clock relation with the reset low times; either
+                       clock may stop outside reset; the pad vias that the IR
+                       analysis counts
+=====================  ==========================================================
+
+Results
+-------
+
+A clean ``make signoff`` of the eight builds gave SIGNOFF PASS with
+``--release`` for all eight, the lock compared, in 207 minutes on 14 threads
+and 23 GB of build folder (run 037). Every figure of ``runs/signoff.csv``
+came out equal in all its recorded digits. The static drops are listed below.
+
+================  =================  =================
+Build             Release 1.7        Release 1.8
+                  VDD / VSS          VDD / VSS
+================  =================  =================
+base, eco,        1.119% / 1.225%    1.242% / 1.230%
+metal, eco-metal
+1.3 GHz grade     1.246% / 1.044%    1.375% / 1.046%
+256x64            1.050% / 0.986%    1.176% / 0.993%
+tall              1.292% / 1.291%    1.292% / 1.291%
+two-lane grade    1.100% / 1.395%    1.100% / 1.395%
+================  =================  =================
+
+Known limits
+------------
+
+The hand-off views were not written again; those of release 1.7 hold for the
+same layouts. The IR analysis holds each feed point at the ideal supply and
+does not model the pad vias' resistance. The limits of release 1.7 hold.
+
+
 Release 1.7
 ===========
 

@@ -998,8 +998,12 @@ the release 1.2 core). This gives 15 VDD and 12 VSS bumps, and every pad lies
 inside the die. Releases 1.0 and 1.1 started both lattices 12.5 µm from the
 core origin, which left the pads of the eastern VDD column and the northern VSS
 row reaching past the outline. Each bump is modelled as its 16 µm square pad
-footprint on the M9 straps of its rail, cut at the core edge where it reaches
-past it, and the IR check of sign-off uses these footprints as its sources.
+footprint, cut at the core edge where it reaches past it, and fed through the
+M9 straps of its rail whose overlap with the footprint holds a via between
+M9 and the pad layer (the kit's generated via, whose cut and enclosures need
+0.054 µm across in the pad and 0.032 µm in the strap). The IR check of
+sign-off feeds each such strap on a line at the middle of that overlap,
+about every 2 µm along it; a strap that only touches the pad is not fed.
 
 With alternating rails on a single 50 µm grid, the bumps of one rail would be
 70.7 µm apart and each would serve 5,000 µm², which a resistive-sheet estimate
@@ -1614,7 +1618,9 @@ whose fixed part (58 mW) does not scale. With the macros' own power and the
 cells scaled to 769 ps it draws about 151 mW. The static drop of release
 1.3 (VDD 1.119%, VSS 1.225%) scales to about 1.19% and 1.30%, under the 2%
 limit, on the same grid and bumps. The routed grade draws 149.2 mW and reads
-1.247% on VDD and 1.045% on VSS (run 028).
+1.247% on VDD and 1.045% on VSS (run 028), and 1.375% and 1.046% with each
+pad fed only through the straps that hold a via of it (run 037, where the
+block reads 1.242% and 1.230%).
 
 The update takes 7,928 cycles at ``LANES = 1`` in the workload run (the plan's
 count in the key figures is about 8,070), 6.1 µs at 1.3 GHz. The crossings
@@ -2158,8 +2164,9 @@ column, and A0 at the west end as far beyond the last VSS column. Pads of
 opposite rails stand 25 µm apart centre to centre in a row (9 µm between
 16 µm pads), as on the block, and pads of one rail at least 50 µm apart in a
 row and 55.9 µm diagonally. Each pad is cut at the core edge where it reaches
-past it. The sign-off configuration's sources are written from the routed DEF
-by ``scripts/bump_sources.py`` with the alternating lattice, and the
+past it. The sign-off configuration's sources are written from the placed DEF,
+whose grid is the routed one, by ``scripts/bump_sources.py`` with the
+alternating lattice, through the straps that hold a via of each pad, and the
 integration notes list the sites.
 
 The block draws about 143 mW at sign-off with the specification's macro
@@ -2284,7 +2291,7 @@ Placed cells (limit 44,900)                 42,752                     43,220
 Standard-cell power (limit 16.0 mW)         15.07 mW                   15.22 mW
 Setup, ``func``, SS / TT / FF (ps)          +23.3 / +232.6 / +288.6    +20.7 / +239.2 / +317.7
 Hold, SS / TT / FF (ps), both modes         +30.3 / +18.9 / +11.1      +30.2 / +19.5 / +11.6
-Static IR drop, VDD / VSS                   1.119% / 1.225%            1.292% / 1.291%
+Static IR drop, VDD / VSS (run 037)         1.242% / 1.230%            1.292% / 1.291%
 ``core_clk`` insertion, SS (ps)             288.2                      293.6
 Skew, SS / TT / FF (ps)                     37.4 / 31.4 / 28.9         31.0 / 28.0 / 30.5
 SLVT share (limit 28%)                      20.5%                      17.9%
@@ -2721,7 +2728,7 @@ Starting and placed utilization             47.08% / 48.1%             47.07% / 
 Standard-cell power (limit 19.0 mW)         15.07 mW                   17.69 mW
 Setup, ``func``, SS / TT / FF (ps)          +23.3 / +232.6 / +288.6    +27.4 / +232.0 / +285.6
 Hold, SS / TT / FF (ps), both modes         +30.3 / +18.9 / +11.1      +24.5 / +17.8 / +10.4
-Static IR drop, VDD / VSS                   1.119% / 1.225%            1.100% / 1.395%
+Static IR drop, VDD / VSS (run 037)         1.242% / 1.230%            1.100% / 1.395%
 ``core_clk`` insertion, SS (ps)             288.2                      320.3
 Skew, SS / TT / FF (ps)                     37.4 / 31.4 / 28.9         38.8 / 27.9 / 27.5
 SLVT share (limit 28%)                      20.5%                      25.3%

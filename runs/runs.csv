@@ -35,3 +35,4 @@ run,date,stage,wns_ps,tns_ps,worst_hold_ps,overflow_tracks,drc_markers,area_um2
 034_2lane_layout,2026-12-26,two-lane grade synthesis (1300 netlist changed by the first RTL; paired forms moved behind the define) + placement + route + signoff --release (FAIL record only) + signoff --record (SIGNOFF PASS),27.4,0,10.4,1,0,18119
 035_tall_clock_tree,2026-12-26,tall derivative laid out again with the SRAM clock taps by driver distance + signoff --release (SIGNOFF PASS),20.7,0,11.6,3,0,14823
 036_release_1_7,2026-12-27,clean make signoff --release of eight builds (SIGNOFF PASS all eight; 143 min on 14 threads; 25.5 GB with the hand-off views; figures of the two-lane grade),27.4,0,10.4,1,0,18119
+037_release_1_8,2026-12-27,bump feeds through straps that hold a pad via + clean make signoff --release of eight builds (SIGNOFF PASS all eight; 207 min on 14 threads; 23 GB; figures of the base),23.3,0,11.1,2,0,14786

@@ -43,30 +43,33 @@ grade below (`make tall-image`, `make 2lane-image`).
 
 ## Status
 
-Release 1.7 adds the two-lane grade, timing models at TT and FF in every
-build's hand-off views, and SRAM clock taps near their SRAMs in the tall
-derivative, and builds the four 1.2 GHz revisions, the 1.3 GHz grade and the
-256x64 derivative of release 1.6 again, unchanged. A clean checkout of commit
-6d48250 beside the locked limits, built with `make signoff NUM_CORES=14`
-(run 036), gave **SIGNOFF PASS** with `--release` for all eight builds in one
-call, with the lock compared, every locked goal and the metal-only
-revisions' goals met (the two-lane grade's update of 7,416 cycles against
-7,500 among them), and the project's own checks (scan shift through every
-chain, four-state, clock insertion and skew at every corner and mode with the
+Release 1.8 corrects the bump feeds of the static IR analysis, which had fed
+M9 straps that only touch a bump's pad on lines outside it: each pad is now
+fed only through the straps whose overlap with it holds a via of the pad,
+inside that overlap. It also corrects the datasheet, interface and
+integration notes where they were unclear or false (the reset low times in
+both clocks, `tready` outside its listed conditions, the pair verdict, the
+status copies' lag, the update start at the ports, the weight-store clear).
+The layouts are those of release 1.7. A clean checkout of commit 83a0bf0
+beside the locked limits, built with `make signoff NUM_CORES=14` (run 037),
+gave **SIGNOFF PASS** with `--release` for all eight builds in one call, with
+the lock compared, every locked goal and the metal-only revisions' goals
+met, and the project's own checks (scan shift through every chain,
+four-state, clock insertion and skew at every corner and mode with the
 clock-path slew measured there too, SLVT share, floorplan with each build's
 own outline, keep-outs, macro orientation, pin sides, spare reach and
 starting utilization), the path reports, the ECO's equivalence proof and the
-comparison of each metal-only layout with its start all passed. The call
-took 143 minutes on 14 threads and left about 23.8 GB in the build folder
-(25.5 GB with the hand-off views made in the same clone), so a clean
-sign-off needs at least 26 GB of free disk. `make handoff`, `make
-check-views` and `make check-views-bad` passed for all eight builds in the
-same clone. Every netlist and DEF came out byte for byte as in the working
-build whose record runs wrote runs/signoff.csv: the four 1.2 GHz layouts,
-the grade and the 256x64 derivative as in release 1.6, the tall derivative
-as in run 035 and the two-lane grade as in run 034. The tables below give
-the figures of those record runs and of `make report-paths` on the same
-layouts. Nothing is pending.
+comparison of each metal-only layout with its start all passed. Every
+build's main figures (cells, area, power, slack, endpoints, wire length)
+equal those of runs/signoff.csv, which the record runs of release 1.7 and
+earlier wrote, to the last recorded digit; only the static drops moved. The call took
+207 minutes on 14 threads (143 in run 036; the cause was not analyzed) and
+left about 23 GB in the build folder,
+so a clean sign-off needs at least 26 GB of free disk. The hand-off views
+were not written again for release 1.8; those of release 1.7 (run 036) hold
+for the same layouts. The tables below give the figures of the record runs
+that wrote runs/signoff.csv, the static drops of run 037 and `make
+report-paths` on the same layouts. Nothing is pending.
 
 ### 1.2 GHz revisions
 
@@ -86,7 +89,7 @@ layouts. Nothing is pending.
 | `core_clk` skew, SRAM clock pins included | 80 ps | 37.4 ps SS | same | same | same | `make checks` |
 | Clock-pin slew at TT | 60 ps | 34.2 ps | 34.2 ps | 34.2 ps | 34.2 ps | sign-off clocks |
 | SLVT share | 28% of cells | 20.5% | 20.5% | 20.5% | 20.5% | `make checks` |
-| Static IR drop per rail | 2% | VDD 1.119%, VSS 1.225% | same | same | same | sign-off ir |
+| Static IR drop per rail | 2% | VDD 1.242%, VSS 1.230% (1.119%, 1.225% in 1.7, whose feeds reached past the pads) | same | same | same | sign-off ir (run 037) |
 | Update length | 8,300 cycles | 7,928 (`LANES = 1`) | same | same | same | testbench workload run |
 | DRC, LVS | clean | clean | clean | clean | clean | sign-off drc, lvs |
 | Coverage, mutants | 90%, 85% / 70% | passed, survivors 5, 8 and 22 | same | same, on revision 02 | same | sign-off coverage, mutants |
@@ -126,7 +129,7 @@ VARIANT=1300` and from `make report-paths VARIANT=1300`.
 | `core_clk` skew, SRAM clock pins included | 80 ps | 42.5 ps SS, 26.8 TT, 24.4 FF | `make checks` |
 | Clock-pin slew at TT | 60 ps | 30.7 ps | sign-off clocks |
 | SLVT share | 28% of cells | 15.9% (31.0% before the recovery stage) | `make checks` |
-| Static IR drop per rail | 2% | VDD 1.246%, VSS 1.044% | sign-off ir |
+| Static IR drop per rail | 2% | VDD 1.375%, VSS 1.046% (1.246%, 1.044% in 1.7, whose feeds reached past the pads) | sign-off ir (run 037) |
 | Signal layers | M1 to M7 | M2 to M7 | sign-off routing, `check-floorplan` |
 | Update length | 8,300 cycles | 7,928 (`LANES = 1`) | testbench workload run |
 | DRC, LVS | clean | clean | sign-off drc, lvs |
@@ -167,7 +170,7 @@ VARIANT=256x64` and from `make report-paths VARIANT=256x64`.
 | `core_clk` skew, all 17 SRAM clock pins included | 80 ps | 40.1 ps SS, 33.4 TT, 30.6 FF | `make checks` |
 | Clock-pin slew at TT | 60 ps | 33.8 ps | sign-off clocks |
 | SLVT share | 28% of cells | 20.5% | `make checks` |
-| Static IR drop per rail, 3 mW for each 256x64 | 2% | VDD 1.050%, VSS 0.986% | sign-off ir |
+| Static IR drop per rail, 3 mW for each 256x64 | 2% | VDD 1.176%, VSS 0.993% (1.050%, 0.986% in 1.7, whose feeds reached past the pads) | sign-off ir (run 037) |
 | Signal layers | M1 to M7 | M2 to M7 | sign-off routing, `check-floorplan` |
 | Update length | 8,300 cycles | 7,928 (`LANES = 1`) | testbench workload run |
 | DRC, LVS | clean | clean | sign-off drc, lvs |
@@ -216,7 +219,7 @@ on the layout of run 035, with the SRAM clock taps of release 1.7), from
 | Largest clock-path slew, SS (measured, no limit) | none | 97.0 ps (116.3 ps in 1.6) | `make checks` |
 | Clock-pin slew at TT | 60 ps | 33.4 ps | sign-off clocks |
 | SLVT share | 28% of cells | 17.9% (24.2% in 1.6) | `make checks` |
-| Static IR drop per rail, with its own bump lattice | 2% | VDD 1.292%, VSS 1.291% | sign-off ir |
+| Static IR drop per rail, with its own bump lattice | 2% | VDD 1.292%, VSS 1.291% (unchanged with the feeds of 1.8) | sign-off ir (run 037) |
 | Signal layers | M1 to M7 | M2 to M7 | sign-off routing, `check-floorplan` |
 | Update length | 8,300 cycles | 7,928 (`LANES = 1`) | testbench workload run |
 | DRC, LVS | clean | clean | sign-off drc, lvs |
@@ -269,7 +272,7 @@ report-paths VARIANT=2lane`.
 | `core_clk` skew, SRAM clock pins included | 80 ps | 38.8 ps SS, 27.9 TT, 27.5 FF | `make checks` |
 | Clock-pin slew at TT | 60 ps | 31.5 ps | sign-off clocks |
 | SLVT share | 28% of cells | 25.3% | `make checks` |
-| Static IR drop per rail, with its own bump lattice | 2% | VDD 1.100%, VSS 1.395% | sign-off ir |
+| Static IR drop per rail, with its own bump lattice | 2% | VDD 1.100%, VSS 1.395% (unchanged with the feeds of 1.8) | sign-off ir (run 037) |
 | Signal layers | M1 to M7 | M2 to M7 | sign-off routing, `check-floorplan` |
 | DRC, LVS | clean | clean | sign-off drc, lvs |
 | Coverage, mutants | 90%, 85% / 70% | passed, survivors 4, 8, 23 and 24 | sign-off coverage, mutants |
@@ -303,6 +306,12 @@ the metal-only change.
 
 Open points that no check fails:
 
+- The IR feeds take the kit's generated via between M9 and the pad layer as
+  the smallest via that joins a pad to a strap (0.054 um across in the pad,
+  0.032 um in the strap). Every overlap that is fed is at least 0.14 um wide,
+  so the kit's fixed pad via (0.1 um) fits there too. The resistance of the
+  pad vias and the spread of current in the pad are not modelled: sign-off
+  holds each feed point at the ideal supply.
 - The block's base keeps the route stage that reads the port budgets once,
   after the clock tree, because its ECO and metal-only revisions were made
   on it and its repair meets the target at every endpoint with the budgets
@@ -394,15 +403,16 @@ Open points that no check fails:
 
 ## Releases
 
-Release 1.7 is commit ab3c1cb, with its
-[release notes](doc/release_notes.rst). Its sign-off run was made at commit
-6d48250 (run 036), and the commits after it change documents, records,
-pictures and a sign-off record only. Release 1.6 is commit a507707 (sign-off
+Release 1.8 is the commit that adds its
+[release notes](doc/release_notes.rst); its sign-off run was made at commit
+83a0bf0 (run 037), and the commits after it change documents and records
+only. Release 1.7 is commit ab3c1cb (sign-off run at 6d48250, run 036).
+Release 1.6 is commit a507707 (sign-off
 run at 2a6e442, run 033), release 1.5 commit 8556843,
 release 1.4 commit f87d259,
 release 1.3 commit 62575fd, release 1.2 commit ce48d38,
 release 1.1 commit 0ab9d44 and release 1.0 commit 42a342b. Each stays
-buildable from its commit, and their notes follow those of release 1.7 in
+buildable from its commit, and their notes follow those of release 1.8 in
 the same file. Release 1.0's README gave "about 6,000 hold
 buffers", the figure of run 001, where its layout held 3,799.
 
@@ -422,7 +432,8 @@ for the block, the 1.3 GHz grade, the 256x64 derivative, the tall derivative
 and the two-lane grade, the flow through placement with the floorplan and
 spare checks (the block's layout held to the tall and two-lane settings must
 fail, and the sources script must refuse the two-lane grade's core-centred
-bump lattice), the equivalence proof of the placed netlist and the early
+bump lattice), the check of each outline's bump feeds against its grid (a
+feed point on a strap that only touches its pad must fail), the equivalence proof of the placed netlist and the early
 sign-off run on the placed database; the four variants run side by side
 (`.ci/run` took 17 minutes on a clean clone with an empty HOME at commit ba0ac95, with 4 threads for each variant).
 
@@ -430,8 +441,8 @@ sign-off run on the placed database; the four variants run side by side
 from a clean checkout to GDS and runs, for each, the whole sign-off with the
 release bars, the project's own checks and the path report, then the
 equivalence proof of the ECO's routed netlist against the base's and the
-comparison of each metal-only layout with its start (143 minutes on 14
-threads and about 23.8 GB of build folder in run 036). A stage reruns only when the content of its
+comparison of each metal-only layout with its start (207 minutes on 14
+threads and about 23 GB of build folder in run 037, 143 minutes in run 036). A stage reruns only when the content of its
 inputs changes. Other targets:
 
 | Target | Result |
@@ -455,6 +466,7 @@ inputs changes. Other targets:
 | `make DERIVATIVE=2lane place` (or `synth`, `final`, `eq`, `early`) | one stage of the two-lane grade, as for the block |
 | `make flow-ci-2lane` | the two-lane grade's placement, floorplan check, equivalence proof and early sign-off run |
 | `make check-floorplan-2lane-bad`, `make check-bumps-2lane-bad` | the block's placed layout held to the two-lane grade's settings, which must fail its outline and starting utilization; the core-centred bump lattice on the grade's die, which the sources script must refuse |
+| `make check-bumps` (with `GRADE` or `DERIVATIVE` for the others), `make check-bumps-bad` | the sign-off bump feeds of the build's outline against the script's output on its placed grid, each point with room for a via of its pad and strap; the block's feeds with one point on a strap that only touches its pad, which the check must refuse |
 | `make check-counters` | the unit testbench of UPDATES and DROPS in both revisions |
 | `make check-units`, `make check-units-bad` | the unit testbenches: the crossing bench in both revisions and at 769 ps, the lane bench with both weight stores and as a pair of lanes, the crossbar and sequencer at both lane counts, and the top-level workload run at both lane counts; each runner refusing a bad input, the stores' assertion firing on a collision at one and two lanes, and the lane pair refusing the grade's mutant 23 |
 | `make handoff` | the views of the four revisions, both grades and both derivatives in `build/handoff/REVISION` (`1300` and `2lane` for the grades, `256x64` and `tall` for the derivatives): GDS, abstract LEF, routed netlist, timing models at SS, TT and FF, SPEF at SS and FF, SDC of both modes, clock insertion table; the ECO set also holds the script and its proof's log, and the metal-only sets the spare-use report and the changed nets |
