@@ -38,7 +38,8 @@ Checks                 ``make check-bumps`` compares a build's feed file with th
 Flow comments          the routing reserves on M6 and M7 and the threshold
                        voltages of the clock tree (comments only)
 Datasheet              reset low times in cycles of both clocks (``fab_rst_n``:
-                       3 ``fab_clk`` and 4 ``core_clk`` cycles); ``tready``
+                       3 ``fab_clk`` cycles, and 4 ``core_clk`` cycles plus 1
+                       ``fab_clk`` cycle); ``tready``
                        high outside its listed conditions, one cycle late; the
                        pair verdict; the drop counter by revision; the update
                        start at the ports; the weight-store clear (``tready``

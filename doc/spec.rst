@@ -498,19 +498,24 @@ the handshakes that it interrupts. The minimum low times are listed below.
 Reset           Minimum low time
 ==============  ===========================================
 ``core_rst_n``  4 ``core_clk`` cycles and 3 ``fab_clk`` cycles
-``fab_rst_n``   3 ``fab_clk`` cycles and 4 ``core_clk`` cycles
+``fab_rst_n``   3 ``fab_clk`` cycles, and 4 ``core_clk`` cycles
+                plus 1 ``fab_clk`` cycle
 ==============  ===========================================
 
 The 3 ``fab_clk`` cycles of a core reset let a handshake cut short by the
 reset settle on the register side before the core starts its next transfer.
-The 4 ``core_clk`` cycles of a register-side reset let the core's acknowledge
-of a configuration transfer cut short by the reset fall before the register
-side leaves its reset. Where ``fab_clk`` is much faster than ``core_clk``, a
-reset of 3 ``fab_clk`` cycles alone can end too early: the register side then
-takes the old acknowledge for that of its next transfer and ends it before the
-core has captured it, so STATUS[1] reads 1 while the core keeps its previous
+The second bound of a register-side reset lets the core's acknowledge of a
+configuration transfer cut short by the reset fall before the register side
+leaves its reset. The request falls at the first ``fab_clk`` edge of the
+reset, and the acknowledge follows it within 3 ``core_clk`` cycles, or 4 when
+the core's synchronizer resolves late; the register side's synchronizer must
+then see it low from one ``fab_clk`` edge before the release, in case it too
+resolves late. Where ``fab_clk`` is much faster than ``core_clk``, a reset of
+3 ``fab_clk`` cycles alone can end too early: the register side then takes
+the old acknowledge for that of its next transfer and ends it before the core
+has captured it, so STATUS[1] reads 1 while the core keeps its previous
 configuration. At the rated clocks 3 ``fab_clk`` cycles are 12 ``core_clk``
-cycles.
+cycles, which covers the second bound.
 
 Crossings
 =========
