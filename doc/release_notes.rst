@@ -8,7 +8,7 @@ Aludra-FPE Release Notes
 Release 1.8
 ===========
 
-Release 1.8 of Aludra-FPE is the commit that adds these notes. Its sign-off
+Release 1.8 of Aludra-FPE is commit 93be15f. Its sign-off
 run was made at commit 83a0bf0 (run 037), and the commits after it change
 documents and records only. It corrects the bump feeds of sign-off's static
 IR analysis, which had fed M9 straps that only touch a bump's pad, on lines

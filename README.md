@@ -403,8 +403,8 @@ Open points that no check fails:
 
 ## Releases
 
-Release 1.8 is the commit that adds its
-[release notes](doc/release_notes.rst); its sign-off run was made at commit
+Release 1.8 is commit 93be15f, with its
+[release notes](doc/release_notes.rst). Its sign-off run was made at commit
 83a0bf0 (run 037), and the commits after it change documents and records
 only. Release 1.7 is commit ab3c1cb (sign-off run at 6d48250, run 036).
 Release 1.6 is commit a507707 (sign-off
@@ -435,7 +435,7 @@ fail, and the sources script must refuse the two-lane grade's core-centred
 bump lattice), the check of each outline's bump feeds against its grid (a
 feed point on a strap that only touches its pad must fail), the equivalence proof of the placed netlist and the early
 sign-off run on the placed database; the four variants run side by side
-(`.ci/run` took 17 minutes on a clean clone with an empty HOME at commit ba0ac95, with 4 threads for each variant).
+(`.ci/run` took 20 minutes on a clean clone with an empty HOME at commit f6370aa, the last one that changes what it runs, with 4 threads for each variant).
 
 `make signoff` rebuilds the four revisions, both grades and both derivatives
 from a clean checkout to GDS and runs, for each, the whole sign-off with the
