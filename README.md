@@ -114,7 +114,7 @@ VARIANT=1300` and from `make report-paths VARIANT=1300`.
 
 | Target | Limit | 1.3 GHz grade | Source |
 |---|---|---|---|
-| Sign-off verdict, `--release` | SIGNOFF PASS | SIGNOFF PASS | run 036 |
+| Sign-off verdict, `--release` | SIGNOFF PASS | SIGNOFF PASS | run 037 (and 036) |
 | Die area, release 1.3 base's die and floorplan | 31,330 to 32,000 um2 | 31,651 um2, 47.17% start | sign-off goals, `check-floorplan` |
 | Placed standard cells, spares included | 47,000 | 44,364 (674 spares) | sign-off goals |
 | Standard-cell power, workload run at TT | 18.0 mW | 15.87 mW (16.05 before the recovery to the floor) | sign-off goals |
@@ -154,7 +154,7 @@ VARIANT=256x64` and from `make report-paths VARIANT=256x64`.
 
 | Target | Limit | 256x64 derivative | Source |
 |---|---|---|---|
-| Sign-off verdict, `--release` | SIGNOFF PASS | SIGNOFF PASS | run 036 |
+| Sign-off verdict, `--release` | SIGNOFF PASS | SIGNOFF PASS | run 037 (and 036) |
 | Die area, 3:2 at 46.5% to 47.5% start | 31,000 to 32,600 um2 | 31,651 um2, 47.28% start | sign-off goals, `check-floorplan` |
 | Macros | 17 | 8 x 128x64, 8 x 256x64, 1 x 256x32 | `check-floorplan` |
 | Placed standard cells, spares included | 44,900 | 43,982 (648 spares in 46 clusters) | sign-off goals, `check-floorplan` |
@@ -200,7 +200,7 @@ on the layout of run 035, with the SRAM clock taps of release 1.7), from
 
 | Target | Limit | Tall derivative | Source |
 |---|---|---|---|
-| Sign-off verdict, `--release` | SIGNOFF PASS | SIGNOFF PASS | run 036 |
+| Sign-off verdict, `--release` | SIGNOFF PASS | SIGNOFF PASS | run 037 (and 036) |
 | Die area, 2:3 core and die at 46.5% to 47.5% start | 31,000 to 32,600 um2 | 31,651 um2 (145.26 x 217.89 um), 46.90% start | sign-off goals, `check-floorplan` |
 | Macros | the block's 13 | one row of 8 x 128x64, 4 x 256x128 on the north edge, 1 x 256x32 | `check-floorplan` |
 | Pin sides | streams south, weight stream north, AHB-Lite and test west, clock at the southwest corner | as planned, 269 pins | `check-floorplan` |
@@ -253,7 +253,7 @@ report-paths VARIANT=2lane`.
 
 | Target | Limit | Two-lane grade | Source |
 |---|---|---|---|
-| Sign-off verdict, `--release` | SIGNOFF PASS | SIGNOFF PASS | run 036 |
+| Sign-off verdict, `--release` | SIGNOFF PASS | SIGNOFF PASS | run 037 (and 036) |
 | Update length, workload run without back-pressure | 7,500 cycles | 7,416 (7,928 at one lane) | sign-off goals, testbench workload run |
 | Die area, 3:2 at 46.5% to 47.5% start | 36,000 to 40,500 um2 | 37,807 um2 (238.14 x 158.76 um), 47.07% start | sign-off goals, `check-floorplan` |
 | Macros | the block's 13 | as the block, placed by the same rules | `check-floorplan` |
